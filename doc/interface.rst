@@ -1,0 +1,429 @@
+.. ===========================================================================
+.. interface.rst: ports, registers and ordering rules of malmesbury_oc
+.. ===========================================================================
+
+=================================
+malmesbury_oc interface
+=================================
+
+1 Design
+========
+
+``malmesbury_oc`` is the operand collector and writeback arbiter of one SM
+sub-partition. It takes decoded operations from the warp scheduler, reads
+their source registers from a 64 KB register file in 32 single-port SRAM
+macros, and dispatches 16-lane FP32 operands to the FP pipe (three operands)
+and to the special-function unit, SFU (one operand). Results come back
+through per-bank writeback queues. A collector that waits on a register
+captures the value from the bank bus as it is written, instead of reading it
+again. A 544-bit load-return bus from the neighbour sub-partition passes
+through the block in two pipeline stations. Configuration registers are
+reached over an 8-bit register ring on a clock of its own.
+
+Everything in this document can be seen at the ports. Section 6 gives the
+outcome wherever two requests meet on one register or resource.
+
+1.1 Parameters
+--------------
+
+The parameters and fixed sizes are listed below.
+
+============== ======= ==================================================
+Name           Value   Meaning
+============== ======= ==================================================
+``COLLECTORS`` 4       collector units, accepted range 2 to 5
+``RING_NODE``  1       node number of this block on the register ring
+Warps          16      warp field is 4 bits
+Registers      64      per warp, register field is 6 bits
+Lanes          16      32 bits each, so one register is 512 bits
+Banks          4       bank = (register[1:0] + warp[1:0]) mod 4
+Rows           256     per bank, row = {warp[3:0], register[5:2]}
+Queue entries  2       per bank, shared by FP and SFU writes
+============== ======= ==================================================
+
+A register address is the 10-bit value {warp[3:0], register[5:0]}. Each bank
+holds eight ``fakeram_256x64`` macros, and macro k of a bank holds bits
+64k+63 to 64k of every row (lanes 2k and 2k+1).
+
+2 Ports
+=======
+
+All ports except ``ring_*`` and ``ring_rst_n`` belong to ``clk``. Every output
+is driven by a register, so no input reaches an output through logic alone.
+
+================== ===== ===== ========== ==========================================
+Port               Dir   Width Clock      Function
+================== ===== ===== ========== ==========================================
+``clk``            in    1                core clock, 1.475 GHz
+``rst_n``          in    1     async      core reset, active low
+``ring_clk``       in    1                register ring clock, 200 MHz
+``ring_rst_n``     in    1     async      ring reset, active low
+``issue_valid``    in    1     clk        operation offered
+``issue_ready``    out   1     clk        operation taken when both are high
+``issue_op``       in    64    clk        decoded operation (section 3.1)
+``fpd_valid``      out   1     clk        FP dispatch, one cycle a dispatch
+``fpd_ctl``        out   32    clk        FP control word (section 3.2)
+``fpd_a``          out   512   clk        operand A
+``fpd_b``          out   512   clk        operand B
+``fpd_c``          out   512   clk        operand C
+``sfd_valid``      out   1     clk        SFU dispatch offered
+``sfd_ready``      in    1     clk        SFU takes it when both are high
+``sfd_ctl``        out   16    clk        SFU control word (section 3.2)
+``sfd_a``          out   512   clk        SFU operand
+``fpw_valid``      in    1     clk        FP result, no backpressure
+``fpw_reg``        in    10    clk        register address of the result
+``fpw_data``       in    512   clk        result
+``sfw_valid``      in    1     clk        SFU result offered
+``sfw_ready``      out   1     clk        SFU result taken when both are high
+``sfw_reg``        in    10    clk        register address of the result
+``sfw_data``       in    512   clk        result
+``l1_in_valid``    in    1     clk        load-return word from the south
+``l1_in_data``     in    544   clk        load-return data
+``l1_out_valid``   out   1     clk        the same word, two cycles later
+``l1_out_data``    out   544   clk        load-return data to the north
+``ring_in_valid``  in    1     ring_clk   ring byte valid
+``ring_in_data``   in    8     ring_clk   ring byte
+``ring_out_valid`` out   1     ring_clk   ring byte valid
+``ring_out_data``  out   8     ring_clk   ring byte
+``scan_en``        in    1     both       scan shift enable, 0 in functional mode
+``scan_in``        in    16    both       chain inputs, chain 15 on ring_clk
+``scan_out``       out   16    both       chain outputs, 0 in the RTL
+================== ===== ===== ========== ==========================================
+
+Every transfer with valid and ready takes place in a cycle in which both are
+high. Valid never waits for ready. Once ``sfd_valid`` is high, it and
+``sfd_ctl`` and ``sfd_a`` hold until the transfer. The block never lowers
+``sfw_ready`` or ``issue_ready`` because of the other side's valid.
+
+The data outputs hold their values between transfers: ``fpd_ctl``,
+``fpd_a``, ``fpd_b`` and ``fpd_c`` keep the last FP dispatch, ``sfd_ctl`` and
+``sfd_a`` the last SFU dispatch, and ``l1_out_data`` the last load-return
+word. Before the first transfer after power-up their value is unknown.
+
+3 Formats
+=========
+
+3.1 Operation
+-------------
+
+The fields of ``issue_op`` are listed below.
+
+=========== ========= ===================================================
+Bits        Field     Meaning
+=========== ========= ===================================================
+3:0         warp      warp number
+9:4         dest      destination register
+15:10       src_a     source register A
+16          a_valid   source A is used
+22:17       src_b     source register B
+23          b_valid   source B is used
+29:24       src_c     source register C
+30          c_valid   source C is used
+31          unit      0 for the FP pipe, 1 for the SFU
+39:32       opcode    operation code, passed through
+63:40       modifier  modifier bits, 14 of which pass to the FP pipe
+=========== ========= ===================================================
+
+Every operation writes its destination. An SFU operation reads source A only,
+and its ``b_valid`` and ``c_valid`` are ignored. The source and destination
+registers are all in the operation's own warp.
+
+3.2 Control words
+-----------------
+
+``fpd_ctl`` is {opcode[7:0], modifier[13:0], dest[5:0], warp[3:0]} and
+``sfd_ctl`` is {opcode[5:0], dest[5:0], warp[3:0]}, where modifier[13:0] is
+``issue_op[53:40]``. An operand whose source is not used is dispatched as
+zero. ``fpw_reg`` and ``sfw_reg`` are {warp[3:0], register[5:0]}.
+
+4 Transfers and latency
+=======================
+
+4.1 Pipeline
+------------
+
+Cycle 0 is the cycle of the issue transfer. The operation is in the issue
+register in cycle 1, where a free collector is chosen and its sources are
+compared with the writes on their way to the banks. In cycle 2 each bank
+grants one read or one write, and in cycle 3 the macro is read and the slot
+loads from its bank bus. In cycle 4 the dispatch stage chooses a ready
+collector for each unit, and in cycle 5 ``fpd_valid`` or ``sfd_valid`` is
+high. Issue to FP dispatch is therefore 5 cycles when no bank conflict,
+busy collector or pending write delays the operation.
+
+Up to two operations wait in the issue stage. ``issue_ready`` is high
+whenever one more can be taken.
+
+4.2 Writeback
+-------------
+
+An FP result (``fpw_valid``) is taken in every cycle in which it is high. It
+enters the FP port register in the next cycle. The FP pipe returns results in
+dispatch order, so each result belongs to its bank's oldest reservation
+(section 5.3), and ``fpw_reg`` must equal that reservation's register. A
+result that finds no reservation in its bank, or another register, sets
+``STATUS.fp_return_error`` (section 7). A result without a reservation is
+dropped, and one with another register is written to the reserved entry under
+the register that ``fpw_reg`` gives.
+
+An SFU result enters a one-entry skid buffer. ``sfw_ready`` is high while the
+buffer is empty or is emptied in that cycle. The buffer empties when its
+bank has a free entry. SFU results may return in any order.
+
+A result transferred in cycle 0 is in its port register in cycle 1. If its
+bank has no older write waiting, it can be granted there, written to the
+macro at the end of cycle 1, and carried on the bank bus in cycle 2. A slot
+that waits on it holds it in cycle 3. Otherwise the result waits in its
+queue entry, and a waiting slot holds it by cycle 4 at the latest when no
+other request competes for the bank.
+
+4.3 Load return
+---------------
+
+``l1_in_valid`` and ``l1_in_data`` pass through two registered stations and
+appear on ``l1_out_valid`` and ``l1_out_data`` exactly two cycles later. The
+data stations load only when the word is valid.
+
+5 Ordering rules
+================
+
+5.1 Issue rule
+--------------
+
+The warp scheduler keeps a scoreboard. It may issue an operation only when
+every earlier operation that writes one of its sources, or its destination,
+has transferred its result (``fpw_valid`` high, or ``sfw_valid`` and
+``sfw_ready`` both high). An operation may issue in the same cycle as that
+transfer. The scheduler predicts the FP result's cycle from the fixed FP
+latency, so a dependent FP operation can issue with its producer's
+``fpw_valid``. An SFU result counts only when it is taken, so
+``sfw_valid`` with ``sfw_ready`` low does not allow the dependent operation
+to issue.
+
+Read-after-write and write-after-write order up to the writeback ports is
+therefore kept by the scheduler. The block keeps every order after the
+ports, by the rules below.
+
+5.2 Source compare
+------------------
+
+In cycle 1 each used source is compared with every write of that register
+that has not yet reached its macro. Such a write can be in one of these
+places:
+
+- the FP port register,
+- the SFU skid buffer,
+- a queue entry that holds data, including one granted in this cycle.
+
+A write whose bank-bus cycle is the current cycle is already in the macro and
+is not counted. A queue entry that is reserved but holds no data is not
+counted, because the issue rule keeps the operation from depending on it.
+
+The outcome for each source is as follows:
+
+===================== ============================================================
+Matching writes       Outcome
+===================== ============================================================
+none                  the register is read from its bank
+one                   the slot waits and loads the first write of that register that the bank bus carries
+two or more           the operation stays in the issue register, and the compare is repeated next cycle
+===================== ============================================================
+
+The third row keeps a reader from taking an older write of its register
+when a newer one is also on its way. The operation is allocated once only
+the newest write remains. Each distinct source register is read once, and
+every slot that names it loads from that read.
+
+5.3 Queue entries
+-----------------
+
+Each bank has two entries, shared by FP and SFU writes through one allocator
+per bank. In each cycle the allocator serves the SFU skid buffer first and an
+FP reservation from what is left.
+
+- An FP operation reserves an entry in its destination bank when it
+  dispatches. The entry is filled by its result.
+- An SFU result takes an entry when it leaves the skid buffer.
+- An entry can be reserved again from the cycle in which its write is
+  granted, and filled from the SFU in its bank-bus cycle.
+
+An FP operation dispatches only when its destination bank has an entry to
+reserve in that cycle, after the SFU's share. When the SFU result in the skid
+buffer has waited ``SFU_WAIT`` cycles or more, no FP operation reserves an
+entry in its bank, so the SFU result always finds an entry in bounded time.
+
+5.4 Bank grant
+--------------
+
+Each bank grants one read or one write per cycle. The candidate write is the
+oldest entry, in allocation order, whose data is present (a filled entry, or
+a reservation whose result is in the FP port register). The write wins when
+the bank has no read request, when the number of writes with data present
+reaches ``WR_THRESHOLD``, or when the candidate has waited ``WR_WAIT`` cycles
+since its data arrived. Otherwise the oldest collector with a read request
+in that bank wins. Writes of one register therefore reach the macro in the
+order of their entries.
+
+5.5 Dispatch
+------------
+
+For each unit, the dispatch stage takes the oldest collector that is ready
+(every used slot loaded) and may go:
+
+- no older collector still waits to load a source equal to its destination
+  (a younger write never reaches the bank ahead of an older read),
+- for the FP pipe, its destination bank has an entry to reserve (section 5.3),
+  and the SFU skid buffer holds no write of its destination register, so that
+  an FP write never overtakes an older SFU write of one register,
+- for the SFU, the SFU output register is empty or is taken in this cycle.
+
+One FP and one SFU dispatch can take place in the same cycle. A collector
+that dispatches can be allocated again in that cycle. A disabled collector
+(``COLL_EN``) is never allocated, and an operation already in it completes.
+
+6 Outcomes where requests meet
+==============================
+
+The table below lists every case in which two requests meet on one register
+or resource, with its outcome.
+
+=========================================== =====================================================
+Case                                        Outcome
+=========================================== =====================================================
+read and write of one bank in one cycle     one is granted (section 5.4), the other waits
+write of R granted while a reader of R      the reader waits for it and loads it from the bus
+is being allocated
+write of R on the bank bus while a reader   the reader reads the bank after the write
+of R is being allocated
+two writes of R on their way at allocation  the reader stays in the issue register (section 5.2)
+SFU result and FP reservation for the last  the SFU result takes it, the FP operation waits
+entry of a bank
+SFU result in the skid buffer and an FP     the FP operation waits until the SFU result has an
+operation writing the same register         entry
+older reader and younger writer of R        the writer does not dispatch until the read is done
+FP and SFU dispatch in one cycle            both go, from different collectors
+two ready collectors for one unit           the older goes
+two collectors with reads in one bank       the older is granted
+FP and SFU results in one cycle             both are taken, each into its own port register
+ring access and traffic                     independent, the access takes effect in one cycle
+=========================================== =====================================================
+
+7 Configuration registers
+=========================
+
+The registers are 16 bits wide and are reached over the register ring.
+Addresses not listed read as zero and ignore writes. A write to a counter or
+to ``STATUS`` clears it, whatever the data.
+
+======= ============== ====== ======== ======================================================
+Address Name           Access Reset    Function
+======= ============== ====== ======== ======================================================
+0x00    ``ID``         R      0x4F10+C block identification, C = ``COLLECTORS``
+0x01    ``COLL_EN``    RW     all ones bit c enables collector c, bits above ``COLLECTORS`` read 0
+0x02    ``WR_THRESHOLD`` RW   2        bits 1:0, writes with data present at which a write wins
+0x03    ``WR_WAIT``    RW     4        bits 3:0, cycles after which a waiting write wins
+0x04    ``SFU_WAIT``   RW     8        bits 3:0, skid buffer wait that blocks FP reservations
+0x05    ``STATUS``     RC     0        bit 0 ``fp_return_error``, sticky
+0x08    ``CONFLICT0``  RC     0        cycles in which bank 0 left a request ungranted, saturating
+0x09    ``CONFLICT1``  RC     0        the same for bank 1
+0x0A    ``CONFLICT2``  RC     0        the same for bank 2
+0x0B    ``CONFLICT3``  RC     0        the same for bank 3
+======= ============== ====== ======== ======================================================
+
+A ``WR_THRESHOLD`` of 0 makes a waiting write win every time. A ``WR_WAIT``
+or ``SFU_WAIT`` of 0 acts as 1. A request counts for the conflict counter
+when a collector asks for a read in the bank, or a write with data present is
+waiting there.
+
+8 Register ring
+===============
+
+8.1 Frames
+----------
+
+A frame is four bytes on consecutive ``ring_clk`` cycles with
+``ring_in_valid`` high, and frames are separated by at least one idle cycle.
+
+==== =====================================================================
+Byte Content
+==== =====================================================================
+0    bit 7 response, bit 6 write, bits 5:0 node
+1    register address
+2    data bits 7:0
+3    data bits 15:8
+==== =====================================================================
+
+The ring master keeps one frame on the ring at a time, and sends the next
+request only after the previous frame has come back to it.
+
+8.2 Node behaviour
+------------------
+
+A frame that is a response, or is addressed to another node, is forwarded:
+each byte appears on ``ring_out`` one ``ring_clk`` cycle after it arrives.
+
+A request for ``RING_NODE`` is taken when the node is idle and the core is
+out of reset. The node then sends nothing for that frame until the access is
+done in the ``clk`` domain. It then sends a response frame with bit 7 set and
+the other header bits and the address unchanged. The data bytes carry the
+register's value for a read, and the written data for a write. A request that
+the node cannot take, because an access is in progress or the core is in
+reset, is forwarded unchanged, so the master sees its own request come back.
+A frame that arrives while the node sends a response is dropped.
+
+The access crosses to ``clk`` by a toggle handshake. The request's address,
+data and direction are held in ``ring_clk`` registers while the request
+toggle is synchronized, and the response data is held in ``clk`` registers
+while the acknowledge toggle is synchronized back.
+
+9 Resets
+========
+
+Both resets are asynchronous inputs. Each is synchronized into its own
+domain by two flip-flops and then acts as a synchronous reset. Only control
+state is reset: valid bits, collector and queue state, counters and
+configuration registers. The register file and data registers keep their
+contents.
+
+9.1 Core reset
+--------------
+
+While the ``clk`` domain is in reset, ``issue_ready``, ``sfw_ready``,
+``fpd_valid``, ``sfd_valid`` and ``l1_out_valid`` are low, and
+``fpw_valid``, ``l1_in_valid`` and ``sfd_ready`` are ignored. Operations in
+the block, queued writes and the load-return stations are discarded, and the
+configuration registers return to their reset values. The ring node sees the
+core reset through a synchronizer. A ring request whose access has not been
+done is answered by returning the request frame unchanged, and requests that
+arrive while the node sees the core in reset are forwarded unchanged.
+
+9.2 Ring reset
+--------------
+
+While the ``ring_clk`` domain is in reset, ``ring_out_valid`` is low and
+``ring_in_valid`` is ignored. The configuration registers keep their values.
+An access that the core has already taken is done, and its response is
+discarded. The core sees the ring reset through a synchronizer and drops a
+pending handshake, so that both toggles start equal after the reset.
+
+9.3 Minimum length and release
+------------------------------
+
+Each reset must be held low for at least 30 ns with both clocks running in
+functional mode (six ``ring_clk`` cycles and 45 ``clk`` cycles). That covers
+the two synchronizer stages of its own domain, the clearing cycle, and three
+cycles of the other domain to see it. The resets may be applied alone or
+together, in any order.
+
+After ``rst_n`` rises, ``issue_ready`` and ``sfw_ready`` rise within four
+``clk`` cycles, and the first transfer in the cycle in which they are high is
+taken normally. After ``ring_rst_n`` rises, the node takes a request that
+starts four ``ring_clk`` cycles later or after.
+
+10 Scan
+=======
+
+In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Chains 0 to
+14 are clocked by ``clk`` and chain 15 by ``ring_clk``, and each chain runs
+from ``scan_in[i]`` to ``scan_out[i]``. Clock gates are open while
+``scan_en`` is high. In functional mode ``scan_en`` is low.
