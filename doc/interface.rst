@@ -149,7 +149,9 @@ grants one read or one write, and in cycle 3 the macro is read and the slot
 loads from its bank bus. In cycle 4 the dispatch stage chooses a ready
 collector for each unit, and in cycle 5 ``fpd_valid`` or ``sfd_valid`` is
 high. Issue to FP dispatch is therefore 5 cycles when no bank conflict,
-busy collector or pending write delays the operation.
+busy collector or pending write delays the operation. An operation with no
+used source has nothing to read and dispatches in cycle 2, so its valid is
+high in cycle 3.
 
 Up to two operations wait in the issue stage. ``issue_ready`` is high
 whenever one more can be taken.
@@ -319,7 +321,7 @@ to ``STATUS`` clears it, whatever the data.
 Address Name           Access Reset    Function
 ======= ============== ====== ======== ======================================================
 0x00    ``ID``         R      0x4F10+C block identification, C = ``COLLECTORS``
-0x01    ``COLL_EN``    RW     all ones bit c enables collector c, bits above ``COLLECTORS`` read 0
+0x01    ``COLL_EN``    RW     all ones bit c enables collector c, bits ``COLLECTORS`` and up read 0
 0x02    ``WR_THRESHOLD`` RW   2        bits 1:0, writes with data present at which a write wins
 0x03    ``WR_WAIT``    RW     4        bits 3:0, cycles after which a waiting write wins
 0x04    ``SFU_WAIT``   RW     8        bits 3:0, skid buffer wait that blocks FP reservations
