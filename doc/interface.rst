@@ -31,7 +31,7 @@ The parameters and fixed sizes are listed below.
 ============== ======= ==================================================
 Name           Value   Meaning
 ============== ======= ==================================================
-``COLLECTORS`` 4       collector units, accepted range 2 to 5
+``COLLECTORS`` 5       collector units, accepted range 2 to 5
 ``RING_NODE``  1       node number of this block on the register ring
 Warps          16      warp field is 4 bits
 Registers      64      per warp, register field is 6 bits
@@ -169,8 +169,9 @@ dropped, and one with another register is written to the reserved entry under
 the register that ``fpw_reg`` gives.
 
 An SFU result enters a one-entry skid buffer. ``sfw_ready`` is high while the
-buffer is empty or is emptied in that cycle. The buffer empties when its
-bank has a free entry. SFU results may return in any order.
+buffer is empty, so back-to-back SFU results are taken every second cycle.
+The buffer empties when its bank has a free entry. SFU results may return in
+any order.
 
 A result transferred in cycle 0 is in its port register in cycle 1. If its
 bank has no older write waiting, it can be granted there, written to the
@@ -246,8 +247,8 @@ FP reservation from what is left.
 - An FP operation reserves an entry in its destination bank when it
   dispatches. The entry is filled by its result.
 - An SFU result takes an entry when it leaves the skid buffer.
-- An entry can be reserved again from the cycle in which its write is
-  granted, and filled from the SFU in its bank-bus cycle.
+- An entry can be reserved again, or filled from the SFU, from its bank-bus
+  cycle, the cycle after its write is granted.
 
 An FP operation dispatches only when its destination bank has an entry to
 reserve in that cycle, after the SFU's share. When the SFU result in the skid

@@ -5,7 +5,7 @@
 module malmesbury_oc
   import oc_pkg::*;
 #(
-  parameter int         COLLECTORS = 4,
+  parameter int         COLLECTORS = 5,
   parameter logic [5:0] RING_NODE  = 6'd1
 ) (
   input  logic         clk,
@@ -203,13 +203,14 @@ module malmesbury_oc
   // ==========================================================================
   logic                  port_valid;
   logic [TAG_WIDTH-1:0]  port_reg;
+  logic [BANKS-1:0]      port_bank;
   logic                  port_load;
   logic                  skid_valid;
   logic [TAG_WIDTH-1:0]  skid_reg;
+  logic [BANKS-1:0]      skid_bank;
   logic                  skid_load;
   logic                  skid_blocking;
   logic [BANKS-1:0]      skid_take;
-  logic [BANKS-1:0]      takeable_next;
 
   oc_wb_ports u_wb_ports (
     .clk           (clk),
@@ -220,13 +221,14 @@ module malmesbury_oc
     .sfw_reg       (sfw_reg),
     .sfw_ready     (sfw_ready),
     .skid_take     (|skid_take),
-    .takeable_next (takeable_next),
     .sfu_wait      (sfu_wait),
     .port_valid    (port_valid),
     .port_reg      (port_reg),
+    .port_bank     (port_bank),
     .port_load     (port_load),
     .skid_valid    (skid_valid),
     .skid_reg      (skid_reg),
+    .skid_bank     (skid_bank),
     .skid_load     (skid_load),
     .skid_blocking (skid_blocking)
   );
@@ -263,13 +265,15 @@ module malmesbury_oc
   logic [COLLECTORS-1:0][COLLECTORS-1:0]        older;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
-    oc_wb_queue #(.BANK(b)) u_wb_queue (
+    oc_wb_queue u_wb_queue (
       .clk               (clk),
       .rst               (rst),
       .port_valid        (port_valid),
       .port_reg          (port_reg),
+      .port_in_bank      (port_bank[b]),
       .skid_valid        (skid_valid),
       .skid_reg          (skid_reg),
+      .skid_in_bank      (skid_bank[b]),
       .skid_blocking     (skid_blocking),
       .write_grant       (write_grant[b]),
       .fp_reserve        (fp_reserve[b]),
@@ -287,7 +291,6 @@ module malmesbury_oc
       .write_grant_entry (write_grant_entry[b]),
       .skid_take         (skid_take[b]),
       .fp_available      (fp_available[b]),
-      .takeable_next     (takeable_next[b]),
       .entry_load        (entry_load[b]),
       .entry_from_skid   (entry_from_skid[b])
     );

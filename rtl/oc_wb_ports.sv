@@ -15,14 +15,15 @@ module oc_wb_ports
   output logic                   sfw_ready,
 
   input  logic                   skid_take,
-  input  logic [BANKS-1:0]       takeable_next,
   input  logic [WAIT_WIDTH-1:0]  sfu_wait,
 
   output logic                   port_valid,
   output logic [TAG_WIDTH-1:0]   port_reg,
+  output logic [BANKS-1:0]       port_bank,
   output logic                   port_load,
   output logic                   skid_valid,
   output logic [TAG_WIDTH-1:0]   skid_reg,
+  output logic [BANKS-1:0]       skid_bank,
   output logic                   skid_load,
   output logic                   skid_blocking
 );
@@ -40,9 +41,12 @@ module oc_wb_ports
     end
   end
 
+  // The bank is decoded as the result enters, to keep the adder off the
+  // grant and allocation paths of the next cycle.
   always_ff @(posedge clk) begin
     if (fpw_valid) begin
-      port_reg <= fpw_reg;
+      port_reg  <= fpw_reg;
+      port_bank <= bank_onehot(fpw_reg);
     end
   end
 
@@ -58,8 +62,9 @@ module oc_wb_ports
   assign skid_reg_next   = skid_load ? sfw_reg : skid_reg;
   assign skid_blocking   = skid_valid && wait_reached(skid_wait, sfu_wait);
 
-  // The entry states of the next cycle tell whether the buffer will drain
-  // then, because the SFU is served first by its bank's allocator.
+  // Ready follows the buffer's own state alone. Predicting a drain in the
+  // next cycle put the grant and dispatch logic in front of this flop, so
+  // back-to-back results are taken every second cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_valid <= 1'b0;
@@ -67,7 +72,7 @@ module oc_wb_ports
       skid_wait  <= '0;
     end else begin
       skid_valid <= skid_valid_next;
-      sfw_ready  <= !skid_valid_next || takeable_next[bank_of(skid_reg_next)];
+      sfw_ready  <= !skid_valid_next;
       if (skid_load) begin
         skid_wait <= '0;
       end else if (skid_valid && !skid_take && skid_wait != '1) begin
@@ -77,7 +82,8 @@ module oc_wb_ports
   end
 
   always_ff @(posedge clk) begin
-    skid_reg <= skid_reg_next;
+    skid_reg  <= skid_reg_next;
+    skid_bank <= bank_onehot(skid_reg_next);
   end
 
 endmodule

@@ -4,16 +4,16 @@
 
 module oc_wb_queue
   import oc_pkg::*;
-#(
-  parameter int BANK = 0
-) (
+(
   input  logic                               clk,
   input  logic                               rst,
 
   input  logic                               port_valid,
   input  logic [TAG_WIDTH-1:0]               port_reg,
+  input  logic                               port_in_bank,
   input  logic                               skid_valid,
   input  logic [TAG_WIDTH-1:0]               skid_reg,
+  input  logic                               skid_in_bank,
   input  logic                               skid_blocking,
 
   input  logic                               write_grant,
@@ -35,7 +35,6 @@ module oc_wb_queue
 
   output logic                               skid_take,
   output logic                               fp_available,
-  output logic                               takeable_next,
 
   output logic [ENTRIES-1:0]                 entry_load,
   output logic [ENTRIES-1:0]                 entry_from_skid
@@ -61,7 +60,7 @@ module oc_wb_queue
 
   assign reservation_any   = |reserved;
   assign reservation_entry = reserved[older_entry] ? older_entry : !older_entry;
-  assign port_here         = port_valid && bank_of(port_reg) == 2'(BANK);
+  assign port_here         = port_valid && port_in_bank;
   assign port_accepted     = port_here && reservation_any;
   assign fp_return_error   = port_here &&
                              (!reservation_any || entry_tag[reservation_entry] != port_reg);
@@ -113,14 +112,14 @@ module oc_wb_queue
     end
   end
 
-  assign skid_here  = skid_valid && bank_of(skid_reg) == 2'(BANK);
+  assign skid_here  = skid_valid && skid_in_bank;
   assign skid_take  = skid_here && |open;
   assign skid_entry = !open[0];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       skid_fill[e] = skid_take && skid_entry == 1'(e);
-      fp_open[e]   = (open[e] && !skid_fill[e]) || write_grant_entry[e];
+      fp_open[e]   = open[e] && !skid_fill[e];
     end
   end
 
@@ -157,13 +156,6 @@ module oc_wb_queue
       end else if (entry_state[e] == ENTRY_BUS) begin
         state_next[e] = ENTRY_FREE;
       end
-    end
-  end
-
-  always_comb begin
-    takeable_next = 1'b0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      takeable_next |= state_next[e] == ENTRY_FREE || state_next[e] == ENTRY_BUS;
     end
   end
 
