@@ -1,0 +1,229 @@
+=====================================
+malmesbury-oc implementation flow
+=====================================
+
+The block ``malmesbury_oc`` is laid out flat in ASAP7 with 32
+``fakeram_256x64`` macros (16.72 x 42.0 um, all pins on the west edge on M4).
+The flow takes the RTL through synthesis, floorplan and placement with the
+OpenROAD flow scripts and the project's own hooks in ``flow/scripts``. The
+tools that run each step are listed in ``tools/README.rst``.
+
+1. Stages
+=========
+
+Each stage is a make target and keeps its results in a folder of its own
+under the build folder (``build/malmesbury_oc`` unless ``BUILD_DIR`` is
+given). The stock flow's working files lie in ``orfs/`` beside them.
+
+===========  ==============  ===============================================  ==========================
+Target       Folder          Work                                             Saved results
+===========  ==============  ===============================================  ==========================
+synth        ``synth/``      synthesis at the slow corner, SLVT share         netlist, log, inner stages
+floorplan    ``floorplan/``  outline, scan swap, pins, macros, rows and       ``2_floorplan.odb``
+                             taps, power grid
+place        ``place/``      first placement and scan stitch, timed global    ``3_place.odb``, DEF,
+                             placement, repair, legalization, timing repair   timing, checks, chain list
+picture      ``place/``      image of the placed DEF                          ``doc/images/placed.png``
+===========  ==============  ===============================================  ==========================
+
+A stage runs again only when the sha256 of its inputs differs from its
+stamp in ``stamps/``. The inputs are the files it reads (RTL and file list,
+constraints, hook scripts, the netlist) and the expanded values of its
+settings. Each stage also hashes the stamp of the stage before it, so a
+change reruns the stage it touches and those after it, and a stage restarts
+from the database that the stage before it saved. The stock flow's own
+steps are called one at a time (``do-`` targets), since its make rules go by
+file dates.
+
+The constraints are taken from ``SDC_FILE`` (default
+``constraints/func.sdc``) and the RTL from ``FILE_LIST`` (default
+``rtl/files.f``). Every program runs with 8 threads (``THREADS``), and the
+placer's seed is fixed, so a run repeats exactly.
+
+2. Settings by stage
+====================
+
+The settings are held in ``flow/config.mk``. The main ones are listed below.
+
+==========  ===============================  ===================================================
+Stage       Setting                          Value
+==========  ===============================  ===================================================
+all         threshold flavours               LVT, RVT, SLVT (LVT first: taps, fillers, ties)
+all         corners                          slow (SS, 0.63 V, 100 C) and fast (FF)
+all         barred cells                     ``*x1p*``, ``*xp*``, ``SDF*``, ``ICG*``,
+                                             ``DFFHQx4*``, ``DFFLQ*``
+synth       register policy                  keep, same polarity, instantiated gates kept
+floorplan   utilization, aspect              58 %, 2.2 : 1 (``FLOOR_UTILIZATION``,
+                                             ``FLOOR_ASPECT``)
+floorplan   core margin                      1.08 um
+floorplan   column, slices, slice gap        20.0 um, 8, 0.54 um
+floorplan   macro row halo                   1.08 um
+floorplan   channel mouth keep-out           5.4 um deep, soft
+all         signal layers                    M2 to M7, clock M4 to M7
+place       target density                   0.56, timing and routability driven
+place       hold margin                      10 ps
+place       seed                             ``OR_SEED`` = 1
+==========  ===============================  ===================================================
+
+Timing uses a 5 % derate on cells and nets and 10 % on the macro, whose
+Liberty is a typical view only (``flow/scripts/derate.tcl``, also read after
+the scan swap). Setup is judged at the slow corner and hold at the fast one.
+
+3. Outline
+==========
+
+The core is a 2.2 : 1 rectangle with its long side north. Its area is the
+standard-cell area plus the macro area of the first synthesized netlist,
+divided by 0.58. ``flow/scripts/outline.tcl`` derives it before the floorplan
+is made and rounds the width to the 0.054 um site and the height to the
+0.27 um row. Once the RTL is frozen, ``FLOOR_CORE_SIZE`` holds the figures so
+that later netlists keep the outline.
+
+The current netlist gives the following figures.
+
+==========================  ================
+Quantity                    Value
+==========================  ================
+standard-cell area          9,125 um2
+macro area (32 macros)      22,472 um2
+core area at 58 %           54,478 um2
+core (width x height)       346.194 x 157.410 um
+die                         348.354 x 159.570 um
+==========================  ================
+
+The core is divided from south to north into the south macro row (banks 0
+and 1), the logic band and the north macro row (banks 2 and 3). The south
+row stands on the core edge at 1.08 um. The north row is placed at
+116.40 um, which is the highest row position below the core edge minus the
+macro height, so the 0.09 um left above it is blocked. The logic band spans
+the 73.3 um between the macro rows. Rows within the macro rows and their
+halo are removed, so every standard cell stands in the band.
+
+4. Slices and channels
+======================
+
+Eight slices of 64 bits stand four each side of a 20 um control column. The
+slice pitch is the core width less the column, divided by eight, and the
+pin channel of a slice is its pitch less two macros and the 0.54 um gap
+between slices.
+
+    pitch = (346.194 - 20.0) / 8 = 40.774 um
+
+    channel = 40.774 - 0.54 - 2 x 16.72 = 6.794 um
+
+Snapping the macros to the site grid leaves channels of 6.770 to 6.824 um.
+The gap between slices lies on the side of each slice that faces the
+column, so the outer macros meet the core's east and west edges, and the
+macro rows leave 21.08 um free under and over the column, where ``clk``
+enters.
+
+The macros face each other across their channel, with their read outputs
+toward the band. The table gives the orientation of each bank.
+
+======  =========  ======  ============
+Bank    Row        Side    Orientation
+======  =========  ======  ============
+0       south      west    R180
+1       south      east    MX
+2       north      west    MY
+3       north      east    R0
+======  =========  ======  ============
+
+``flow/scripts/macro_place.tcl`` finds the macros by their master and reads
+bank and slice from the flattened instance name (``u_bank<B>.u_sram<K>``).
+It lays hard placement blockages over every pin channel, every gap between
+slices and every sliver that snapping leaves, and a soft blockage 5.4 um deep
+over each channel mouth in the band. Global placement keeps out of the
+mouths, so that the hold delay cells for the macro inputs find room there.
+
+5. Pins
+=======
+
+The pins follow the slices. North and south pins alternate between M5 and
+M7, west and east pins between M4 and M6, so that neighbours on one layer
+stand two places apart. The table gives the allocation.
+
+===========  ====================================================  ==============  =========
+Edge         Ports                                                    Span            Pins
+===========  ====================================================  ==============  =========
+north        per slice K: bits 64K to 64K+63 of ``fpd_a``,         slice K         452
+             ``fpd_b``, ``fpd_c``, ``sfd_a``, ``fpw_data``,
+             ``sfw_data``; bits 68K to 68K+67 of ``l1_out_data``
+north        ``fpd_valid``, ``fpd_ctl``, ``sfd_*`` control,        column          75
+             ``fpw_valid``, ``fpw_reg``, ``sfw_valid``,
+             ``sfw_ready``, ``sfw_reg``, ``l1_out_valid``
+south        per slice K: bits 68K to 68K+67 of ``l1_in_data``     slice K         68
+south        ``l1_in_valid``, ``clk``                              column centre   2
+west         ``issue_*``, ``rst_n``, ``scan_en``, ``scan_in``,     logic band      100
+             ``scan_out``
+east         ``ring_*``, ``ring_clk``, ``ring_rst_n``              band centre     20
+===========  ====================================================  ==============  =========
+
+Within a slice, bit j of each bus stands beside bit j of the others, so a
+slice's north pins lie 0.088 um apart and each layer takes every second
+place. Scan pins of chain i stand at the height of that chain's stretch of
+the band.
+
+6. Power grid
+=============
+
+The grid uses the M1 and M2 rails of the cell rows and straps on M8 and M9.
+The table lists the layers.
+
+=====  ===========  ======  ===========  ==================================
+Layer  Direction    Width   Pitch        Joins
+=====  ===========  ======  ===========  ==================================
+M1     east-west    0.018   row          M2
+M2     east-west    0.018   row          M9, by stacks two cuts wide
+M8     east-west    1.6     10.8 (pair)  M9; over the macro rows only
+M9     north-south  1.6     10.8 (pair)  block supply pins
+=====  ===========  ======  ===========  ==================================
+
+The rails and the macros' M4 supply bars run east-west, so they reach the
+M9 straps that cross them through via stacks. M8 joins M9 alone: a stack
+from M8 onto a parallel rail or macro bar would lay bars across the vertical
+tracks. M8 runs over the macro rows only, because over the band an M8 strap
+covers the rails of the other net and cuts their stacks to M9. All stacks
+use a cut pitch of 0.114 um, which keeps the V6 and V8 spacing rules. The
+straps and the rails are built in two passes of the grid generator, since
+with M8 in the rails' grid it stops on rails that no M8 strap joins.
+
+7. Scan
+=======
+
+After the floorplan every ``DFFHQNx<n>`` becomes ``SDFHx<n>`` of the same
+flavour (``flow/scripts/scan_swap.tcl``). The scan enable goes to every SE
+pin and the scan inputs stay open, and the constraints are read again,
+since the swap made new instances. After a first, untimed global placement
+``flow/scripts/scan_stitch.tcl`` orders the flops of each clock into chains
+of equal length. Each chain takes a band of the die, runs east along its
+lower half and back west along its upper half, and ends at its scan pins on
+the west edge. Chains 0 to 14 hold the ``clk`` flops and chain 15 the
+``ring_clk`` flops. A synchronizer's stages stay together in stage order, so
+no chain ends on a first stage. SDFH has only QN, so the chains invert at
+every stage. The chain list is written to ``place/scan_chains.txt``.
+
+8. Checks
+=========
+
+``make place`` runs two checks on the placed layout, and ``make
+check-floorplan-bad`` shows that the first rejects a faulty one.
+
+================================  ==============================================================
+Check                             Rule
+================================  ==============================================================
+``scripts/check_floorplan.py``    aspect within 2 % of 2.2; utilization at most 15 points over the
+                                  start; placement density around the column at most 60 %; 32
+                                  macros with the orientation, row, side and slice of their bank;
+                                  channels 6 to 10 um wide under hard blockages, soft blockages at
+                                  the mouths, no cell in a keep-out; every pin on its edge, layer
+                                  and slice span; signal layers M2 to M7; no flop without scan;
+                                  16 chains from ``scan_in[i]`` to ``scan_out[i]`` on their clock,
+                                  balanced, none ending on a synchronizer's first stage; a buffer
+                                  tree on ``scan_en``
+``scripts/slvt_share.py``         SLVT cells at most 25 % of all standard cells
+================================  ==============================================================
+
+The faults that ``tests/cases/floorplan_bad.sed`` writes into the placed DEF
+are a turned macro, a pin in the wrong slice, a pin on M8, the hard
+blockages removed and a broken chain.
