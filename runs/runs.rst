@@ -1,0 +1,28 @@
+.. ===========================================================================
+.. runs.rst: table of layout runs
+.. ===========================================================================
+
+==================
+Runs
+==================
+
+Each row is one run of the layout flow from a clean build folder. Slack is
+at SS (setup) and FF (hold) with ideal clocks before the clock tree, and
+after the tree with propagated clocks. Overflow and DRC counts are for
+global and detailed routing. Area is the placed design area (cells and
+macros) and its share of the core.
+
+=== =========== ======== ========== ========= ========== ======== ======== ======== ==================
+Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC      Area (um2, util)
+                reached  (synth)                         (ps)
+=== =========== ======== ========== ========= ========== ======== ======== ======== ==================
+01  77f7867     place    56,718     -56.5     -36,400    +2.2     not run  not run  33,669 (62%)
+02  f794b03     place    64,649     -11.0     -104       +2.2     not run  not run  35,088 (62%)
+=== =========== ======== ========== ========= ========== ======== ======== ======== ==================
+
+The records below explain the runs that decided something.
+
+- ``01-trial-netlist.rst``: first full-size synthesis and placement, four
+  collectors.
+- ``02-five-collectors.rst``: grant-to-reservation path shortened,
+  five collectors.
