@@ -318,20 +318,20 @@ The registers are 16 bits wide and are reached over the register ring.
 Addresses not listed read as zero and ignore writes. A write to a counter or
 to ``STATUS`` clears it, whatever the data.
 
-======= ============== ====== ======== ======================================================
-Address Name           Access Reset    Function
-======= ============== ====== ======== ======================================================
-0x00    ``ID``         R      0x4F10+C block identification, C = ``COLLECTORS``
-0x01    ``COLL_EN``    RW     all ones bit c enables collector c, bits ``COLLECTORS`` and up read 0
-0x02    ``WR_THRESHOLD`` RW   2        bits 1:0, writes with data present at which a write wins
-0x03    ``WR_WAIT``    RW     4        bits 3:0, cycles after which a waiting write wins
-0x04    ``SFU_WAIT``   RW     8        bits 3:0, skid buffer wait that blocks FP reservations
-0x05    ``STATUS``     RC     0        bit 0 ``fp_return_error``, sticky
-0x08    ``CONFLICT0``  RC     0        cycles in which bank 0 left a request ungranted, saturating
-0x09    ``CONFLICT1``  RC     0        the same for bank 1
-0x0A    ``CONFLICT2``  RC     0        the same for bank 2
-0x0B    ``CONFLICT3``  RC     0        the same for bank 3
-======= ============== ====== ======== ======================================================
+======== ================== ====== ========== ==========================================================
+Address  Name               Access Reset      Function
+======== ================== ====== ========== ==========================================================
+0x00     ``ID``             R      0x4F10 + C block identification, C = ``COLLECTORS``
+0x01     ``COLL_EN``        RW     all ones   bit c enables collector c, bits ``COLLECTORS`` and up read 0
+0x02     ``WR_THRESHOLD``   RW     2          bits 1:0, writes with data present at which a write wins
+0x03     ``WR_WAIT``        RW     4          bits 3:0, cycles after which a waiting write wins
+0x04     ``SFU_WAIT``       RW     8          bits 3:0, skid buffer wait that blocks FP reservations
+0x05     ``STATUS``         RC     0          bit 0 ``fp_return_error``, sticky
+0x08     ``CONFLICT0``      RC     0          cycles in which bank 0 left a request ungranted, saturating
+0x09     ``CONFLICT1``      RC     0          the same for bank 1
+0x0A     ``CONFLICT2``      RC     0          the same for bank 2
+0x0B     ``CONFLICT3``      RC     0          the same for bank 3
+======== ================== ====== ========== ==========================================================
 
 A ``WR_THRESHOLD`` of 0 makes a waiting write win every time. A ``WR_WAIT``
 or ``SFU_WAIT`` of 0 acts as 1. A request counts for the conflict counter
@@ -430,3 +430,17 @@ In shift mode ``scan_en`` is high and both clocks run at 100 MHz. Chains 0 to
 14 are clocked by ``clk`` and chain 15 by ``ring_clk``, and each chain runs
 from ``scan_in[i]`` to ``scan_out[i]``. Clock gates are open while
 ``scan_en`` is high. In functional mode ``scan_en`` is low.
+
+The scan ports have the budgets below, about 40% of their clock period, and
+the functional ports keep their functional budgets in shift mode.
+
+========================================= ============== ====== ========
+Ports                                     Clock          Mode   Budget
+========================================= ============== ====== ========
+``scan_in[14:0]``, ``scan_out[14:0]``     ``clk``        func   270 ps
+``scan_in[15]``, ``scan_out[15]``         ``ring_clk``   func   2.0 ns
+``scan_in``, ``scan_out``                 both           shift  4.0 ns
+``issue_ready``                           ``clk``        both   300 ps
+``sfd_ready``                             ``clk``        both   340 ps
+``sfw_ready``                             ``clk``        both   270 ps
+========================================= ============== ====== ========

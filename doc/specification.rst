@@ -191,13 +191,13 @@ and 5,578 on M7 at 64 nm across 357 um).
 
 The two clocks are asynchronous to each other.
 
-========== ========= ========= ======================
-Clock      Frequency Period    Uncertainty
-========== ========= ========= ======================
-``clk``    1.475 GHz 677.9 ps  20 ps setup, 8 ps hold
-``ring_clk`` 200 MHz 5.0 ns    20 ps setup, 8 ps hold
-shift      100 MHz   10.0 ns   both clocks
-========== ========= ========= ======================
+============== ========= ========= ======================
+Clock          Frequency Period    Uncertainty
+============== ========= ========= ======================
+``clk``        1.475 GHz 677.9 ps  20 ps setup, 8 ps hold
+``ring_clk``   200 MHz   5.0 ns    20 ps setup, 8 ps hold
+shift          100 MHz   10.0 ns   both clocks
+============== ========= ========= ======================
 
 In the ``func`` mode ``scan_en`` is held at 0, and in the ``shift`` mode at 1
 with both clocks at 100 MHz. Each clock domain has its own chains, so no

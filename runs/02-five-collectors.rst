@@ -2,9 +2,9 @@
 .. 02-five-collectors.rst: shortened reservation path, five collectors
 .. ===========================================================================
 
-================================================
+===================================================
 Run 02: shortened reservation path, five collectors
-================================================
+===================================================
 
 The RTL at commit f794b03 with the flow of commit fadd516 was run from an
 empty build folder through placement (``make place``, eight threads).
