@@ -47,11 +47,32 @@
   ],
   "bench": {
     "top": "malmesbury_oc_tb",
-    "files": [],
+    "files": [
+      "tb/oc_bench_pkg.sv",
+      "tb/oc_fp_pipe.sv",
+      "tb/oc_sfu_model.sv",
+      "tb/oc_issue_model.sv",
+      "tb/oc_ring_master.sv",
+      "tb/oc_ref_model.sv",
+      "tb/malmesbury_oc_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": [],
+    "plusargs": [
+      "+test=workload",
+      "+test=workload_two",
+      "+test=latency",
+      "+test=peak",
+      "+test=mixed",
+      "+test=ring",
+      "+test=resets",
+      "+test=hazards",
+      "+test=random +seed=1",
+      "+test=config",
+      "+test=fp_error",
+      "+test=random +seed=2"
+    ],
     "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",

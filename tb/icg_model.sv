@@ -1,0 +1,20 @@
+// ===========================================================================
+// icg_model.sv: behavioural clock gate cell for simulation
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module ICGx2_ASAP7_75t_R (
+  output logic GCLK,
+  input  logic ENA,
+  input  logic SE,
+  input  logic CLK
+);
+
+  logic enable_latched;
+
+  always_latch if (!CLK) enable_latched = ENA | SE;
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule

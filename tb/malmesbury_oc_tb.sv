@@ -1,0 +1,1762 @@
+// ===========================================================================
+// malmesbury_oc_tb.sv: self-checking testbench of malmesbury_oc
+// ===========================================================================
+
+`timescale 1ns/1ps
+
+module malmesbury_oc_tb;
+  import oc_bench_pkg::*;
+
+  localparam logic [5:0]  RING_NODE    = 6'd1;
+  localparam logic [15:0] ID_VALUE     = 16'h4F10 + 16'(COLLECTORS);
+  localparam logic [15:0] COLL_EN_ALL  = 16'((1 << COLLECTORS) - 1);
+
+  // Configuration registers
+  localparam logic [7:0] ADDR_ID           = 8'h00;
+  localparam logic [7:0] ADDR_COLL_EN      = 8'h01;
+  localparam logic [7:0] ADDR_WR_THRESHOLD = 8'h02;
+  localparam logic [7:0] ADDR_WR_WAIT      = 8'h03;
+  localparam logic [7:0] ADDR_SFU_WAIT     = 8'h04;
+  localparam logic [7:0] ADDR_STATUS       = 8'h05;
+  localparam logic [7:0] ADDR_CONFLICT0    = 8'h08;
+
+  localparam int  CORE_RESET_CYCLES = 45;
+  localparam int  RING_RESET_CYCLES = 6;
+  localparam real RING_PERIOD       = 5.0;
+  localparam real RING_DRIVE        = 0.100;
+
+  // =========================================================================
+  // Clocks and run settings
+  // =========================================================================
+
+  real   clk_period;
+  string test_name;
+  int    seed;
+  logic  clk;
+  logic  ring_clk;
+  logic  clk_pause;
+  int    cycle;
+
+  initial begin
+    string text;
+    clk_period = 0.6779;
+    if ($value$plusargs("period_ns=%s", text)) clk_period = text.atoreal();
+    test_name = "workload";
+    if ($value$plusargs("test=%s", text)) test_name = text;
+    seed = 1;
+    if ($value$plusargs("seed=%d", seed)) ;
+    void'($urandom(seed));
+  end
+
+  initial begin
+    clk       = 1'b0;
+    clk_pause = 1'b0;
+    forever begin
+      #(clk_period / 2.0);
+      clk = 1'b1;
+      #(clk_period / 2.0);
+      clk = 1'b0;
+      while (clk_pause) #(clk_period / 2.0);
+    end
+  end
+
+  initial begin
+    ring_clk = 1'b0;
+    #1.3;
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  initial cycle = 0;
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // =========================================================================
+  // Design
+  // =========================================================================
+
+  logic         rst_n;
+  logic         ring_rst_n;
+  logic         issue_valid;
+  logic         issue_ready;
+  logic [63:0]  issue_op;
+  logic         fpd_valid;
+  logic [31:0]  fpd_ctl;
+  data_t        fpd_a, fpd_b, fpd_c;
+  logic         sfd_valid;
+  logic         sfd_ready;
+  logic [15:0]  sfd_ctl;
+  data_t        sfd_a;
+  logic         fpw_valid;
+  logic [9:0]   fpw_reg;
+  data_t        fpw_data;
+  logic         sfw_valid;
+  logic         sfw_ready;
+  logic [9:0]   sfw_reg;
+  data_t        sfw_data;
+  logic         l1_in_valid;
+  logic [543:0] l1_in_data;
+  logic         l1_out_valid;
+  logic [543:0] l1_out_data;
+  logic         ring_in_valid;
+  logic [7:0]   ring_in_data;
+  logic         ring_out_valid;
+  logic [7:0]   ring_out_data;
+  logic         scan_en;
+  logic [15:0]  scan_in;
+  logic [15:0]  scan_out;
+
+  malmesbury_oc dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .issue_valid    (issue_valid),
+    .issue_ready    (issue_ready),
+    .issue_op       (issue_op),
+    .fpd_valid      (fpd_valid),
+    .fpd_ctl        (fpd_ctl),
+    .fpd_a          (fpd_a),
+    .fpd_b          (fpd_b),
+    .fpd_c          (fpd_c),
+    .sfd_valid      (sfd_valid),
+    .sfd_ready      (sfd_ready),
+    .sfd_ctl        (sfd_ctl),
+    .sfd_a          (sfd_a),
+    .fpw_valid      (fpw_valid),
+    .fpw_reg        (fpw_reg),
+    .fpw_data       (fpw_data),
+    .sfw_valid      (sfw_valid),
+    .sfw_ready      (sfw_ready),
+    .sfw_reg        (sfw_reg),
+    .sfw_data       (sfw_data),
+    .l1_in_valid    (l1_in_valid),
+    .l1_in_data     (l1_in_data),
+    .l1_out_valid   (l1_out_valid),
+    .l1_out_data    (l1_out_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // =========================================================================
+  // Core reset windows
+  // =========================================================================
+
+  // A reset counts from four cycles after rst_n falls (two synchronizer
+  // stages, the clearing edge and one spare) until the cycle of its rise.
+  logic [15:0] core_history;
+  logic        core_sure_reset;
+  logic        core_reset_start;
+  logic        core_uncertain;
+  int          core_release;
+
+  initial begin
+    core_history = '1;
+    core_release = 0;
+  end
+
+  always @(posedge clk) core_history <= {core_history[14:0], rst_n};
+
+  assign core_sure_reset  = (core_history[3:0] == 4'b0);
+  assign core_reset_start = core_sure_reset && core_history[4];
+  assign core_uncertain   = !core_sure_reset && (core_history[7:0] != 8'hFF || !rst_n);
+
+  always @(negedge clk) if (rst_n && !core_history[0]) core_release = cycle;
+
+  // =========================================================================
+  // Models
+  // =========================================================================
+
+  int block_ops;
+
+  oc_issue_model u_issue (
+    .clk              (clk),
+    .cycle            (cycle),
+    .core_sure_reset  (core_sure_reset),
+    .core_reset_start (core_reset_start),
+    .issue_valid      (issue_valid),
+    .issue_ready      (issue_ready),
+    .issue_op         (issue_op),
+    .fpw_valid        (fpw_valid),
+    .fpw_reg          (fpw_reg),
+    .sfw_valid        (sfw_valid),
+    .sfw_ready        (sfw_ready),
+    .sfw_reg          (sfw_reg),
+    .block_ops        (block_ops)
+  );
+
+  oc_fp_pipe u_fp (
+    .clk             (clk),
+    .cycle           (cycle),
+    .core_sure_reset (core_sure_reset),
+    .fpd_valid       (fpd_valid),
+    .fpd_ctl         (fpd_ctl),
+    .fpd_a           (fpd_a),
+    .fpd_b           (fpd_b),
+    .fpd_c           (fpd_c),
+    .fpw_valid       (fpw_valid),
+    .fpw_reg         (fpw_reg),
+    .fpw_data        (fpw_data)
+  );
+
+  oc_sfu_model u_sfu (
+    .clk              (clk),
+    .cycle            (cycle),
+    .core_sure_reset  (core_sure_reset),
+    .core_reset_start (core_reset_start),
+    .sfd_valid        (sfd_valid),
+    .sfd_ctl          (sfd_ctl),
+    .sfd_a            (sfd_a),
+    .sfd_ready        (sfd_ready),
+    .sfw_valid        (sfw_valid),
+    .sfw_ready        (sfw_ready),
+    .sfw_reg          (sfw_reg),
+    .sfw_data         (sfw_data)
+  );
+
+  oc_ring_master u_ring (
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  oc_ref_model u_ref (
+    .clk              (clk),
+    .cycle            (cycle),
+    .rst_n            (rst_n),
+    .core_sure_reset  (core_sure_reset),
+    .core_reset_start (core_reset_start),
+    .core_uncertain   (core_uncertain),
+    .core_release     (core_release),
+    .issue_valid      (issue_valid),
+    .issue_ready      (issue_ready),
+    .issue_op         (issue_op),
+    .fpd_valid        (fpd_valid),
+    .fpd_ctl          (fpd_ctl),
+    .fpd_a            (fpd_a),
+    .fpd_b            (fpd_b),
+    .fpd_c            (fpd_c),
+    .sfd_valid        (sfd_valid),
+    .sfd_ready        (sfd_ready),
+    .sfd_ctl          (sfd_ctl),
+    .sfd_a            (sfd_a),
+    .fpw_valid        (fpw_valid),
+    .fpw_reg          (fpw_reg),
+    .fpw_data         (fpw_data),
+    .sfw_valid        (sfw_valid),
+    .sfw_ready        (sfw_ready),
+    .sfw_reg          (sfw_reg),
+    .sfw_data         (sfw_data),
+    .l1_in_valid      (l1_in_valid),
+    .l1_in_data       (l1_in_data),
+    .l1_out_valid     (l1_out_valid),
+    .l1_out_data      (l1_out_data),
+    .block_ops        (block_ops)
+  );
+
+  // Load-return and scan inputs
+  int l1_chance;
+
+  initial begin
+    l1_chance   = 0;
+    l1_in_valid = 1'b0;
+    l1_in_data  = '0;
+    scan_en     = 1'b0;
+    scan_in     = '0;
+  end
+
+  always @(posedge clk) begin
+    #(DRIVE_EARLY);
+    l1_in_valid = 1'(percent(l1_chance));
+    for (int i = 0; i < 17; i++) l1_in_data[i*32 +: 32] = $urandom();
+    scan_in = 16'($urandom());
+  end
+
+  // =========================================================================
+  // Port events by control word and register
+  // =========================================================================
+
+  int fp_dispatch_at  [logic [31:0]];
+  int sfu_offer_at    [logic [15:0]];
+  int fpw_at          [RF_SIZE];
+  int sfw_at          [RF_SIZE];
+  int sfw_refused     [RF_SIZE];
+  int first_issue_after_release;
+  int first_sfw_after_release;
+  int fp_dispatch_total;
+
+  initial begin
+    for (int i = 0; i < RF_SIZE; i++) begin
+      fpw_at[i]      = -1;
+      sfw_at[i]      = -1;
+      sfw_refused[i] = 0;
+    end
+    first_issue_after_release = -1;
+    first_sfw_after_release   = -1;
+    fp_dispatch_total         = 0;
+  end
+
+  always @(negedge clk) begin
+    if (!core_sure_reset) begin
+      if (fpd_valid === 1'b1) begin
+        fp_dispatch_at[fpd_ctl] = cycle;
+        fp_dispatch_total++;
+      end
+      if (sfd_valid === 1'b1 && !sfu_offer_at.exists(sfd_ctl)) sfu_offer_at[sfd_ctl] = cycle;
+      if (fpw_valid === 1'b1) fpw_at[fpw_reg] = cycle;
+      if (sfw_valid === 1'b1 && sfw_ready === 1'b1) sfw_at[sfw_reg] = cycle;
+      if (sfw_valid === 1'b1 && sfw_ready !== 1'b1) sfw_refused[sfw_reg]++;
+      if (issue_valid === 1'b1 && issue_ready === 1'b1 && first_issue_after_release < 0)
+        first_issue_after_release = cycle;
+      if (sfw_valid === 1'b1 && sfw_ready === 1'b1 && first_sfw_after_release < 0)
+        first_sfw_after_release = cycle;
+    end
+  end
+
+  // =========================================================================
+  // Errors and the end of a run
+  // =========================================================================
+
+  int  tb_errors;
+  int  fail_countdown;
+  logic finished;
+
+  initial begin
+    tb_errors      = 0;
+    fail_countdown = -1;
+    finished       = 1'b0;
+  end
+
+  function automatic int total_errors();
+    return tb_errors + u_ref.errors + u_ring.errors + u_sfu.errors;
+  endfunction
+
+  task automatic check(input logic condition, input string message);
+    if (!condition) begin
+      tb_errors++;
+      $display("ERROR [cycle %0d] %s", cycle, message);
+    end
+  endtask
+
+  task automatic end_fail(input string reason);
+    if (!finished) begin
+      finished = 1'b1;
+      $display("bench: %s, %0d errors (test %s, bench %0d, reference %0d, ring %0d, SFU %0d)",
+               reason, total_errors(), test_name, tb_errors, u_ref.errors, u_ring.errors, u_sfu.errors);
+      $display("BENCH FAIL");
+      $error("bench failed");
+      $finish;
+    end
+  endtask
+
+  // A failing run goes on for a few cycles to show what follows
+  always @(posedge clk) begin
+    if (!finished) begin
+      if (fail_countdown < 0 && total_errors() != 0) fail_countdown = 40;
+      if (fail_countdown > 0) fail_countdown--;
+      if (fail_countdown == 0) end_fail("mismatch");
+    end
+  end
+
+  // Watchdog in simulated time
+  initial begin
+    #(400_000.0);
+    end_fail("watchdog: the run did not finish");
+  end
+
+  task automatic step(input int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // The block and the models hold no work
+  logic quiet;
+
+  always @(negedge clk) begin
+    #(0.002);
+    quiet = block_ops == 0 && !u_issue.offering && u_issue.directed_tail == u_issue.directed_head &&
+            u_fp.in_flight == 0 && u_sfu.outstanding == 0 && u_sfu.direct_left == 0;
+  end
+
+  task automatic wait_until_quiet(input int limit, input string what);
+    int waited;
+    waited = 0;
+    step(2);
+    while (!quiet) begin
+      step(1);
+      waited++;
+      if (waited == limit) begin
+        check(1'b0, $sformatf("%s: block not empty after %0d cycles (ops %0d, offer %0b, directed %0d, FP %0d, SFU %0d, direct %0d)",
+                              what, limit, block_ops, u_issue.offering, u_issue.directed_tail - u_issue.directed_head,
+                              u_fp.in_flight, u_sfu.outstanding, u_sfu.direct_left));
+        end_fail("drain time-out");
+      end
+    end
+  endtask
+
+  task automatic drain(input string what);
+    u_issue.gen_on = 0;
+    wait_until_quiet(20000, what);
+    step(60);
+  endtask
+
+  // =========================================================================
+  // Ring accesses
+  // =========================================================================
+
+  // One process makes every register access, so that its code is built once
+  logic        server_write;
+  logic [5:0]  server_node;
+  logic [7:0]  server_address;
+  logic [15:0] server_data;
+  logic [15:0] server_value;
+  int          server_kind;
+  int          server_requests;
+  int          server_done;
+  int          ring_kind;
+
+  initial begin
+    server_requests = 0;
+    server_done     = 0;
+    server_write    = 1'b0;
+    server_node     = '0;
+    server_address  = '0;
+    server_data     = '0;
+    server_value    = '0;
+    server_kind     = 0;
+    forever begin
+      wait (server_requests != server_done);
+      u_ring.access(server_write, server_node, server_address, server_data, server_kind, server_value);
+      server_done++;
+    end
+  end
+
+  task automatic ring_access(input logic write, input logic [5:0] node, input logic [7:0] address,
+                             input logic [15:0] data, output int kind, output logic [15:0] value);
+    server_write   = write;
+    server_node    = node;
+    server_address = address;
+    server_data    = data;
+    server_requests++;
+    wait (server_done == server_requests);
+    kind  = server_kind;
+    value = server_value;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [15:0] value);
+    int kind;
+    ring_access(1'b0, RING_NODE, address, 16'($urandom()), kind, value);
+    ring_kind = kind;
+    check(kind == KIND_RESPONSE, $sformatf("read of register %h: no response (outcome %0d)", address, kind));
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    reg_read(address, value);
+    check(value === expected, $sformatf("%s: register %h reads %h, expected %h", what, address, value, expected));
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [15:0] data);
+    int          kind;
+    logic [15:0] value;
+    ring_access(1'b1, RING_NODE, address, data, kind, value);
+    ring_kind = kind;
+    check(kind == KIND_RESPONSE, $sformatf("write of register %h: no response (outcome %0d)", address, kind));
+    check(value === data, $sformatf("write of register %h: response carries %h, not the data %h", address, value, data));
+  endtask
+
+  task automatic check_reset_values(input string what);
+    reg_expect(ADDR_ID, ID_VALUE, what);
+    reg_expect(ADDR_COLL_EN, COLL_EN_ALL, what);
+    reg_expect(ADDR_WR_THRESHOLD, 16'd2, what);
+    reg_expect(ADDR_WR_WAIT, 16'd4, what);
+    reg_expect(ADDR_SFU_WAIT, 16'd8, what);
+    reg_expect(ADDR_STATUS, 16'd0, what);
+    for (int bank = 0; bank < 4; bank++) reg_expect(ADDR_CONFLICT0 + 8'(bank), 16'd0, what);
+  endtask
+
+  task automatic clear_counters();
+    for (int bank = 0; bank < 4; bank++) reg_write(ADDR_CONFLICT0 + 8'(bank), 16'($urandom()));
+  endtask
+
+  task automatic check_status(input string what);
+    reg_expect(ADDR_STATUS, {15'd0, u_ref.fp_error_expected}, {what, ": STATUS"});
+  endtask
+
+  // =========================================================================
+  // Operations
+  // =========================================================================
+
+  function automatic op_t fp_op(input int warp, input int dest, input int a, input int b, input int c);
+    op_t op;
+    op = op_t'({$urandom(), $urandom()});
+    op.unit    = 1'b0;
+    op.warp    = 4'(warp);
+    op.dest    = 6'(dest);
+    op.a_valid = (a >= 0);
+    op.b_valid = (b >= 0);
+    op.c_valid = (c >= 0);
+    op.src_a   = (a >= 0) ? 6'(a) : 6'($urandom());
+    op.src_b   = (b >= 0) ? 6'(b) : 6'($urandom());
+    op.src_c   = (c >= 0) ? 6'(c) : 6'($urandom());
+    return op;
+  endfunction
+
+  function automatic op_t sfu_op(input int warp, input int dest, input int a);
+    op_t op;
+    op = op_t'({$urandom(), $urandom()});
+    op.unit    = 1'b1;
+    op.warp    = 4'(warp);
+    op.dest    = 6'(dest);
+    op.a_valid = (a >= 0);
+    op.src_a   = (a >= 0) ? 6'(a) : 6'($urandom());
+    return op;
+  endfunction
+
+  // Register of a warp in a bank
+  function automatic int in_bank(input int warp, input int bank, input int row);
+    return int'(reg_in_bank(4'(warp), 2'(bank), 4'(row)));
+  endfunction
+
+  task automatic enqueue(input op_t op, output op_t queued, output int ticket);
+    ticket = u_issue.enqueue(op, queued);
+  endtask
+
+  task automatic wait_issued(input int ticket, output int at);
+    int waited;
+    waited = 0;
+    while (u_issue.issued_cycle(ticket) < 0) begin
+      step(1);
+      waited++;
+      if (waited == 5000) begin
+        check(1'b0, $sformatf("directed op %0d was not issued", ticket));
+        end_fail("issue time-out");
+      end
+    end
+    at = u_issue.issued_cycle(ticket);
+  endtask
+
+  task automatic wait_fp_dispatch(input op_t op, output int at);
+    int waited;
+    waited = 0;
+    while (!fp_dispatch_at.exists(fp_control(op))) begin
+      step(1);
+      waited++;
+      if (waited == 5000) begin
+        check(1'b0, $sformatf("FP op %h was not dispatched", op));
+        end_fail("dispatch time-out");
+      end
+    end
+    at = fp_dispatch_at[fp_control(op)];
+  endtask
+
+  task automatic wait_sfu_dispatch(input op_t op, output int at);
+    int waited;
+    waited = 0;
+    while (!sfu_offer_at.exists(sfu_control(op))) begin
+      step(1);
+      waited++;
+      if (waited == 5000) begin
+        check(1'b0, $sformatf("SFU op %h was not dispatched", op));
+        end_fail("dispatch time-out");
+      end
+    end
+    at = sfu_offer_at[sfu_control(op)];
+  endtask
+
+  task automatic run_op(input op_t op, output op_t queued, output int issued_at, output int dispatched_at);
+    int ticket;
+    enqueue(op, queued, ticket);
+    wait_issued(ticket, issued_at);
+    if (queued.unit) wait_sfu_dispatch(queued, dispatched_at);
+    else             wait_fp_dispatch(queued, dispatched_at);
+  endtask
+
+  // =========================================================================
+  // Common sequences
+  // =========================================================================
+
+  task automatic traffic_defaults();
+    u_issue.gen_on            = 0;
+    u_issue.gen_mode          = 0;
+    u_issue.gen_rate          = 100;
+    u_issue.gen_fp_chance     = 100;
+    u_issue.gen_warp_low      = 0;
+    u_issue.gen_warp_high     = WARPS - 1;
+    u_issue.gen_reg_low       = 0;
+    u_issue.gen_reg_high      = REGS - 1;
+    u_issue.gen_src_chance[0] = 100;
+    u_issue.gen_src_chance[1] = 100;
+    u_issue.gen_src_chance[2] = 100;
+    u_issue.gen_dep_chance    = 0;
+    u_issue.gen_cap           = 64;
+    u_issue.gen_background    = 0;
+    u_sfu.ready_chance        = 100;
+    u_sfu.valid_chance        = 100;
+    u_sfu.latency_min         = 1;
+    u_sfu.latency_max         = 1;
+    u_sfu.hold_results        = 0;
+  endtask
+
+  task automatic mixed_traffic(input int warp_high, input int reg_high);
+    traffic_defaults();
+    u_issue.gen_fp_chance     = 70;
+    u_issue.gen_warp_high     = warp_high;
+    u_issue.gen_reg_high      = reg_high;
+    u_issue.gen_src_chance[0] = 90;
+    u_issue.gen_src_chance[1] = 80;
+    u_issue.gen_src_chance[2] = 70;
+    u_issue.gen_dep_chance    = 30;
+    u_sfu.ready_chance        = 70;
+    u_sfu.valid_chance        = 70;
+    u_sfu.latency_min         = 1;
+    u_sfu.latency_max         = 12;
+    u_issue.gen_on            = 1;
+  endtask
+
+  task automatic power_up();
+    rst_n      = 1'b0;
+    ring_rst_n = 1'b0;
+    step(60);
+    @(posedge ring_clk);
+    #(RING_DRIVE);
+    ring_rst_n = 1'b1;
+    @(posedge clk);
+    #(DRIVE_EARLY);
+    rst_n = 1'b1;
+    step(8);
+    u_ring.idle(4);
+  endtask
+
+  // Writes of every register through the SFU port
+  task automatic preload(input int warp_low, input int warp_high);
+    for (int warp = warp_low; warp <= warp_high; warp++)
+      for (int register = 0; register < REGS; register++)
+        u_sfu.push_direct({4'(warp), 6'(register)}, random_data(), 0);
+    wait_until_quiet(20000, "preload");
+    step(40);
+  endtask
+
+  // Consecutive SFU writes go to rotating banks of an idle block. Every bank
+  // has a free entry, so the skid buffer empties in the cycle after each
+  // transfer, and sfw_ready is low in exactly that cycle.
+  task automatic sfu_write_stream(input int writes);
+    int refused, first, last;
+    refused = 0;
+    for (int i = 0; i < RF_SIZE; i++) refused -= sfw_refused[i];
+    first = cycle;
+    for (int i = 0; i < writes; i++)
+      u_sfu.push_direct({4'(i / REGS), 6'(i % REGS)}, random_data(), 0);
+    wait_until_quiet(20000, "SFU write stream");
+    last = sfw_at[10'(writes - 1)];
+    for (int i = 0; i < RF_SIZE; i++) refused += sfw_refused[i];
+    $display("CASE %0d SFU writes to rotating banks: taken in %0d cycles, sfw_ready low in %0d", writes,
+             last - first, refused);
+    check(refused == writes - 1,
+          $sformatf("sfw_ready low in %0d cycles of %0d SFU writes to rotating banks of an idle block, expected one a write",
+                    refused, writes));
+    check(last - first <= 2 * writes,
+          $sformatf("%0d SFU writes to an idle block took %0d cycles, more than two a write", writes, last - first));
+    step(40);
+  endtask
+
+  task automatic reload_unknown();
+    for (int i = 0; i < RF_SIZE; i++)
+      if (!u_ref.rf_known[i]) u_sfu.push_direct(10'(i), random_data(), 0);
+    wait_until_quiet(20000, "reload");
+    step(40);
+  endtask
+
+  // Reads of every register, each op rewriting its first source
+  task automatic audit();
+    op_t queued;
+    int  ticket;
+    for (int warp = 0; warp < WARPS; warp++)
+      for (int register = 0; register < REGS; register += 3)
+        enqueue(fp_op(warp, register, register, register + 1, (register + 2 < REGS) ? register + 2 : -1),
+                queued, ticket);
+    wait_until_quiet(20000, "audit");
+    step(40);
+  endtask
+
+  task automatic measure_rate(input int warmup, input int window, output real rate);
+    int start;
+    step(warmup);
+    start = u_ref.fp_dispatches;
+    step(window);
+    rate = real'(u_ref.fp_dispatches - start) / real'(window);
+  endtask
+
+  task automatic finish_run();
+    drain("end of run");
+    audit();
+    check_status("end of run");
+    $display("bench: %0d issued (%0d FP, %0d SFU), %0d FP and %0d SFU dispatches, %0d operands checked, %0d unknown, %0d zero",
+             u_issue.issued, u_issue.issued_fp, u_issue.issued_sfu, u_ref.fp_dispatches, u_ref.sfu_transfers,
+             u_ref.checked_operands, u_ref.unchecked_operands, u_ref.zero_operands);
+    $display("bench: issue to dispatch %0d to %0d cycles, %0d FP and %0d SFU issues in the cycle of their producer's writeback, %0d load-return words",
+             u_ref.min_latency, u_ref.max_latency, u_issue.same_cycle_fp, u_issue.same_cycle_sfu, u_ref.l1_words);
+    step(20);
+    if (total_errors() != 0) end_fail("mismatch");
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  // =========================================================================
+  // Configuration helpers
+  // =========================================================================
+
+  task automatic set_write_policy(input int threshold, input int wait_cycles, input int sfu_wait);
+    reg_write(ADDR_WR_THRESHOLD, 16'(threshold));
+    reg_write(ADDR_WR_WAIT, 16'(wait_cycles));
+    reg_write(ADDR_SFU_WAIT, 16'(sfu_wait));
+  endtask
+
+  task automatic core_reset_cycles(output int cycles);
+    cycles = CORE_RESET_CYCLES;
+    if (real'(cycles) * clk_period < 30.0) cycles = int'(30.0 / clk_period) + 1;
+  endtask
+
+  // Release the core reset with an operation and an SFU write waiting, and
+  // check that both are taken within four cycles
+  task automatic release_core_with_traffic(input string what);
+    op_t queued;
+    int  ticket;
+    int  warp;
+    warp = 15;
+    u_issue.gen_on   = 0;
+    u_issue.offering = 1'b0;
+    enqueue(fp_op(warp, in_bank(warp, 3, 9), in_bank(warp, 0, 9), in_bank(warp, 1, 9), in_bank(warp, 2, 9)),
+            queued, ticket);
+    u_sfu.push_direct({4'(warp), 6'(in_bank(warp, 3, 10))}, random_data(), 0);
+    first_issue_after_release = -1;
+    first_sfw_after_release   = -1;
+    @(posedge clk);
+    #(DRIVE_EARLY);
+    rst_n = 1'b1;
+    step(12);
+    check(first_issue_after_release > core_release && first_issue_after_release <= core_release + 4,
+          $sformatf("%s: the waiting operation was taken in cycle %0d, the reset ended in cycle %0d",
+                    what, first_issue_after_release, core_release));
+    check(first_sfw_after_release > core_release && first_sfw_after_release <= core_release + 4,
+          $sformatf("%s: the waiting SFU write was taken in cycle %0d, the reset ended in cycle %0d",
+                    what, first_sfw_after_release, core_release));
+  endtask
+
+  task automatic wait_fp_busy();
+    int waited;
+    waited = 0;
+    do begin
+      @(posedge clk);
+      #(0.005);
+      waited++;
+    end while (!(fpd_valid === 1'b1 && u_fp.in_flight > 0) && waited < 5000);
+    check(waited < 5000, "no FP dispatch to reset against");
+  endtask
+
+  // =========================================================================
+  // Workload and throughput
+  // =========================================================================
+
+  task automatic run_workload(input int two);
+    real rate;
+    real start_ns, end_ns;
+    preload(0, WARPS - 1);
+    if (two != 0) begin
+      reg_write(ADDR_COLL_EN, 16'h0003);
+      reg_expect(ADDR_COLL_EN, 16'h0003, "two collectors");
+    end else begin
+      reg_write(ADDR_COLL_EN, 16'h000F);
+      reg_expect(ADDR_COLL_EN, 16'h000F, "four collectors");
+    end
+    traffic_defaults();
+    l1_chance      = 40;
+    u_issue.gen_on = 1;
+    step(300);
+    start_ns = $realtime;
+    measure_rate(0, 4000, rate);
+    end_ns = $realtime;
+    u_issue.gen_on = 0;
+    l1_chance      = 0;
+    $display("bench: %0d operations issued in the cycle of their producer's writeback", u_issue.same_cycle_fp);
+    if (two != 0) begin
+      $display("FIGURE fma_rate_two %0.3f", rate);
+    end else begin
+      $display("FIGURE fma_rate %0.3f", rate);
+      $display("FIGURE workload_window_start_ns %0.1f", start_ns);
+      $display("FIGURE workload_window_end_ns %0.1f", end_ns);
+    end
+  endtask
+
+  task automatic run_peak();
+    real rate;
+    logic [15:0] value;
+    preload(0, WARPS - 1);
+    clear_counters();
+    traffic_defaults();
+    u_issue.gen_mode = 1;
+    u_issue.gen_on   = 1;
+    measure_rate(200, 2000, rate);
+    $display("FIGURE peak_rate %0.3f", rate);
+    drain("rotating banks");
+    for (int bank = 0; bank < 4; bank++) begin
+      reg_read(ADDR_CONFLICT0 + 8'(bank), value);
+      $display("bench: rotating banks, CONFLICT%0d %0d", bank, value);
+    end
+    traffic_defaults();
+    u_issue.gen_mode = 2;
+    u_issue.gen_on   = 1;
+    measure_rate(200, 2000, rate);
+    $display("FIGURE single_bank_dest_rate %0.3f", rate);
+    drain("one destination bank");
+    traffic_defaults();
+  endtask
+
+  // =========================================================================
+  // Latency
+  // =========================================================================
+
+  task automatic run_latency();
+    op_t queued, producer, consumer;
+    int  issued_at, dispatched_at, ticket, consumer_ticket, written_at;
+    logic [15:0] value;
+    sfu_write_stream(RF_SIZE);
+    clear_counters();
+
+    run_op(fp_op(0, 3, 0, 1, 2), queued, issued_at, dispatched_at);
+    $display("FIGURE issue_to_dispatch_cycles %0d", dispatched_at - issued_at);
+    check(dispatched_at - issued_at == PIPE_CYCLES,
+          $sformatf("idle FP issue to dispatch took %0d cycles", dispatched_at - issued_at));
+
+    run_op(sfu_op(1, 9, 4), queued, issued_at, dispatched_at);
+    $display("CASE idle SFU issue to dispatch: %0d cycles", dispatched_at - issued_at);
+    check(dispatched_at - issued_at == PIPE_CYCLES,
+          $sformatf("idle SFU issue to dispatch took %0d cycles", dispatched_at - issued_at));
+
+    // sfd_valid does not wait for sfd_ready, and holds until the transfer
+    u_sfu.ready_chance = 0;
+    run_op(sfu_op(1, 10, 4), queued, issued_at, dispatched_at);
+    check(dispatched_at - issued_at == PIPE_CYCLES,
+          $sformatf("SFU dispatch with sfd_ready low took %0d cycles", dispatched_at - issued_at));
+    step(12);
+    check(sfd_valid === 1'b1 && sfd_ctl === sfu_control(queued), "sfd_valid did not hold while sfd_ready was low");
+    u_sfu.ready_chance = 100;
+    step(4);
+    check(sfd_valid === 1'b0, "sfd_valid still high after the transfer");
+    $display("CASE SFU dispatch held 12 cycles by sfd_ready");
+
+    run_op(fp_op(0, 7, 5, 5, 6), queued, issued_at, dispatched_at);
+    $display("CASE repeated source r5 x r5 + r6: %0d cycles", dispatched_at - issued_at);
+    check(dispatched_at - issued_at == PIPE_CYCLES,
+          $sformatf("r5 x r5 + r6 took %0d cycles", dispatched_at - issued_at));
+
+    run_op(fp_op(0, 11, 5, 5, 5), queued, issued_at, dispatched_at);
+    $display("CASE one source in all three slots: %0d cycles", dispatched_at - issued_at);
+    check(dispatched_at - issued_at == PIPE_CYCLES,
+          $sformatf("r5 x r5 + r5 took %0d cycles", dispatched_at - issued_at));
+
+    run_op(fp_op(3, 40, -1, in_bank(3, 2, 4), -1), queued, issued_at, dispatched_at);
+    check(dispatched_at - issued_at == PIPE_CYCLES,
+          $sformatf("single source B took %0d cycles", dispatched_at - issued_at));
+
+    // Bank conflicts
+    drain("latency");
+    run_op(fp_op(2, in_bank(2, 3, 1), in_bank(2, 0, 0), in_bank(2, 0, 1), in_bank(2, 1, 0)),
+           queued, issued_at, dispatched_at);
+    $display("CASE two sources in one bank: %0d cycles", dispatched_at - issued_at);
+    check(dispatched_at - issued_at == PIPE_CYCLES + 1,
+          $sformatf("two sources in one bank took %0d cycles", dispatched_at - issued_at));
+    run_op(fp_op(5, in_bank(5, 0, 2), in_bank(5, 1, 0), in_bank(5, 1, 1), in_bank(5, 1, 2)),
+           queued, issued_at, dispatched_at);
+    $display("CASE three sources in one bank: %0d cycles", dispatched_at - issued_at);
+    check(dispatched_at - issued_at == PIPE_CYCLES + 2,
+          $sformatf("three sources in one bank took %0d cycles", dispatched_at - issued_at));
+    drain("conflict");
+
+    // Writeback to capture, FP producer
+    enqueue(fp_op(1, 8, 0, 1, 2), producer, ticket);
+    enqueue(fp_op(1, 20, 8, -1, -1), consumer, consumer_ticket);
+    wait_issued(consumer_ticket, issued_at);
+    wait_fp_dispatch(consumer, dispatched_at);
+    written_at = fpw_at[{4'd1, 6'd8}];
+    check(written_at == issued_at,
+          $sformatf("dependent op issued in cycle %0d, its producer's writeback was in cycle %0d", issued_at, written_at));
+    $display("FIGURE writeback_to_capture_cycles %0d", dispatched_at - written_at - 1);
+    check(dispatched_at - written_at - 1 >= 3 && dispatched_at - written_at - 1 <= 4,
+          $sformatf("FP writeback to capture took %0d cycles", dispatched_at - written_at - 1));
+
+    // Writeback to capture, SFU producer
+    u_sfu.latency_min = 3;
+    u_sfu.latency_max = 3;
+    enqueue(sfu_op(2, 8, 1), producer, ticket);
+    enqueue(fp_op(2, 21, 8, -1, -1), consumer, consumer_ticket);
+    wait_issued(consumer_ticket, issued_at);
+    wait_fp_dispatch(consumer, dispatched_at);
+    written_at = sfw_at[{4'd2, 6'd8}];
+    check(written_at == issued_at,
+          $sformatf("dependent op issued in cycle %0d, its SFU producer's writeback was in cycle %0d", issued_at, written_at));
+    $display("CASE SFU writeback to capture: %0d cycles", dispatched_at - written_at - 1);
+    check(dispatched_at - written_at - 1 >= 3 && dispatched_at - written_at - 1 <= 4,
+          $sformatf("SFU writeback to capture took %0d cycles", dispatched_at - written_at - 1));
+    traffic_defaults();
+
+    // A reader a few cycles after the write, while it is on its way
+    for (int gap = 1; gap <= 6; gap++) begin
+      enqueue(fp_op(6, 30 + gap, 0, 1, 2), producer, ticket);
+      wait_issued(ticket, issued_at);
+      while (fpw_at[{4'd6, 6'(30 + gap)}] < issued_at) step(1);
+      step(gap);
+      run_op(fp_op(6, 50 + gap, 30 + gap, -1, 30 + gap), queued, issued_at, dispatched_at);
+      $display("CASE reader %0d cycles after the writeback: issue to dispatch %0d cycles", gap, dispatched_at - issued_at);
+    end
+    drain("latency");
+  endtask
+
+  // =========================================================================
+  // Mixed traffic
+  // =========================================================================
+
+  task automatic run_mixed();
+    preload(0, WARPS - 1);
+    mixed_traffic(3, 15);
+    l1_chance = 50;
+    step(5000);
+    mixed_traffic(WARPS - 1, REGS - 1);
+    u_issue.gen_dep_chance = 50;
+    u_sfu.latency_max      = 30;
+    step(3000);
+    u_issue.gen_on = 0;
+    l1_chance      = 0;
+    drain("mixed");
+    $display("bench: mixed traffic, %0d SFU results refused by sfw_ready", u_issue.held_by_sfw_ready);
+  endtask
+
+  // =========================================================================
+  // Register ring
+  // =========================================================================
+
+  task automatic run_ring();
+    logic [15:0] value;
+    logic [31:0] frame;
+    int          kind, start, first, got;
+    op_t         queued;
+    int          issued_at, dispatched_at;
+    logic [7:0]  unlisted [8];
+
+    check_reset_values("reset values");
+
+    // Read-only and unlisted registers
+    reg_write(ADDR_ID, 16'h0000);
+    reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
+    unlisted = '{8'h06, 8'h07, 8'h0C, 8'h0F, 8'h10, 8'h41, 8'h85, 8'hFF};
+    foreach (unlisted[i]) begin
+      reg_write(unlisted[i], 16'hFFFF);
+      reg_expect(unlisted[i], 16'h0000, "unlisted address");
+    end
+    check_reset_values("after writes of unlisted addresses");
+
+    // Writable fields
+    reg_write(ADDR_COLL_EN, 16'hFFFF);
+    reg_expect(ADDR_COLL_EN, COLL_EN_ALL, "COLL_EN all ones");
+    reg_write(ADDR_COLL_EN, 16'hFFF5);
+    reg_expect(ADDR_COLL_EN, 16'hFFF5 & COLL_EN_ALL, "COLL_EN 5");
+    reg_write(ADDR_COLL_EN, 16'h00EA);
+    reg_expect(ADDR_COLL_EN, 16'h00EA & COLL_EN_ALL, "COLL_EN A");
+    reg_write(ADDR_COLL_EN, 16'h0000);
+    reg_expect(ADDR_COLL_EN, 16'h0000, "COLL_EN 0");
+    reg_write(ADDR_COLL_EN, COLL_EN_ALL);
+    for (int field = 0; field < 3; field++) begin
+      logic [7:0]  address;
+      logic [15:0] mask;
+      address = ADDR_WR_THRESHOLD + 8'(field);
+      mask    = (field == 0) ? 16'h0003 : 16'h000F;
+      reg_write(address, 16'hFFFF);
+      reg_expect(address, mask, "all ones");
+      reg_write(address, 16'hA5A5);
+      reg_expect(address, 16'hA5A5 & mask, "pattern A5A5");
+      reg_write(address, 16'h5A5A);
+      reg_expect(address, 16'h5A5A & mask, "pattern 5A5A");
+      reg_write(address, 16'h0000);
+      reg_expect(address, 16'h0000, "zero");
+    end
+    reg_expect(ADDR_COLL_EN, COLL_EN_ALL, "COLL_EN restored");
+    reg_write(ADDR_WR_THRESHOLD, 16'd2);
+    reg_write(ADDR_WR_WAIT, 16'd4);
+    reg_write(ADDR_SFU_WAIT, 16'd8);
+    reg_write(ADDR_STATUS, 16'hFFFF);
+    reg_expect(ADDR_STATUS, 16'h0000, "STATUS after a write");
+
+    // Conflict counters, one bank at a time. An op with three sources in
+    // three banks leaves nothing ungranted. An op with two sources in a bank
+    // followed by an op with one source there leaves the younger op's read
+    // ungranted in one cycle, and the older op's second read in one more if
+    // each source counts as a request of its own.
+    preload(0, WARPS - 1);
+    clear_counters();
+    for (int bank = 0; bank < 4; bank++) reg_expect(ADDR_CONFLICT0 + 8'(bank), 16'd0, "cleared counter");
+    run_op(fp_op(7, in_bank(7, 3, 12), in_bank(7, 0, 3), in_bank(7, 1, 3), in_bank(7, 2, 3)),
+           queued, issued_at, dispatched_at);
+    drain("counter");
+    for (int bank = 0; bank < 4; bank++) reg_expect(ADDR_CONFLICT0 + 8'(bank), 16'd0, "no conflict");
+    for (int bank = 0; bank < 4; bank++) begin
+      op_t         older, younger;
+      int          ticket;
+      logic [15:0] counted;
+      enqueue(fp_op(7, in_bank(7, bank ^ 2, 12), in_bank(7, bank, 5), in_bank(7, bank, 6), -1), older, ticket);
+      enqueue(fp_op(8, in_bank(8, bank ^ 2, 12), -1, in_bank(8, bank, 7), -1), younger, ticket);
+      drain("counter");
+      for (int other = 0; other < 4; other++) begin
+        reg_read(ADDR_CONFLICT0 + 8'(other), value);
+        if (other == bank) counted = value;
+        if (other == bank)
+          check(value == 16'd1 || value == 16'd2,
+                $sformatf("CONFLICT%0d is %0d after two collectors met in the bank", other, value));
+        else
+          check(value == 16'd0, $sformatf("CONFLICT%0d is %0d after a conflict in bank %0d", other, value, bank));
+      end
+      $display("CASE conflict in bank %0d: counted %0d", bank, counted);
+      reg_write(ADDR_CONFLICT0 + 8'(bank), 16'(bank));
+      reg_expect(ADDR_CONFLICT0 + 8'(bank), 16'd0, "counter cleared by a write");
+    end
+
+    // Frames for other nodes and responses pass through
+    u_ring.forward({2'b00, 6'd0}, 8'h01, 16'h1234);
+    u_ring.forward({2'b01, 6'd2}, 8'h02, 16'hBEEF);
+    u_ring.forward({2'b00, 6'd63}, 8'h00, 16'h0000);
+    u_ring.forward({2'b10, RING_NODE}, 8'h00, ID_VALUE);
+    u_ring.forward({2'b11, RING_NODE}, 8'h03, 16'h0007);
+    u_ring.forward({2'b11, 6'd5}, 8'h05, 16'hFFFF);
+    reg_expect(ADDR_WR_WAIT, 16'd4, "after forwarded frames");
+
+    // A request while an access is in progress comes back unchanged. The
+    // core clock is stopped to hold the first access open.
+    @(posedge clk);
+    clk_pause = 1'b1;
+    u_ring.busy++;
+    u_ring.send_frame({2'b01, RING_NODE}, ADDR_WR_WAIT, 16'h0009, start);
+    u_ring.idle(3);
+    u_ring.send_frame({2'b00, RING_NODE}, ADDR_ID, 16'h5555, start);
+    u_ring.collect(8, frame, first, got);
+    check(got == 4 && first == start + 1 && frame == {16'h5555, ADDR_ID, 2'b00, RING_NODE},
+          $sformatf("request during an access: %0d bytes %h, %0d cycles after it was sent", got, frame, first - start));
+    u_ring.idle(10);
+    check(u_ring.seen_tail == u_ring.seen_head, "response sent while the core clock was stopped");
+    clk_pause = 1'b0;
+    u_ring.collect(40, frame, first, got);
+    check(got == 4 && frame == {16'h0009, ADDR_WR_WAIT, 2'b11, RING_NODE},
+          $sformatf("response of the held access: %0d bytes %h", got, frame));
+    u_ring.busy--;
+    reg_expect(ADDR_WR_WAIT, 16'd9, "held write");
+    $display("CASE request while busy: returned unchanged");
+
+    // A frame that arrives while the node sends a response is dropped
+    u_ring.busy++;
+    u_ring.clear_seen();
+    u_ring.send_frame({2'b00, RING_NODE}, ADDR_ID, 16'h0000, start);
+    while (u_ring.seen_tail == u_ring.seen_head) u_ring.idle(1);
+    u_ring.send_frame({2'b01, 6'd5}, 8'h22, 16'h3333, start);
+    u_ring.idle(8);
+    u_ring.collect(4, frame, first, got);
+    check(got == 4 && frame == {ID_VALUE, ADDR_ID, 2'b10, RING_NODE},
+          $sformatf("response with a frame behind it: %0d bytes %h", got, frame));
+    check(u_ring.seen_tail == u_ring.seen_head, "frame that arrived during a response was not dropped");
+    u_ring.clear_seen();
+    u_ring.busy--;
+    $display("CASE frame during a response: dropped");
+    reg_write(ADDR_WR_WAIT, 16'd4);
+
+    // Counters saturate: bank 2 is asked for reads in nearly every cycle
+    clear_counters();
+    traffic_defaults();
+    u_issue.gen_mode = 3;
+    u_issue.gen_bank = 2;
+    u_issue.gen_on   = 1;
+    step(70000);
+    u_issue.gen_on = 0;
+    drain("saturation");
+    reg_expect(ADDR_CONFLICT0 + 8'd2, 16'hFFFF, "saturated counter");
+    reg_expect(ADDR_CONFLICT0 + 8'd2, 16'hFFFF, "saturated counter read again");
+    reg_write(ADDR_CONFLICT0 + 8'd2, 16'h0000);
+    reg_expect(ADDR_CONFLICT0 + 8'd2, 16'h0000, "saturated counter cleared");
+    traffic_defaults();
+  endtask
+
+  // =========================================================================
+  // Resets
+  // =========================================================================
+
+  // One ring write with the ring reset asserted at a given offset from the
+  // first byte of the request, then a read four cycles after the release
+  task automatic ring_reset_during_write(input int offset, input int response_end, inout logic [15:0] current);
+    logic [15:0] written, value;
+    logic [31:0] expected;
+    logic [31:0] frame;
+    int          first, got, finish;
+    written  = 16'((current + 5) & 16'h000F);
+    expected = {written, ADDR_SFU_WAIT, 2'b11, RING_NODE};
+    u_ring.busy++;
+    u_ring.driving++;
+    u_ring.clear_seen();
+    finish = offset + RING_RESET_CYCLES;
+    for (int j = (offset < 0) ? offset : 0; j <= finish; j++) begin
+      @(posedge ring_clk);
+      #(RING_DRIVE);
+      u_ring.ring_in_valid = (j >= 0 && j <= 3);
+      case (j)
+        0: u_ring.ring_in_data = {2'b01, RING_NODE};
+        1: u_ring.ring_in_data = ADDR_SFU_WAIT;
+        2: u_ring.ring_in_data = written[7:0];
+        3: u_ring.ring_in_data = written[15:8];
+        default: u_ring.ring_in_data = 8'($urandom());
+      endcase
+      if (j == offset) ring_rst_n = 1'b0;
+      if (j == finish) ring_rst_n = 1'b1;
+    end
+    u_ring.driving--;
+    got = 0;
+    frame = '0;
+    while (u_ring.seen_head != u_ring.seen_tail) begin
+      if (got < 4) frame[got*8 +: 8] = u_ring.seen_byte[u_ring.seen_head % 256];
+      u_ring.seen_head++;
+      got++;
+    end
+    for (int i = 0; i < 4; i++)
+      if (i < got && frame[i*8 +: 8] != expected[i*8 +: 8])
+        check(1'b0, $sformatf("ring reset at offset %0d: response byte %0d is %h, expected %h",
+                              offset, i, frame[i*8 +: 8], expected[i*8 +: 8]));
+    check(got <= 4, $sformatf("ring reset at offset %0d: %0d bytes before the reset", offset, got));
+    if (offset > response_end) check(got == 4, $sformatf("ring reset at offset %0d: response cut short", offset));
+    u_ring.busy--;
+    u_ring.idle(3);
+    reg_read(ADDR_SFU_WAIT, value);
+    if (offset < 0)
+      check(value == current, $sformatf("ring reset at offset %0d: SFU_WAIT %h, the request should be lost", offset, value));
+    else if (got > 0)
+      check(value == written, $sformatf("ring reset at offset %0d: SFU_WAIT %h after a response", offset, value));
+    else
+      check(value == current || value == written,
+            $sformatf("ring reset at offset %0d: SFU_WAIT %h is neither %h nor %h", offset, value, current, written));
+    $display("CASE ring reset at offset %0d of a write: %0d response bytes, access %s", offset, got,
+             (value == written) ? "done" : "lost");
+    current = value;
+  endtask
+
+  task automatic run_resets();
+    int          cycles, start, first, got, kind, response_end;
+    logic [15:0] value, current;
+    logic [31:0] frame;
+    op_t         queued;
+    int          ticket;
+
+    core_reset_cycles(cycles);
+    preload(0, WARPS - 1);
+
+    // Core reset in mid-traffic, at a cycle with fpd_valid high
+    set_write_policy(1, 6, 3);
+    reg_write(ADDR_COLL_EN, 16'h0007);
+    mixed_traffic(11, REGS - 1);
+    l1_chance         = 50;
+    u_fp.reset_noise  = 1;
+    step(400);
+    wait_fp_busy();
+    $display("CASE core reset in mid-traffic: fpd_valid high, %0d FP results and %0d operations outstanding",
+             u_fp.in_flight, block_ops);
+    rst_n = 1'b0;
+    u_issue.gen_on = 0;
+    step(cycles - 1);
+    release_core_with_traffic("core reset in mid-traffic");
+    u_fp.reset_noise = 0;
+    drain("after core reset");
+    check_reset_values("after core reset");
+    reload_unknown();
+    mixed_traffic(WARPS - 1, REGS - 1);
+    step(1500);
+    drain("traffic after core reset");
+
+    // Core reset with every bank holding FP reservations
+    traffic_defaults();
+    u_issue.gen_mode      = 1;
+    u_issue.gen_warp_high = 11;
+    u_issue.gen_on        = 1;
+    step(300);
+    wait_fp_busy();
+    $display("CASE core reset with reservations in every bank: %0d FP results outstanding", u_fp.in_flight);
+    rst_n = 1'b0;
+    u_issue.gen_on = 0;
+    step(cycles - 1);
+    release_core_with_traffic("core reset with reservations");
+    drain("after reset with reservations");
+    reload_unknown();
+    u_issue.gen_on = 1;
+    step(600);
+    drain("every bank after reset");
+
+    // Ring reset alone in mid-access, swept over every cycle of one access
+    reg_write(ADDR_WR_WAIT, 16'd9);
+    reg_read(ADDR_SFU_WAIT, current);
+    u_ring.busy++;
+    u_ring.clear_seen();
+    u_ring.send_frame({2'b01, RING_NODE}, ADDR_SFU_WAIT, 16'h0003, start);
+    u_ring.collect(40, frame, first, got);
+    u_ring.busy--;
+    current      = 16'h0003;
+    response_end = first + 3 - start;
+    $display("CASE ring write: response from cycle %0d to %0d after the request", first - start, response_end);
+    mixed_traffic(WARPS - 1, REGS - 1);
+    for (int offset = -1; offset <= response_end + 1; offset++)
+      ring_reset_during_write(offset, response_end, current);
+    u_issue.gen_on = 0;
+    drain("traffic during ring resets");
+    reg_expect(ADDR_WR_WAIT, 16'd9, "configuration kept through ring resets");
+
+    // Frames during a ring reset are ignored
+    @(posedge ring_clk);
+    #(RING_DRIVE);
+    ring_rst_n = 1'b0;
+    u_ring.idle(4);
+    u_ring.busy++;
+    u_ring.send_frame({2'b01, RING_NODE}, ADDR_WR_WAIT, 16'h000D, start);
+    u_ring.send_frame({2'b00, 6'd3}, ADDR_WR_WAIT, 16'h000D, start);
+    u_ring.busy--;
+    ring_rst_n = 1'b1;
+    u_ring.idle(4);
+    reg_expect(ADDR_WR_WAIT, 16'd9, "frame sent during a ring reset");
+
+    // A long core reset: requests are returned unchanged
+    rst_n = 1'b0;
+    u_ring.idle(10);
+    ring_access(1'b0, RING_NODE, ADDR_WR_WAIT, 16'h7777, kind, value);
+    check(kind == KIND_RETURNED, $sformatf("request during a core reset: outcome %0d, not returned", kind));
+    release_core_with_traffic("long core reset");
+    u_ring.idle(5);
+    reg_expect(ADDR_WR_WAIT, 16'd4, "WR_WAIT after a core reset");
+
+    // Core reset at each cycle of a ring access: the access is answered or
+    // returned, and the configuration is back at its reset value. Reads
+    // carry data that no answer can hold, so a returned read is told apart.
+    for (int offset = 0; offset < 16; offset++) begin
+      logic read;
+      read = offset[0];
+      reg_write(ADDR_WR_WAIT, 16'd11);
+      fork
+        ring_access(!read, RING_NODE, ADDR_WR_WAIT, read ? 16'h7777 : 16'h000C, kind, value);
+        begin
+          u_ring.idle(1);
+          repeat (offset / 2) @(posedge ring_clk);
+          @(posedge clk);
+          #(DRIVE_EARLY);
+          rst_n = 1'b0;
+          step(cycles - 1);
+          release_core_with_traffic("core reset during a ring access");
+        end
+      join
+      check(kind == KIND_RESPONSE || kind == KIND_RETURNED || kind == KIND_LATE,
+            $sformatf("core reset at ring cycle %0d of an access: outcome %0d", offset / 2, kind));
+      if (kind == KIND_RESPONSE && read)
+        check(value == 16'd11 || value == 16'd4, $sformatf("read answered with %h during a core reset", value));
+      if (kind == KIND_RESPONSE && !read)
+        check(value == 16'h000C, "response data of a write during a core reset");
+      u_ring.idle(6);
+      reg_expect(ADDR_WR_WAIT, 16'd4, "WR_WAIT after a core reset during an access");
+      $display("CASE core reset at ring cycle %0d of a %s: %s", offset / 2, read ? "read" : "write",
+               (kind == KIND_RESPONSE) ? "answered" : (kind == KIND_RETURNED) ? "returned at once" : "returned later");
+      drain("core reset during a ring access");
+    end
+
+    // Both resets together in mid-traffic and mid-access, released in
+    // either order
+    for (int order = 0; order < 2; order++) begin
+      logic [31:0] request, response;
+      reload_unknown();
+      reg_write(ADDR_WR_WAIT, 16'd7);
+      mixed_traffic(11, REGS - 1);
+      step(300);
+      wait_fp_busy();
+      request  = {16'h000E, ADDR_WR_WAIT, 2'b01, RING_NODE};
+      response = request | 32'h80;
+      u_ring.busy++;
+      u_ring.driving++;
+      u_ring.clear_seen();
+      for (int j = 0; j <= 4; j++) begin
+        @(posedge ring_clk);
+        #(RING_DRIVE);
+        u_ring.ring_in_valid = (j <= 3);
+        u_ring.ring_in_data  = (j <= 3) ? request[j*8 +: 8] : 8'($urandom());
+        if (j == 2) begin
+          @(posedge clk);
+          #(DRIVE_EARLY);
+          rst_n          = 1'b0;
+          ring_rst_n     = 1'b0;
+          u_issue.gen_on = 0;
+        end
+      end
+      u_ring.driving--;
+      u_ring.idle(5);
+      if (order == 0) begin
+        release_core_with_traffic("both resets, core released first");
+        u_ring.idle(2);
+        @(posedge ring_clk);
+        #(RING_DRIVE);
+        ring_rst_n = 1'b1;
+        u_ring.idle(3);
+      end else begin
+        @(posedge ring_clk);
+        #(RING_DRIVE);
+        ring_rst_n = 1'b1;
+        release_core_with_traffic("both resets, ring released first");
+        u_ring.idle(2);
+      end
+      got = 0;
+      while (u_ring.seen_head != u_ring.seen_tail) begin
+        check(got < 4 && u_ring.seen_byte[u_ring.seen_head % 256] == response[got*8 +: 8],
+              "bytes on ring_out around both resets are not the response of the request");
+        u_ring.seen_head++;
+        got++;
+      end
+      u_ring.busy--;
+      ring_access(1'b0, RING_NODE, ADDR_WR_WAIT, 16'h0000, kind, value);
+      check(kind == KIND_RESPONSE && value == 16'd4,
+            $sformatf("first request after both resets: outcome %0d, value %h", kind, value));
+      $display("CASE both resets together, %s released first, %0d response bytes before the reset",
+               (order == 0) ? "core" : "ring", got);
+      drain("after both resets");
+    end
+
+    reload_unknown();
+    mixed_traffic(WARPS - 1, REGS - 1);
+    step(1000);
+    drain("after resets");
+  endtask
+
+  // =========================================================================
+  // Hazards
+  // =========================================================================
+
+  task automatic hold_sfu(input int hold);
+    u_sfu.hold_results = hold;
+  endtask
+
+  // The cycle of an op's dispatch, FP or SFU
+  task automatic dispatch_of(input op_t op, output int at);
+    if (op.unit) wait_sfu_dispatch(op, at);
+    else         wait_fp_dispatch(op, at);
+  endtask
+
+  task automatic run_hazards();
+    op_t  f0a, f0b, f1, f2, x, x2, y, z, held, reader;
+    int   ticket, ticket_y, ticket_z, at, at_a, at_b, issued_at, refused;
+    int   dispatched_f1, dispatched_f2;
+    logic [9:0] r8, target;
+
+    preload(0, WARPS - 1);
+    traffic_defaults();
+    r8 = {4'd0, 6'd8};
+
+    // R2: a collector whose destination bank has no free entry is skipped
+    enqueue(fp_op(0, in_bank(0, 0, 3), in_bank(0, 1, 0), in_bank(0, 2, 0), in_bank(0, 3, 0)), f0a, ticket);
+    enqueue(fp_op(0, in_bank(0, 0, 4), in_bank(0, 1, 1), in_bank(0, 2, 1), in_bank(0, 3, 1)), f0b, ticket);
+    enqueue(fp_op(0, in_bank(0, 0, 5), in_bank(0, 1, 2), in_bank(0, 2, 2), in_bank(0, 3, 2)), f1, ticket);
+    enqueue(fp_op(0, in_bank(0, 1, 6), in_bank(0, 2, 3), in_bank(0, 3, 3), -1), f2, ticket);
+    wait_fp_dispatch(f1, dispatched_f1);
+    wait_fp_dispatch(f2, dispatched_f2);
+    $display("CASE R2 blocked destination bank: younger op dispatched in cycle %0d, blocked op in cycle %0d",
+             dispatched_f2, dispatched_f1);
+    check(dispatched_f2 < dispatched_f1, "R2: a ready collector waited behind one whose bank had no entry");
+    drain("R2");
+
+    // R3 and (c): a reader waits while the SFU result it needs is refused
+    hold_sfu(1);
+    enqueue(sfu_op(0, 8, 9), x, ticket);
+    dispatch_of(x, at);
+    step(4);
+    enqueue(fp_op(0, in_bank(0, 0, 3), in_bank(0, 1, 0), in_bank(0, 2, 0), in_bank(0, 3, 0)), f0a, ticket);
+    enqueue(fp_op(0, in_bank(0, 0, 4), in_bank(0, 1, 1), in_bank(0, 2, 1), in_bank(0, 3, 1)), f0b, ticket);
+    enqueue(fp_op(0, 11, 8, 10, -1), y, ticket_y);
+    refused = u_issue.held_by_sfw_ready;
+    wait_fp_dispatch(f0a, at);
+    u_sfu.push_direct({4'd0, 6'(in_bank(0, 0, 5))}, random_data(), cycle);
+    step(1);
+    hold_sfu(0);
+    wait_issued(ticket_y, issued_at);
+    wait_fp_dispatch(y, at);
+    $display("CASE R3 sfw_ready low under a dependent op: reader waited %0d cycles on a refused result, issued in the cycle of the transfer (%0d, %0d)",
+             u_issue.held_by_sfw_ready - refused, issued_at, sfw_at[r8]);
+    check(u_issue.held_by_sfw_ready > refused, "R3: the SFU result was never refused while the reader waited");
+    check(issued_at == sfw_at[r8], "R3: the reader did not issue in the cycle its SFU result was taken");
+    drain("R3");
+
+    // (c) FP producer, reader issued with fpw_valid
+    enqueue(fp_op(1, 8, 0, 1, 2), f1, ticket);
+    enqueue(fp_op(1, 21, 8, 8, -1), y, ticket_y);
+    wait_issued(ticket_y, issued_at);
+    wait_fp_dispatch(y, at);
+    $display("CASE (c) reader issued with its producer's fpw_valid: writeback %0d, issue %0d, dispatch %0d",
+             fpw_at[{4'd1, 6'd8}], issued_at, at);
+    check(issued_at == fpw_at[{4'd1, 6'd8}], "(c): the reader did not issue in the cycle of fpw_valid");
+    drain("(c)");
+
+    // (a): an SFU result for R8 waits in the skid buffer while an FP op
+    // writing R8 issues; R8 ends with the FP op's value
+    hold_sfu(1);
+    enqueue(sfu_op(0, 8, 9), x, ticket);
+    dispatch_of(x, at);
+    step(4);
+    enqueue(fp_op(0, in_bank(0, 0, 3), in_bank(0, 1, 0), in_bank(0, 2, 0), in_bank(0, 3, 0)), f0a, ticket);
+    enqueue(fp_op(0, in_bank(0, 0, 4), in_bank(0, 1, 1), in_bank(0, 2, 1), in_bank(0, 3, 1)), f0b, ticket);
+    enqueue(fp_op(0, 8, 1, 2, 3), f1, ticket);
+    enqueue(fp_op(0, 13, 8, -1, -1), y, ticket_y);
+    wait_fp_dispatch(f0a, at);
+    u_sfu.results_first = 1;
+    hold_sfu(0);
+    target = {4'd0, 6'(in_bank(0, 0, 6))};
+    refused = sfw_refused[target];
+    u_sfu.push_direct(target, random_data(), cycle + 1);
+    wait_issued(ticket_y, issued_at);
+    wait_fp_dispatch(y, at);
+    wait_fp_dispatch(f1, dispatched_f1);
+    u_sfu.results_first = 0;
+    $display("CASE (a) SFU write of R8 in the skid buffer, FP write of R8 issued: SFU taken %0d, FP dispatch %0d, reader dispatch %0d, later write refused %0d cycles",
+             sfw_at[r8], dispatched_f1, at, sfw_refused[target] - refused);
+    check(sfw_refused[target] > refused, "(a): the skid buffer was never seen full");
+    check(dispatched_f1 > sfw_at[target],
+          $sformatf("(a): the FP write of R8 dispatched in cycle %0d while the SFU write of R8 sat in the skid buffer until %0d",
+                    dispatched_f1, sfw_at[target]));
+    drain("(a)");
+    run_op(fp_op(0, 14, 8, -1, -1), reader, issued_at, at);
+
+    // (b): W1 for R8 waits, an SFU op writing R8 issues, its result W2 is
+    // refused, then a reader of R8 issues; it must get W2
+    set_write_policy(3, 4, 8);
+    hold_sfu(1);
+    enqueue(sfu_op(0, 8, 9), x, ticket);
+    dispatch_of(x, at);
+    step(4);
+    enqueue(fp_op(0, in_bank(0, 0, 3), in_bank(0, 1, 0), in_bank(0, 2, 0), in_bank(0, 3, 0)), f0a, ticket);
+    enqueue(fp_op(0, in_bank(0, 0, 4), in_bank(0, 1, 1), in_bank(0, 2, 1), in_bank(0, 3, 1)), f0b, ticket);
+    enqueue(sfu_op(0, 8, in_bank(0, 1, 5)), x2, ticket);
+    enqueue(fp_op(4, in_bank(4, 1, 1), in_bank(4, 0, 1), in_bank(4, 0, 2), in_bank(4, 0, 3)), z, ticket);
+    enqueue(fp_op(5, in_bank(5, 2, 1), in_bank(5, 0, 1), in_bank(5, 0, 2), in_bank(5, 0, 3)), z, ticket);
+    enqueue(fp_op(0, 15, 8, -1, -1), y, ticket_y);
+    refused = u_issue.held_by_sfw_ready;
+    wait_fp_dispatch(f0a, at);
+    hold_sfu(0);
+    wait_issued(ticket_y, issued_at);
+    wait_fp_dispatch(y, at);
+    $display("CASE (b) two SFU writes of R8, the second refused: reader waited %0d cycles on the refused W2, dispatched %0d cycles after its issue",
+             u_issue.held_by_sfw_ready - refused, at - issued_at);
+    check(u_issue.held_by_sfw_ready > refused, "(b): W2 was never refused while the reader waited");
+    drain("(b)");
+    set_write_policy(2, 4, 8);
+
+    // R4 at the reset write policy: the older write of R is granted before
+    // a newer one arrives, and a reader gets the newer one
+    for (int policy = 0; policy < 2; policy++) begin
+      if (policy == 1) set_write_policy(3, 15, 8);
+      traffic_defaults();
+      u_issue.gen_mode       = 3;
+      u_issue.gen_bank       = 0;
+      u_issue.gen_warp_low   = 4;
+      u_issue.gen_warp_high  = 11;
+      u_issue.gen_background = 1;
+      u_issue.gen_on         = 1;
+      step(50);
+      enqueue(fp_op(0, 8, 1, 2, 3), f1, ticket);
+      enqueue(sfu_op(0, 8, 5), x2, ticket);
+      enqueue(fp_op(0, 13, 8, -1, 8), z, ticket_z);
+      wait_issued(ticket_z, issued_at);
+      u_issue.gen_on = 0;
+      wait_fp_dispatch(z, at);
+      $display("CASE R4 (WR_WAIT %0d): FP write of R8 at %0d, newer SFU write at %0d, reader issued %0d, dispatched %0d cycles later",
+               (policy == 0) ? 4 : 15, fpw_at[r8], sfw_at[r8], issued_at, at - issued_at);
+      drain("R4");
+
+      // R9: two FP writes of one register queued in a busy bank
+      u_issue.gen_on = 1;
+      step(50);
+      enqueue(fp_op(0, 8, 1, 2, 3), f1, ticket);
+      enqueue(fp_op(0, 8, 5, 6, 7), f2, ticket);
+      enqueue(fp_op(0, 13, -1, 8, -1), z, ticket_z);
+      wait_issued(ticket_z, issued_at);
+      u_issue.gen_on = 0;
+      wait_fp_dispatch(z, at);
+      $display("CASE R9 (WR_WAIT %0d): two FP writes of R8 in a busy bank, reader dispatched %0d cycles after its issue",
+               (policy == 0) ? 4 : 15, at - issued_at);
+      drain("R9");
+      check_status("R9");
+    end
+    set_write_policy(2, 4, 8);
+    traffic_defaults();
+
+    // R5: a younger writer of R1 waits for an older reader of R1. The reader
+    // is held back by older reads of its bank and by a stream of writes
+    // there, which win every time at a write threshold of 0.
+    set_write_policy(0, 4, 8);
+    traffic_defaults();
+    u_sfu.results_first    = 1;
+    u_issue.gen_mode       = 3;
+    u_issue.gen_bank       = 2;
+    u_issue.gen_warp_low   = 4;
+    u_issue.gen_warp_high  = 11;
+    u_issue.gen_cap        = 3;
+    u_issue.gen_background = 1;
+    u_issue.gen_on         = 1;
+    step(30);
+    target = {4'd3, 6'(in_bank(3, 2, 1))};
+    for (int i = 0; i < 80; i++) u_sfu.push_direct({4'd14, 6'(in_bank(14, 2, i % 16))}, random_data(), 0);
+    step(4);
+    enqueue(fp_op(3, in_bank(3, 0, 2), target[5:0], -1, -1), x, ticket);
+    enqueue(sfu_op(3, target[5:0], in_bank(3, 1, 2)), y, ticket_y);
+    wait_issued(ticket_y, issued_at);
+    u_issue.gen_on = 0;
+    wait_fp_dispatch(x, at_a);
+    wait_sfu_dispatch(y, at_b);
+    $display("CASE R5 older reader and younger writer of one register: writer issued %0d, reader dispatched %0d, writer %0d",
+             issued_at, at_a, at_b);
+    check(at_b >= at_a - 2, "R5: the younger writer dispatched while the older reader still waited for its read");
+    check(at_a > issued_at + 12, "R5: the older reader was not held back long enough to test the order");
+    drain("R5");
+    u_sfu.results_first = 0;
+    traffic_defaults();
+    run_op(fp_op(3, in_bank(3, 0, 3), target[5:0], -1, -1), reader, issued_at, at);
+    set_write_policy(2, 4, 8);
+
+    // R6: SFU result and FP reservation meet on the last entry of a bank
+    for (int offset = 0; offset < 8; offset++) begin
+      enqueue(fp_op(2, in_bank(2, 1, 1), in_bank(2, 0, 1), in_bank(2, 2, 1), in_bank(2, 3, 1)), f0a, ticket);
+      at = u_issue.last_issue_cycle;
+      enqueue(fp_op(2, in_bank(2, 1, 2), in_bank(2, 0, 2), in_bank(2, 2, 2), in_bank(2, 3, 2)), f1, ticket);
+      wait_issued(ticket, issued_at);
+      u_sfu.push_direct({4'd13, 6'(in_bank(13, 1, offset))}, random_data(), issued_at + offset - 1);
+      wait_fp_dispatch(f1, dispatched_f1);
+      drain("R6");
+      $display("CASE R6 last entry, SFU write %0d cycles after the second FP issue: SFU taken %0d, FP dispatch %0d",
+               offset - 1, sfw_at[{4'd13, 6'(in_bank(13, 1, offset))}], dispatched_f1);
+    end
+    check_status("R6");
+
+    // R7 is a timing finding: every output is registered
+    $display("CASE R7 registered outputs: covered by timing, not by simulation");
+
+    // R8: reset with reservations outstanding, then every bank must still
+    // take FP operations
+    begin
+      int cycles;
+      core_reset_cycles(cycles);
+      traffic_defaults();
+      u_issue.gen_mode      = 1;
+      u_issue.gen_warp_high = 11;
+      u_issue.gen_on        = 1;
+      step(100);
+      wait_fp_busy();
+      $display("CASE R8 core reset with %0d FP results outstanding and fpd_valid high", u_fp.in_flight);
+      rst_n = 1'b0;
+      u_issue.gen_on = 0;
+      step(cycles - 1);
+      release_core_with_traffic("R8");
+      drain("R8");
+      reload_unknown();
+      for (int bank = 0; bank < 4; bank++)
+        for (int i = 0; i < 4; i++)
+          enqueue(fp_op(i, in_bank(i, bank, 14), in_bank(i, bank ^ 1, 14), in_bank(i, bank ^ 2, 14), -1), f1, ticket);
+      wait_until_quiet(2000, "R8 every bank");
+    end
+  endtask
+
+  // =========================================================================
+  // Random traffic and configuration
+  // =========================================================================
+
+  task automatic random_phase();
+    traffic_defaults();
+    u_issue.gen_fp_chance     = $urandom_range(100, 40);
+    u_issue.gen_warp_low      = $urandom_range(3, 0);
+    u_issue.gen_warp_high     = u_issue.gen_warp_low + $urandom_range(12, 0);
+    u_issue.gen_reg_high      = percent(50) ? 15 : 63;
+    u_issue.gen_src_chance[0] = $urandom_range(100, 50);
+    u_issue.gen_src_chance[1] = $urandom_range(100, 30);
+    u_issue.gen_src_chance[2] = $urandom_range(100, 30);
+    u_issue.gen_dep_chance    = $urandom_range(60, 0);
+    u_issue.gen_rate          = $urandom_range(100, 50);
+    u_sfu.ready_chance        = $urandom_range(100, 30);
+    u_sfu.valid_chance        = $urandom_range(100, 30);
+    u_sfu.latency_min         = $urandom_range(4, 1);
+    u_sfu.latency_max         = u_sfu.latency_min + $urandom_range(20, 0);
+    l1_chance                 = $urandom_range(100, 0);
+    u_issue.gen_on            = 1;
+  endtask
+
+  task automatic run_random();
+    logic [15:0] value;
+    preload(0, WARPS - 1);
+    for (int phase = 0; phase < 8; phase++) begin
+      logic [15:0] enables;
+      int          threshold, wait_cycles, sfu_wait;
+      enables     = 16'($urandom_range(15, 1));
+      threshold   = $urandom_range(3, 0);
+      wait_cycles = $urandom_range(15, 0);
+      sfu_wait    = $urandom_range(15, 0);
+      random_phase();
+      $display("bench: phase %0d, COLL_EN %h, WR_THRESHOLD %0d, WR_WAIT %0d, SFU_WAIT %0d, FP %0d%%, registers 0-%0d",
+               phase, enables, threshold, wait_cycles, sfu_wait, u_issue.gen_fp_chance, u_issue.gen_reg_high);
+      reg_write(ADDR_COLL_EN, enables);
+      set_write_policy(threshold, wait_cycles, sfu_wait);
+      reg_expect(ADDR_ID, ID_VALUE, "ID under traffic");
+      reg_expect(ADDR_COLL_EN, enables, "COLL_EN under traffic");
+      step(1200);
+    end
+    u_issue.gen_on = 0;
+    l1_chance      = 0;
+    drain("random");
+    reg_write(ADDR_COLL_EN, COLL_EN_ALL);
+    set_write_policy(2, 4, 8);
+  endtask
+
+  task automatic run_config();
+    logic [15:0] enables [9];
+    int          start_dispatches;
+    real         rate;
+    preload(0, WARPS - 1);
+
+    // Collector enables under traffic
+    enables = '{16'h1, 16'h2, 16'h4, 16'h8, 16'h5, 16'hA, 16'h7, 16'hE, 16'hF};
+    foreach (enables[i]) begin
+      mixed_traffic(WARPS - 1, REGS - 1);
+      reg_write(ADDR_COLL_EN, enables[i]);
+      start_dispatches = u_ref.fp_dispatches + u_ref.sfu_transfers;
+      step(1000);
+      $display("bench: COLL_EN %h, %0d dispatches in 1000 cycles", enables[i],
+               u_ref.fp_dispatches + u_ref.sfu_transfers - start_dispatches);
+      check(u_ref.fp_dispatches + u_ref.sfu_transfers > start_dispatches + 50,
+            $sformatf("COLL_EN %h: traffic stalled", enables[i]));
+    end
+
+    // No collector enabled: the block stops after its operations complete
+    mixed_traffic(WARPS - 1, REGS - 1);
+    step(200);
+    reg_write(ADDR_COLL_EN, 16'h0000);
+    step(200);
+    start_dispatches = u_ref.fp_dispatches + u_ref.sfu_transfers;
+    for (int i = 0; i < 300; i++) begin
+      step(1);
+      check(block_ops <= ISSUE_STAGE, $sformatf("COLL_EN 0: %0d operations in the block", block_ops));
+    end
+    check(u_ref.fp_dispatches + u_ref.sfu_transfers == start_dispatches, "COLL_EN 0: dispatches went on");
+    check(issue_ready === 1'b0 && block_ops == ISSUE_STAGE, "COLL_EN 0: issue stage not full and closed");
+    $display("CASE no collector enabled: %0d operations wait, issue_ready %b", block_ops, issue_ready);
+    reg_write(ADDR_COLL_EN, COLL_EN_ALL);
+    step(500);
+    u_issue.gen_on = 0;
+    drain("collector enables");
+
+    // Write policies under mixed traffic
+    for (int threshold = 0; threshold < 4; threshold++)
+      for (int wait_index = 0; wait_index < 4; wait_index++) begin
+        int wait_cycles, sfu_wait;
+        wait_cycles = (wait_index == 0) ? 0 : (wait_index == 1) ? 1 : (wait_index == 2) ? 4 : 15;
+        sfu_wait    = (wait_index % 2 == 0) ? 0 : 15;
+        set_write_policy(threshold, wait_cycles, sfu_wait);
+        mixed_traffic(7, 31);
+        u_issue.gen_fp_chance = 60;
+        step(500);
+      end
+    u_issue.gen_on = 0;
+    drain("write policies");
+    set_write_policy(2, 4, 8);
+
+    // One collector, FMA rate for the record
+    reg_write(ADDR_COLL_EN, 16'h0001);
+    traffic_defaults();
+    u_issue.gen_on = 1;
+    measure_rate(200, 1500, rate);
+    $display("bench: FMA rate with one collector %0.3f", rate);
+    drain("one collector");
+    reg_write(ADDR_COLL_EN, COLL_EN_ALL);
+  endtask
+
+  // =========================================================================
+  // FP return errors
+  // =========================================================================
+
+  task automatic run_fp_error();
+    op_t  producer, reader;
+    int   ticket, issued_at, at, cycles;
+    logic [9:0] intended, written;
+    preload(0, WARPS - 1);
+    check_status("before errors");
+
+    // A result with no reservation is dropped
+    u_fp.extra_reg = {4'd2, 6'd9};
+    u_fp.extra_at  = cycle + 5;
+    step(20);
+    drain("unreserved result");
+    reg_expect(ADDR_STATUS, 16'h0001, "STATUS after an unreserved result");
+    reg_expect(ADDR_STATUS, 16'h0001, "STATUS is sticky");
+    run_op(fp_op(2, 30, 9, -1, -1), reader, issued_at, at);
+    reg_write(ADDR_STATUS, 16'h0000);
+    u_ref.fp_error_expected = 1'b0;
+    reg_expect(ADDR_STATUS, 16'h0000, "STATUS cleared by a write");
+    $display("CASE FP result without a reservation: dropped, STATUS set");
+
+    // A result under another register of the same bank is written there
+    intended = {4'd2, 6'd4};
+    written  = {4'd2, 6'd20};
+    u_fp.corrupt_mask  = intended ^ written;
+    u_fp.corrupt_count = 1;
+    run_op(fp_op(2, 4, 0, 1, 2), producer, issued_at, at);
+    step(10);
+    u_issue.pending[intended] = 1'b0;
+    u_ref.writer[intended]    = 1'b0;
+    drain("result under another register");
+    reg_expect(ADDR_STATUS, 16'h0001, "STATUS after a result under another register");
+    run_op(fp_op(2, 31, 4, 20, -1), reader, issued_at, at);
+    $display("CASE FP result under another register: written there, STATUS set");
+
+    // The error flag is cleared by a core reset
+    core_reset_cycles(cycles);
+    @(posedge clk);
+    #(DRIVE_EARLY);
+    rst_n = 1'b0;
+    step(cycles - 1);
+    release_core_with_traffic("core reset after an FP return error");
+    drain("after reset");
+    reg_expect(ADDR_STATUS, 16'h0000, "STATUS after a core reset");
+    reload_unknown();
+  endtask
+
+  initial begin
+    rst_n         = 1'b0;
+    ring_rst_n    = 1'b0;
+    #0.001;
+    traffic_defaults();
+    $display("bench: test %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
+    power_up();
+    case (test_name)
+      "workload":     run_workload(0);
+      "workload_two": run_workload(1);
+      "latency":      run_latency();
+      "peak":         run_peak();
+      "mixed":        run_mixed();
+      "ring":         run_ring();
+      "resets":       run_resets();
+      "hazards":      run_hazards();
+      "random":       run_random();
+      "config":       run_config();
+      "fp_error":     run_fp_error();
+      default: begin
+        check(1'b0, {"unknown test ", test_name});
+        end_fail("bad test name");
+      end
+    endcase
+    finish_run();
+  end
+
+endmodule
