@@ -30,3 +30,11 @@ PNR_CMD       = $(PNR_EXE) -threads $(THREADS) -no_splash -exit
 # ------------------------------------------------------------------------------
 # The layout tool draws no pictures, so the open tool reads the DEF.
 VIEWER_CMD    = QT_QPA_PLATFORM=offscreen $(VIEWER_EXE) -threads $(THREADS) -no_splash -exit
+
+# ------------------------------------------------------------------------------
+# Presence of the tools
+# ------------------------------------------------------------------------------
+tools-check:
+	@for tool in $(SYNTH_EXE) $(PNR_EXE) poppy eqcheck $(VIEWER_EXE); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "tools present"
