@@ -10,6 +10,7 @@ THREADS     ?= 8
 PICTURE     ?= doc/images/placed.png
 
 include tools/tools.mk
+include tools/sim.mk
 
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM    := asap7
@@ -25,7 +26,7 @@ PLACE_DIR   := $(BUILD)/place
 
 SDC_PATH    := $(abspath $(SDC_FILE))
 
-.PHONY: all synth floorplan place picture check check-floorplan check-floorplan-bad slvt clean
+.PHONY: all synth floorplan place picture check check-floorplan check-floorplan-bad slvt clean ci tools-check
 all: place
 
 # ------------------------------------------------------------------------------
@@ -181,6 +182,12 @@ picture: place
 	  PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef' \
 	  $(VIEWER_CMD) flow/scripts/picture.tcl
 	magick $(PLACE_DIR)/placed_full.png -resize 50% -colors 32 $(PICTURE)
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+ci:
+	bash scripts/ci.sh
 
 clean:
 	rm -rf $(BUILD)

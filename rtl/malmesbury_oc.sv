@@ -345,6 +345,7 @@ module malmesbury_oc
   logic [COLLECTORS-1:0]                           unit;
   logic [COLLECTORS-1:0][WARP_WIDTH-1:0]           warp;
   logic [COLLECTORS-1:0][REG_WIDTH-1:0]            dest;
+  logic [COLLECTORS-1:0][BANKS-1:0]                dest_bank;
   logic [COLLECTORS-1:0][OPCODE_WIDTH-1:0]         opcode;
   logic [COLLECTORS-1:0][MODIFIER_WIDTH-1:0]       modifier;
   logic [COLLECTORS-1:0][SLOTS-1:0]                used;
@@ -408,6 +409,7 @@ module malmesbury_oc
       .unit              (unit[c]),
       .warp              (warp[c]),
       .dest              (dest[c]),
+      .dest_bank         (dest_bank[c]),
       .opcode            (opcode[c]),
       .modifier          (modifier[c]),
       .read_request      (collector_request),
@@ -435,6 +437,7 @@ module malmesbury_oc
     .unit         (unit),
     .warp         (warp),
     .dest         (dest),
+    .dest_bank    (dest_bank),
     .opcode       (opcode),
     .modifier     (modifier),
     .used         (used),

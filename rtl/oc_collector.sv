@@ -26,6 +26,7 @@ module oc_collector
   output logic                                       unit,
   output logic [WARP_WIDTH-1:0]                      warp,
   output logic [REG_WIDTH-1:0]                       dest,
+  output logic [BANKS-1:0]                           dest_bank,
   output logic [OPCODE_WIDTH-1:0]                    opcode,
   output logic [MODIFIER_WIDTH-1:0]                  modifier,
 
@@ -167,6 +168,7 @@ module oc_collector
       unit          <= allocate_op[OP_UNIT];
       warp          <= allocate_warp;
       dest          <= allocate_op[OP_DEST_LSB +: REG_WIDTH];
+      dest_bank     <= bank_onehot({allocate_warp, allocate_op[OP_DEST_LSB +: REG_WIDTH]});
       opcode        <= allocate_op[OP_OPCODE_LSB +: OPCODE_WIDTH];
       modifier      <= allocate_op[OP_MODIFIER_LSB +: MODIFIER_WIDTH];
       source        <= allocate_source;

@@ -14,6 +14,7 @@ module oc_dispatch
   input  logic [COLLECTORS-1:0]                             unit,
   input  logic [COLLECTORS-1:0][WARP_WIDTH-1:0]             warp,
   input  logic [COLLECTORS-1:0][REG_WIDTH-1:0]              dest,
+  input  logic [COLLECTORS-1:0][BANKS-1:0]                  dest_bank,
   input  logic [COLLECTORS-1:0][OPCODE_WIDTH-1:0]           opcode,
   input  logic [COLLECTORS-1:0][MODIFIER_WIDTH-1:0]         modifier,
   input  logic [COLLECTORS-1:0][SLOTS-1:0]                  used,
@@ -74,7 +75,7 @@ module oc_dispatch
   always_comb begin
     for (int c = 0; c < COLLECTORS; c++) begin
       fp_eligible[c]  = ready[c] && !unit[c] && !read_hazard[c] &&
-                        fp_available[bank_of(dest_tag[c])] &&
+                        |(fp_available & dest_bank[c]) &&
                         !(skid_valid && skid_reg == dest_tag[c]);
       sfu_eligible[c] = ready[c] && unit[c] && !read_hazard[c];
     end
@@ -104,8 +105,10 @@ module oc_dispatch
   end
 
   // The SFU choice does not wait for sfd_ready, only its load enable does.
-  assign fp_load    = |fp_chosen;
-  assign sfu_load   = |sfu_chosen && sfu_open;
+  // Neither loads in the reset's clearing cycle, because the data outputs
+  // keep the last dispatch through a reset.
+  assign fp_load    = |fp_chosen && !rst;
+  assign sfu_load   = |sfu_chosen && sfu_open && !rst;
   assign releasing  = fp_chosen | (sfu_open ? sfu_chosen : '0);
 
   always_comb begin
@@ -138,7 +141,12 @@ module oc_dispatch
         sfu_ctl_next |= {opcode[c][5:0], dest[c], warp[c]};
       end
     end
-    fp_reserve = fp_load ? bank_onehot(fp_tag) : '0;
+    fp_reserve = '0;
+    for (int c = 0; c < COLLECTORS; c++) begin
+      if (fp_chosen[c] && !rst) begin
+        fp_reserve |= dest_bank[c];
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
