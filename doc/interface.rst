@@ -178,7 +178,12 @@ bank has no older write waiting, it can be granted there, written to the
 macro at the end of cycle 1, and carried on the bank bus in cycle 2. A slot
 that waits on it holds it in cycle 3. Otherwise the result waits in its
 queue entry, and a waiting slot holds it by cycle 4 at the latest when no
-other request competes for the bank.
+other request competes for the bank. An SFU result always passes through a
+queue entry, so its capture takes one cycle more than an FP result's.
+
+An operation whose only used source is captured from a write granted in
+its own issue-register cycle dispatches in cycle 3, so its valid is high in
+cycle 4.
 
 4.3 Load return
 ---------------
@@ -417,6 +422,10 @@ functional mode (six ``ring_clk`` cycles and 45 ``clk`` cycles). That covers
 the two synchronizer stages of its own domain, the clearing cycle, and three
 cycles of the other domain to see it. The resets may be applied alone or
 together, in any order.
+
+The outputs that section 9.1 holds low are low from the third ``clk`` edge
+after ``rst_n`` falls, and the ring node's view of the core reset follows
+within three ``ring_clk`` cycles.
 
 After ``rst_n`` rises, ``issue_ready`` and ``sfw_ready`` rise within four
 ``clk`` cycles, and the first transfer in the cycle in which they are high is
