@@ -17,42 +17,85 @@ test or run that covers it. Throughput figures of the review came from small
 cycle models and were estimates. The testbench figures in the README replace
 them.
 
-==== ================================================ ======== ============================================= ===========================================
-ID   Failing case                                     Severity Fix                                           Covered by
-==== ================================================ ======== ============================================= ===========================================
-R1   Eight 44 um slices and a 20 um column need       serious  Slice pitch is (core width - 20 um) / 8, with floorplan check (channels against the core),
-     372 um against a 357 um outline                           an 8 um channel; a two-collector derivative   placed run in runs/
-                                                               needs its own outline
-R2   With queue entries held from dispatch to grant,  serious  Dispatch skips a collector without an entry  bench ``test=workload`` (``fma_rate``),
-     oldest-first dispatch gave 0.47 to 0.58 FMAs a            in its destination bank; reserve from the     ``test=workload_two`` (``fma_rate_two``),
-     cycle, under the 0.6 target                               grant cycle; grant from the port register;   ``test=peak``
-                                                               one read per distinct source
-R3   An SFU result offered with ``sfw_ready`` low was serious  The issue rule counts a transfer, with both   bench ``test=hazards`` case R3, issue model
-     counted as written, so a reader read the old              valid and ready high                          assertion
-     value
-R4   An older queued write of R and a newer one are   serious  A reader stays in the issue register while   bench ``test=hazards`` case R4, pipeline
-     both on their way, and a reader captures the              two writes of one source are on their way    model
-     older                                                     (stronger than the write-wait bound planned)
-R5   A younger writer of R1 dispatches while an older serious  No dispatch while an older collector waits   bench ``test=hazards`` case R5, pipeline
-     collector still waits to read R1                          to load its destination                      model
-R6   SFU and FP take the last entry of a bank in one  serious  One allocator a bank, SFU first; a waiting    bench ``test=hazards`` case R6, FP return
-     cycle and one write is lost                               SFU result blocks FP reservations             assertion in the reference model
-R7   ``sfd_ready`` reached ``issue_ready`` through     serious  Every output is driven by a register          sign-off ``constrained`` and slack in both
-     logic (17.9 ps pin to pin)                                                                              modes
-R8   Reset state behind clock gates is never reset,   serious  The synchronized reset is ORed into the       bench ``test=resets``, random-start reset
-     so reservations survive and the block hangs               enable of every gate over reset state         runs, four-state check after reset
-R9   Two FP reservations of one register match one    serious  FP returns fill the oldest reservation and   bench ``test=hazards`` case R9, FP return
-     return by address                                         are checked against its tag                   check
-R10  r5 x r5 + r6 reads r5 twice and dispatches in 6  minor    One read for each distinct source             bench ``test=latency`` repeated source case
-     cycles
-R11  With all macros in R0 and MY, south read         minor    North row R0 and MY, south row MX and R180   floorplan check (orientation), placed timing
-     outputs are 24 to 42 um from the band
-R12  The address budget assumed 45 ps clock-to-output minor    Budget restated; delay cells for macro-input  placed timing at SS and FF, hold buffer count
-     and 180 um; macro-input hold needs 63 ps                  hold at the channel mouths                    in runs/
-R13  A 42 um row is 444.44 placement rows             minor    Snap to the grid and block the sliver         floorplan check, sign-off placement
-R14  M8 stacks onto parallel rails block vertical     minor    Rails and macro pins join the M9 straps, M8   global route overflow, sign-off grid
-     tracks over the macro rows                                joins only M9
-==== ================================================ ======== ============================================= ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Eight 44 um slices and a 20 um column need 372 um against a 357 um outline.
+     - serious
+     - Slice pitch is (core width - 20 um) / 8 with a channel of the rest; a two-collector derivative needs its own outline.
+     - Floorplan check (channels against the core); runs 01 and 02.
+   * - R2
+     - With queue entries held from dispatch to grant, oldest-first dispatch gave 0.47 to 0.58 FMAs a cycle, under the 0.6 target.
+     - serious
+     - Dispatch skips a collector without an entry in its destination bank, a write is granted from the port register, and each distinct source is read once. Reservation from the grant cycle was taken out again for timing (run 01) and an entry is reserved from its bank-bus cycle.
+     - Bench runs workload (fma_rate 0.643) and workload_two (0.475), peak (1.000).
+   * - R3
+     - An SFU result offered with sfw_ready low was counted as written, so a reader read the old value.
+     - serious
+     - The issue rule counts a transfer, with valid and ready both high.
+     - Bench hazards case R3; issue model rule.
+   * - R4
+     - An older queued write of R and a newer one are both on their way, and a reader captures the older.
+     - serious
+     - A reader stays in the issue register while two writes of one source are on their way, which holds for any write-wait setting.
+     - Bench hazards case R4 at WR_WAIT 4 and 15; pipeline model.
+   * - R5
+     - A younger writer of R1 dispatches while an older collector still waits to read R1.
+     - serious
+     - No dispatch while an older collector waits to load its destination.
+     - Bench hazards case R5; pipeline model.
+   * - R6
+     - SFU and FP take the last entry of a bank in one cycle and one write is lost.
+     - serious
+     - One allocator a bank, SFU first; a waiting SFU result blocks FP reservations after SFU_WAIT cycles.
+     - Bench hazards case R6; the reference model checks every FP return against a reservation.
+   * - R7
+     - sfd_ready reached issue_ready through logic (17.9 ps pin to pin).
+     - serious
+     - Every output is driven by a register.
+     - Sign-off constrained and slack (not run yet at this stage).
+   * - R8
+     - Reset state behind clock gates is never reset, so reservations survive and the block hangs.
+     - serious
+     - The synchronized reset is ORed into the enable of every gate over reset state, and dispatch loads are held off in the clearing cycle.
+     - Bench resets and hazards case R8; random-start reset runs.
+   * - R9
+     - Two FP reservations of one register match one return by address.
+     - serious
+     - FP returns fill the oldest reservation and are checked against its tag.
+     - Bench hazards case R9 and fp_error run.
+   * - R10
+     - r5 x r5 + r6 reads r5 twice and dispatches in 6 cycles.
+     - minor
+     - One read for each distinct source.
+     - Bench latency run, repeated source case (5 cycles).
+   * - R11
+     - With all macros in R0 and MY, south read outputs are 24 to 42 um from the band.
+     - minor
+     - North row R0 and MY, south row MX and R180.
+     - Floorplan check (orientation); placed timing.
+   * - R12
+     - The address budget assumed 45 ps clock-to-output and 180 um; macro-input hold needs 63 ps.
+     - minor
+     - Budget restated; delay cells for macro-input hold at the channel mouths, whose keep-outs are soft.
+     - Placed timing at SS and FF; hold repair after the clock tree (not run yet).
+   * - R13
+     - A 42 um row is 444.44 placement rows.
+     - minor
+     - Snap to the grid and block the sliver.
+     - Floorplan check; sign-off placement (not run yet).
+   * - R14
+     - M8 stacks onto parallel rails block vertical tracks over the macro rows.
+     - minor
+     - Rails and macro pins join the M9 straps, M8 joins only M9, and M8 straps run over the macro rows only.
+     - Global route overflow and sign-off grid (not run yet).
 
 2 Second review
 ===============
@@ -60,19 +103,34 @@ R14  M8 stacks onto parallel rails block vertical     minor    Rails and macro p
 A second reading of the plan against the requirements gave the cases below.
 Each was added to the specification, the models and the testbench.
 
-==== ================================================ ======== ============================================= ===========================================
-ID   Failing case                                     Severity Fix                                           Covered by
-==== ================================================ ======== ============================================= ===========================================
-S1   An SFU result for R8 waits in the skid buffer,   serious  An FP operation does not dispatch while the   bench ``test=hazards`` case (a), pipeline
-     an FP write of R8 issues later and is granted             skid buffer holds a write of its destination  model
-     first, so R8 keeps the older value
-S2   SFU backpressure lets two writes of R8 arrive    serious  A reader waits in the issue register while    bench ``test=hazards`` case (b), pipeline
-     back to back, and a reader captures the older             two writes of one source are on their way     model
-     one whatever the write-wait limit
-S3   A stream whose destinations all fall in one      open     None in this revision: the requirements have  bench ``test=peak`` (``single_bank_dest_rate``),
-     bank holds each entry six cycles, 0.33                    dispatch reserve the entry; listed as a       listed as open
-     dispatches a cycle                                        limitation
-S4   A reader that issues after its producer's        serious  A dependent operation may issue in the cycle  bench ``test=latency``
-     ``fpw_valid`` reads the bank, and writeback to            of ``fpw_valid``, which the scheduler
-     capture is 5 cycles                                       predicts from the FP latency
-==== ================================================ ======== ============================================= ===========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An SFU result for R8 waits in the skid buffer, an FP write of R8 issues later and is granted first, so R8 keeps the older value.
+     - serious
+     - An FP operation does not dispatch while the skid buffer holds a write of its destination. With reservation from the bus cycle, the SFU-first allocator also keeps this order.
+     - Bench hazards case (a); pipeline model.
+   * - S2
+     - SFU backpressure lets two writes of R8 arrive back to back, and a reader captures the older one whatever the write-wait limit.
+     - serious
+     - A reader waits in the issue register while two writes of one source are on their way.
+     - Bench hazards case (b); pipeline model.
+   * - S3
+     - A stream whose destinations all fall in one bank holds each entry six cycles or more, 0.33 dispatches a cycle at best.
+     - open
+     - None in this revision, because the requirements have dispatch reserve the entry. Listed as open.
+     - Bench peak run, single_bank_dest_rate 0.286.
+   * - S4
+     - A reader that issues after its producer's fpw_valid reads the bank, and writeback to capture is 5 cycles.
+     - serious
+     - A dependent operation may issue in the cycle of fpw_valid, which the scheduler predicts from the FP latency.
+     - Bench latency run (3 cycles) and hazards case (c).
+
+Figures are from the bench as run by sign-off at commit c89676e.
