@@ -286,7 +286,10 @@ For each unit, the dispatch stage takes the oldest collector that is ready
 - for the SFU, the SFU output register is empty or is taken in this cycle.
 
 One FP and one SFU dispatch can take place in the same cycle. A collector
-that dispatches can be allocated again in that cycle. A disabled collector
+that dispatches to the FP pipe, or to an empty SFU output register, can be
+allocated again in that cycle. One that dispatches to the SFU in the cycle
+in which the previous SFU dispatch is taken can be allocated from the next
+cycle. A disabled collector
 (``COLL_EN``) is never allocated, and an operation already in it completes.
 
 6 Outcomes where requests meet

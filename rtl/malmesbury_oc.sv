@@ -340,6 +340,7 @@ module malmesbury_oc
   logic [SLOTS-1:0]                                allocate_waiting;
   logic [SLOTS-1:0]                                allocate_capture;
   logic [COLLECTORS-1:0]                           releasing;
+  logic [COLLECTORS-1:0]                           reusable;
   logic [COLLECTORS-1:0]                           busy;
   logic [COLLECTORS-1:0]                           ready;
   logic [COLLECTORS-1:0]                           unit;
@@ -362,7 +363,7 @@ module malmesbury_oc
     .issue_op         (issue_op),
     .coll_en          (coll_en),
     .busy             (busy),
-    .releasing        (releasing),
+    .releasing        (reusable),
     .port_valid       (|port_accepted),
     .port_reg         (port_reg),
     .port_grant       (port_grant),
@@ -449,6 +450,7 @@ module malmesbury_oc
     .skid_reg     (skid_reg),
     .sfd_ready    (sfd_ready),
     .releasing    (releasing),
+    .reusable     (reusable),
     .fp_reserve   (fp_reserve),
     .fp_tag       (fp_tag),
     .fp_load      (fp_load),

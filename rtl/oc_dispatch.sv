@@ -28,6 +28,7 @@ module oc_dispatch
   input  logic                                              sfd_ready,
 
   output logic [COLLECTORS-1:0]                             releasing,
+  output logic [COLLECTORS-1:0]                             reusable,
   output logic [BANKS-1:0]                                  fp_reserve,
   output logic [TAG_WIDTH-1:0]                              fp_tag,
 
@@ -110,6 +111,10 @@ module oc_dispatch
   assign fp_load    = |fp_chosen && !rst;
   assign sfu_load   = |sfu_chosen && sfu_open && !rst;
   assign releasing  = fp_chosen | (sfu_open ? sfu_chosen : '0);
+
+  // A collector freed through sfd_ready is offered to the allocator only in
+  // the next cycle, so that the input does not reach the allocation choice.
+  assign reusable   = fp_chosen | (sfd_valid ? '0 : sfu_chosen);
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
