@@ -11,6 +11,7 @@ const
   SFU_SLOTS    : 1;     -- SFU operations in flight
   HOLD_TWO     : 1;
   SKID_RULE    : 1;
+  SFU_FIRST    : 1;     -- 1: the allocator serves the skid buffer first
   WAR_RULE     : 1;
   AGE_TOP      : 7;
 
@@ -372,7 +373,7 @@ begin
   fpEntry := 2;
   if !sfuBlock then
     for e : entry_t do
-      if fpEntry = 2 & e != sfuEntry
+      if fpEntry = 2 & (SFU_FIRST = 0 | e != sfuEntry)
          & (m.entry[e].state = FREE | m.entry[e].state = ONBUS) then
         fpEntry := e;
       end;
@@ -535,6 +536,17 @@ begin
     if freeColl != 2 then n.collOld := 1 - freeColl; end;
   else
     n.collOld := 0;
+  end;
+
+  -- FP first: the skid buffer takes what the reservation leaves
+  if SFU_FIRST = 0 & fpColl != 2 & sfuEntry = fpEntry then
+    sfuEntry := 2;
+    for e : entry_t do
+      if sfuEntry = 2 & e != fpEntry
+         & (m.entry[e].state = FREE | m.entry[e].state = ONBUS) then
+        sfuEntry := e;
+      end;
+    end;
   end;
 
   -- Queue entries
