@@ -18,6 +18,8 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 01  77f7867     place    56,718     -56.5     -36,400    +2.2     not run  not run  33,669 (62%)
 02  f794b03     place    64,649     -11.0     -104       +2.2     not run  not run  35,088 (62%)
+03  c89676e     place    63,758     -19.0     -2,704     +1.9     not run  not run  not kept
+04  2ac69ef     place    63,377     +20.6     0          +1.8     not run  not run  35,002 (62%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -26,3 +28,5 @@ The records below explain the runs that decided something.
   collectors.
 - ``02-five-collectors.rst``: grant-to-reservation path shortened,
   five collectors.
+- ``04-sfd-ready.rst``: ``sfd_ready`` taken off the allocation choice
+  (runs 03 and 04).
