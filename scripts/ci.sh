@@ -26,8 +26,8 @@ step() {
     grep -E '^SIGNOFF ' "$log_dir/$name.log" | tail -1 || true
 }
 
-# Function: lock, design description, testbench and mutants
-step function signoff run "$config" --only lock,design,bench,mutants
+# Function: lock, design description, testbench, coverage and mutants
+step function signoff run "$config" --only lock,design,bench,coverage,mutants
 
 # Layout at full size, as far as the flow goes
 step layout make place THREADS=8
