@@ -23,17 +23,23 @@ that set them.
 
 The main parameters are listed below.
 
-=================== ============ =============================================
-Parameter           Value        Note
-=================== ============ =============================================
-``COLLECTORS``      4            accepted range 2 to 5
-Planned size        86,000 cells at four collectors, 57,000 at two
-Core clock          1.475 GHz    677.9 ps
-Ring clock          200 MHz      5.0 ns, asynchronous to the core clock
-Shift clock         100 MHz      both clocks, in shift mode
-Macros              32           ``fakeram_256x64``, 16.72 x 42.0 um each
-Scan chains         16           0 to 14 on ``clk``, 15 on ``ring_clk``
-=================== ============ =============================================
+=================== ================ =============================================
+Parameter           Value            Note
+=================== ================ =============================================
+``COLLECTORS``      5                accepted range 2 to 5
+Size                63,400 cells     synthesized at five collectors (run 04)
+Core clock          1.475 GHz        677.9 ps
+Ring clock          200 MHz          5.0 ns, asynchronous to the core clock
+Shift clock         100 MHz          both clocks, in shift mode
+Macros              32               ``fakeram_256x64``, 16.72 x 42.0 um each
+Scan chains         16               0 to 14 on ``clk``, 15 on ``ring_clk``
+=================== ================ =============================================
+
+The first estimate was 86,000 cells at four collectors and 57,000 at two.
+The first synthesis gave 56,718 cells at four (run 01), so the sizing
+parameter was set to five, the value in its range nearest the estimate, and
+the planned size above is the measured one. No function was added or taken
+out to reach a size.
 
 2 Units
 =======
@@ -125,9 +131,11 @@ starting utilization from the first synthesized netlist:
    W      = sqrt(2.2 * A_core)
    H      = W / 2.2
 
-with A_macros = 32 x 16.72 x 42.0 = 22,472 um2. The planned 11,100 um2 of
-cells gives about 357 x 162 um. RTL freeze fixes the figure from the netlist
-of that commit. The floorplan needs a core at least 340 um wide, so a
+with A_macros = 32 x 16.72 x 42.0 = 22,472 um2. The first estimate of
+11,100 um2 of cells gave about 357 x 162 um. The netlist of run 04 has
+12,451 um2 of cells after placement and gives a core of 352.6 x 160.4 um,
+with 41.6 um slices and 7.6 um channels. RTL freeze fixes the figure from
+the netlist of that commit. The floorplan needs a core at least 340 um wide, so a
 two-collector derivative needs its own outline.
 
 5.2 Regions
