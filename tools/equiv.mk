@@ -1,0 +1,95 @@
+# ==============================================================================
+# equiv.mk : equivalence of the netlists with the RTL, by eqcheck
+# ==============================================================================
+
+.PHONY: equiv equiv-reference equiv-synth equiv-layout equiv-bad
+
+EQUIV_EXE       = eqcheck
+EQUIV_DIR       = $(CHECK_ROOT)/equiv
+EQUIV_WALL_S   ?= 3600
+EQUIV_LIB_FILES = $(strip $(SLOW_CELLS)) $(LIB_DIR)/$(MACRO_NAME).lib
+EQUIV_BAD_CASE  = tests/cases/equiv_bad.sed
+EQUIV_COMMA    := ,
+
+equiv: equiv-synth equiv-layout
+
+# ------------------------------------------------------------------------------
+# Reference
+# ------------------------------------------------------------------------------
+# The RTL ties scan_out low and the chains exist only in the layout, so
+# scan_out is left out of both designs.
+equiv-reference:
+	rm -rf $(EQUIV_DIR)/reference && mkdir -p $(EQUIV_DIR)/reference
+	$(SYNTH_EXE) ref --top $(DESIGN_NAME) $(addprefix --lib ,$(EQUIV_LIB_FILES)) \
+	  --remove-port scan_out --threads $(CHECK_THREADS) \
+	  -o $(EQUIV_DIR)/reference/ref.v --findings $(EQUIV_DIR)/reference/findings.txt \
+	  $(RTL_FILES) > $(EQUIV_DIR)/reference/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/reference/ref.log; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Job
+# ------------------------------------------------------------------------------
+# Both clocks are listed, and with two clocks the job needs control_rule: off.
+# Glitches on clocks and resets and the clock crossings then go unchecked
+# here. The sign-off crossings check covers them.
+EQUIV_JOB = \
+  'input_paths:' \
+  '  - ["in/ref.v", "in/ref.v.boxes"]' \
+  '  - ["in/netlist.v", "in/ref.v.boxes"]' \
+  'verilog_design1_top: "$(DESIGN_NAME)"' \
+  'verilog_design2_top: "$(DESIGN_NAME)"' \
+  'liberty_files: [$(subst " ","$(EQUIV_COMMA) ",$(patsubst %,"%",$(EQUIV_LIB_FILES)))]' \
+  'mode: replace' \
+  'golden_x: free' \
+  'coarse_cells: true' \
+  'clock: ["clk", "ring_clk"]' \
+  'control_rule: off' \
+  'constants: {scan_en: 0}' \
+  'hints: ["in/stages"]' \
+  'threads: $(CHECK_THREADS)' \
+  'budget_wall_s: $(EQUIV_WALL_S)' \
+  'report_json: "report.json"' \
+  'log_file: "eqcheck.log"'
+
+# $(1) run folder name, $(2) netlist. The checker runs in the run folder and
+# refuses inputs that lie in it, so they go one folder below.
+define equiv_prepare
+	rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
+	cp $(EQUIV_DIR)/reference/ref.v $(EQUIV_DIR)/reference/ref.v.boxes $(EQUIV_DIR)/$(1)/in/
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/$(1)/in/stages
+	python3 scripts/drop_port.py $(2) $(EQUIV_DIR)/$(1)/in/netlist.v --top $(DESIGN_NAME) --port scan_out
+	printf '%s\n' $(EQUIV_JOB) > $(EQUIV_DIR)/$(1)/job.yaml
+endef
+
+# Only exit 0 passes. Exit 2 (no answer within the budget) fails too.
+define equiv_run
+	cd $(EQUIV_DIR)/$(1) && start=$$(date +%s); \
+	$(EQUIV_EXE) --config job.yaml > run.log 2>&1; echo $$? > exit_code; \
+	echo "$$(( $$(date +%s) - start )) s" > runtime.txt
+	grep -h 'Verdict\|diagnosis' $(EQUIV_DIR)/$(1)/run.log | sed 's/^\[[^]]*\] \[[^]]*\] \[[^]]*\] //'
+	@echo "equivalence $(1): exit $$(cat $(EQUIV_DIR)/$(1)/exit_code), $$(cat $(EQUIV_DIR)/$(1)/runtime.txt)"
+endef
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+equiv-synth: equiv-reference
+	@test -f $(NETLIST) || { echo "equiv-synth: no synthesized netlist $(NETLIST)"; exit 1; }
+	$(call equiv_prepare,synth,$(NETLIST))
+	$(call equiv_run,synth)
+	@test "$$(cat $(EQUIV_DIR)/synth/exit_code)" = 0
+
+equiv-layout: equiv-reference layout-netlist
+	$(call equiv_prepare,$(CHECK_STAGE),$(LAYOUT_NETLIST))
+	$(call equiv_run,$(CHECK_STAGE))
+	@test "$$(cat $(EQUIV_DIR)/$(CHECK_STAGE)/exit_code)" = 0
+
+# Passes only if the checker proves the altered netlist different (exit 1).
+equiv-bad: equiv-reference
+	$(call equiv_prepare,bad,$(NETLIST))
+	sed -i -f $(EQUIV_BAD_CASE) $(EQUIV_DIR)/bad/in/netlist.v
+	@! python3 scripts/drop_port.py $(NETLIST) /dev/stdout --top $(DESIGN_NAME) --port scan_out \
+	  | cmp -s - $(EQUIV_DIR)/bad/in/netlist.v || { echo "equiv-bad: $(EQUIV_BAD_CASE) changed nothing"; exit 1; }
+	$(call equiv_run,bad)
+	@test "$$(cat $(EQUIV_DIR)/bad/exit_code)" = 1 || { echo "equiv-bad: not rejected"; exit 1; }
+	@echo "equiv-bad: rejected as expected"
