@@ -919,6 +919,36 @@ module malmesbury_oc_tb;
       $display("CASE reader %0d cycles after the writeback: issue to dispatch %0d cycles", gap, dispatched_at - issued_at);
     end
     drain("latency");
+
+    // Capture in each source slot, FP and SFU producers, every bank. The
+    // reader issues with its producer's writeback, so an FP result is
+    // granted from the port register in the reader's issue-register cycle.
+    for (int bank = 0; bank < 4; bank++)
+      for (int slot = 0; slot < 6; slot++) begin
+        int    target, expected;
+        logic  sfu;
+        string producer_unit, slot_name;
+        sfu           = slot >= 3;
+        producer_unit = sfu ? "SFU" : "FP";
+        slot_name     = (slot % 3 == 0) ? "A" : (slot % 3 == 1) ? "B" : "C";
+        target        = in_bank(7, bank, 4 + slot);
+        expected      = sfu ? PIPE_CYCLES : PIPE_CYCLES - 1;
+        if (sfu) enqueue(sfu_op(7, target, -1), producer, ticket);
+        else     enqueue(fp_op(7, target, -1, -1, -1), producer, ticket);
+        enqueue(fp_op(7, in_bank(7, bank ^ 2, 12 + slot % 3), (slot % 3 == 0) ? target : -1,
+                      (slot % 3 == 1) ? target : -1, (slot % 3 == 2) ? target : -1), consumer, consumer_ticket);
+        wait_issued(consumer_ticket, issued_at);
+        wait_fp_dispatch(consumer, dispatched_at);
+        written_at = sfu ? sfw_at[{4'd7, 6'(target)}] : fpw_at[{4'd7, 6'(target)}];
+        check(written_at == issued_at,
+              $sformatf("reader of w7 r%0d issued in cycle %0d, its producer's writeback was in cycle %0d",
+                        target, issued_at, written_at));
+        check(dispatched_at - issued_at == expected,
+              $sformatf("reader of w7 r%0d (bank %0d) in slot %s, %s producer: issue to dispatch %0d cycles, expected %0d",
+                        target, bank, slot_name, producer_unit, dispatched_at - issued_at, expected));
+        wait_until_quiet(2000, "capture by slot");
+      end
+    $display("CASE capture in each slot from FP and SFU writebacks, every bank: checked");
   endtask
 
   // =========================================================================
@@ -1200,6 +1230,27 @@ module malmesbury_oc_tb;
     step(600);
     drain("every bank after reset");
 
+    // Core reset while bank 1 meets requests in every cycle: the conflict
+    // counters read zero after the release
+    traffic_defaults();
+    u_issue.gen_mode = 3;
+    u_issue.gen_bank = 1;
+    u_issue.gen_on   = 1;
+    step(100);
+    reg_read(ADDR_CONFLICT0 + 8'd1, value);
+    check(value != 16'd0, "no conflict in bank 1 to reset against");
+    @(posedge clk);
+    #(DRIVE_EARLY);
+    rst_n = 1'b0;
+    u_issue.gen_on = 0;
+    step(cycles - 1);
+    release_core_with_traffic("core reset under bank conflicts");
+    for (int bank = 0; bank < 4; bank++)
+      reg_expect(ADDR_CONFLICT0 + 8'(bank), 16'd0, "conflict counter after a core reset under bank conflicts");
+    $display("CASE core reset under bank conflicts: CONFLICT1 was %0d, all counters zero after the release", value);
+    drain("after reset under bank conflicts");
+    reload_unknown();
+
     // Ring reset alone in mid-access, swept over every cycle of one access
     reg_write(ADDR_WR_WAIT, 16'd9);
     reg_read(ADDR_SFU_WAIT, current);
@@ -1361,9 +1412,10 @@ module malmesbury_oc_tb;
     traffic_defaults();
     r8 = {4'd0, 6'd8};
 
-    // R2: a collector whose destination bank has no free entry is skipped
-    enqueue(fp_op(0, in_bank(0, 0, 3), in_bank(0, 1, 0), in_bank(0, 2, 0), in_bank(0, 3, 0)), f0a, ticket);
-    enqueue(fp_op(0, in_bank(0, 0, 4), in_bank(0, 1, 1), in_bank(0, 2, 1), in_bank(0, 3, 1)), f0b, ticket);
+    // R2: a collector whose destination bank has no free entry is skipped.
+    // The first two ops take both entries of bank 0 with no delay.
+    enqueue(fp_op(0, in_bank(0, 0, 3), in_bank(0, 1, 0), in_bank(0, 2, 0), in_bank(0, 3, 0)), f0a, ticket_y);
+    enqueue(fp_op(0, in_bank(0, 0, 4), in_bank(0, 1, 1), in_bank(0, 2, 1), in_bank(0, 3, 1)), f0b, ticket_z);
     enqueue(fp_op(0, in_bank(0, 0, 5), in_bank(0, 1, 2), in_bank(0, 2, 2), in_bank(0, 3, 2)), f1, ticket);
     enqueue(fp_op(0, in_bank(0, 1, 6), in_bank(0, 2, 3), in_bank(0, 3, 3), -1), f2, ticket);
     wait_fp_dispatch(f1, dispatched_f1);
@@ -1371,6 +1423,11 @@ module malmesbury_oc_tb;
     $display("CASE R2 blocked destination bank: younger op dispatched in cycle %0d, blocked op in cycle %0d",
              dispatched_f2, dispatched_f1);
     check(dispatched_f2 < dispatched_f1, "R2: a ready collector waited behind one whose bank had no entry");
+    check(fp_dispatch_at[fp_control(f0a)] - u_issue.issued_cycle(ticket_y) == PIPE_CYCLES &&
+          fp_dispatch_at[fp_control(f0b)] - u_issue.issued_cycle(ticket_z) == PIPE_CYCLES,
+          $sformatf("R2: two ops writing bank 0 dispatched %0d and %0d cycles after their issue, expected %0d",
+                    fp_dispatch_at[fp_control(f0a)] - u_issue.issued_cycle(ticket_y),
+                    fp_dispatch_at[fp_control(f0b)] - u_issue.issued_cycle(ticket_z), PIPE_CYCLES));
     drain("R2");
 
     // R3 and (c): a reader waits while the SFU result it needs is refused
@@ -1528,6 +1585,83 @@ module malmesbury_oc_tb;
     traffic_defaults();
     run_op(fp_op(3, in_bank(3, 0, 3), target[5:0], -1, -1), reader, issued_at, at);
     set_write_policy(2, 4, 8);
+
+    // Write after read holds back only a writer of the register being read.
+    // For each pair of collectors, an op with no source goes ahead of an
+    // older op that still reads three sources in one bank. Collector 0,
+    // when free, holds an op that reads the same bank first.
+    for (int older_index = 0; older_index < COLLECTORS; older_index++)
+      for (int younger_index = older_index + 1; younger_index < COLLECTORS; younger_index++) begin
+        op_t  slow, quick;
+        int   ticket_quick, issued_quick, at_slow, at_quick;
+        logic [15:0] enables;
+        enables = 16'((1 << older_index) | (1 << younger_index) | ((older_index > 0) ? 1 : 0));
+        reg_write(ADDR_COLL_EN, enables);
+        if (older_index > 0)
+          enqueue(fp_op(9, in_bank(9, 3, 2), in_bank(9, 1, 4), in_bank(9, 1, 5), in_bank(9, 1, 6)), held, ticket);
+        enqueue(fp_op(9, in_bank(9, 3, 1), in_bank(9, 1, 1), in_bank(9, 1, 2), in_bank(9, 1, 3)), slow, ticket);
+        enqueue(sfu_op(10, in_bank(10, 0, 1), -1), quick, ticket_quick);
+        wait_issued(ticket_quick, issued_quick);
+        wait_sfu_dispatch(quick, at_quick);
+        wait_fp_dispatch(slow, at_slow);
+        check(at_quick - issued_quick == 3 && at_quick < at_slow,
+              $sformatf("op with no source in collector %0d, behind a reader in collector %0d: dispatched %0d cycles after its issue, the reader %0d",
+                        younger_index, older_index, at_quick - issued_quick, at_slow - issued_quick));
+        wait_until_quiet(2000, "write after read scope");
+      end
+    reg_write(ADDR_COLL_EN, COLL_EN_ALL);
+    $display("CASE op with no source passes an older reader, every pair of collectors: checked");
+
+    // Writes that win by waiting. Two SFU writes of bank 2 fill its two
+    // entries while reads there are requested in every cycle and the
+    // threshold is out of reach, so each write is granted WR_WAIT cycles
+    // after its data arrived, and its reader dispatches a fixed time after
+    // the write's transfer.
+    begin
+      int wait_values [4];
+      int first_delay;
+      wait_values = '{2, 5, 9, 15};
+      first_delay = 0;
+      for (int i = 0; i < 4; i++) begin
+        op_t        first_write, second_write, first_reader, second_reader;
+        int         ticket_first, ticket_second, at_first, at_second, delay_first, delay_second;
+        logic [5:0] first_reg, second_reg;
+        first_reg  = 6'(in_bank(14, 2, 1 + i));
+        second_reg = 6'(in_bank(14, 2, 8 + i));
+        set_write_policy(3, wait_values[i], 8);
+        traffic_defaults();
+        u_issue.gen_mode       = 3;
+        u_issue.gen_bank       = 2;
+        u_issue.gen_warp_low   = 4;
+        u_issue.gen_warp_high  = 11;
+        u_issue.gen_cap        = 5;
+        u_issue.gen_background = 1;
+        u_issue.gen_on         = 1;
+        step(40);
+        enqueue(sfu_op(14, first_reg, -1), first_write, ticket);
+        enqueue(sfu_op(14, second_reg, -1), second_write, ticket);
+        enqueue(sfu_op(14, in_bank(14, 0, 1 + i), first_reg), first_reader, ticket_first);
+        enqueue(sfu_op(14, in_bank(14, 0, 8 + i), second_reg), second_reader, ticket_second);
+        wait_sfu_dispatch(first_reader, at_first);
+        wait_sfu_dispatch(second_reader, at_second);
+        u_issue.gen_on = 0;
+        delay_first  = at_first - sfw_at[{4'd14, first_reg}];
+        delay_second = at_second - sfw_at[{4'd14, second_reg}];
+        $display("CASE WR_WAIT %0d under reads: writes taken %0d and %0d, readers issued %0d and %0d, dispatched %0d and %0d cycles after the writes",
+                 wait_values[i], sfw_at[{4'd14, first_reg}], sfw_at[{4'd14, second_reg}],
+                 u_issue.issued_cycle(ticket_first), u_issue.issued_cycle(ticket_second), delay_first, delay_second);
+        check(delay_second == delay_first,
+              $sformatf("WR_WAIT %0d: the write in the second entry of bank 2 was captured %0d cycles after its transfer, the first %0d",
+                        wait_values[i], delay_second, delay_first));
+        if (i == 0) first_delay = delay_first - wait_values[0];
+        check(delay_first - wait_values[i] == first_delay,
+              $sformatf("WR_WAIT %0d: write captured %0d cycles after its transfer, %0d expected from WR_WAIT %0d",
+                        wait_values[i], delay_first, first_delay + wait_values[i], wait_values[0]));
+        drain("WR_WAIT");
+      end
+    end
+    set_write_policy(2, 4, 8);
+    traffic_defaults();
 
     // R6: SFU result and FP reservation meet on the last entry of a bank
     for (int offset = 0; offset < 8; offset++) begin
@@ -1693,18 +1827,22 @@ module malmesbury_oc_tb;
     preload(0, WARPS - 1);
     check_status("before errors");
 
-    // A result with no reservation is dropped
-    u_fp.extra_reg = {4'd2, 6'd9};
-    u_fp.extra_at  = cycle + 5;
-    step(20);
-    drain("unreserved result");
-    reg_expect(ADDR_STATUS, 16'h0001, "STATUS after an unreserved result");
-    reg_expect(ADDR_STATUS, 16'h0001, "STATUS is sticky");
-    run_op(fp_op(2, 30, 9, -1, -1), reader, issued_at, at);
-    reg_write(ADDR_STATUS, 16'h0000);
-    u_ref.fp_error_expected = 1'b0;
-    reg_expect(ADDR_STATUS, 16'h0000, "STATUS cleared by a write");
-    $display("CASE FP result without a reservation: dropped, STATUS set");
+    // A result with no reservation is dropped, in every bank
+    for (int bank = 3; bank >= 0; bank--) begin
+      logic [5:0] unreserved;
+      unreserved     = 6'(in_bank(2, bank, 2));
+      u_fp.extra_reg = {4'd2, unreserved};
+      u_fp.extra_at  = cycle + 5;
+      step(20);
+      drain("unreserved result");
+      reg_expect(ADDR_STATUS, 16'h0001, "STATUS after an unreserved result");
+      reg_expect(ADDR_STATUS, 16'h0001, "STATUS is sticky");
+      run_op(fp_op(2, 30, unreserved, -1, -1), reader, issued_at, at);
+      reg_write(ADDR_STATUS, 16'h0000);
+      u_ref.fp_error_expected = 1'b0;
+      reg_expect(ADDR_STATUS, 16'h0000, "STATUS cleared by a write");
+      $display("CASE FP result without a reservation in bank %0d: dropped, STATUS set", bank);
+    end
 
     // A result under another register of the same bank is written there
     intended = {4'd2, 6'd4};
