@@ -204,3 +204,32 @@ Chains           Clock        Length     Pattern at output
 1 to 6, 8 to 14  ``clk``      1,170      unchanged
 15               ``ring_clk`` 68         unchanged
 ================ ============ ========== =================
+
+7 Testbench, coverage and mutants
+=================================
+
+The testbench and its reference model are described in the interface
+document's terms in the run list (``tests/bench_runs.txt``). Sign-off runs
+them in Verilator, with coverage and mutants, and the results at commit
+17c2ccd are listed below.
+
+=============== ================================================================
+Check           Result
+=============== ================================================================
+bench           12 runs pass, about 6 s of simulation
+coverage        lines and branches over 90%, no exclusion
+mutants         29 of 30 caught over all modules, 20 of 20 in control logic
+=============== ================================================================
+
+The one survivor takes the reset out of the conflict event register in
+front of the counters. That register follows logic that the first reset
+edge clears, so it is 0 from the second edge on, and any reset of the
+specified length also clears the counters after it. No test at the ports
+can tell the mutant from the design. It is listed here and the design is
+left as it is.
+
+The hazards run also fails its own set-up check for case R5 with
+``+seed=6``, which is not one of the listed runs: the older reader is not
+held back long enough for the case to mean anything. The unchanged bench
+fails the same way. The case needs a set-up that does not depend on the
+seed, and this is open.
