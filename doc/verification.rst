@@ -217,7 +217,7 @@ them in Verilator, with coverage and mutants, and the results at commit
 Check           Result
 =============== ================================================================
 bench           12 runs pass, about 6 s of simulation
-coverage        lines and branches over 90%, no exclusion
+coverage        99.2% of lines and 98.6% of branches (run at 2ac69ef), no exclusion
 mutants         29 of 30 caught over all modules, 20 of 20 in control logic
 =============== ================================================================
 
