@@ -8,9 +8,12 @@ FILE_LIST   ?= rtl/files.f
 SDC_FILE    ?= constraints/func.sdc
 THREADS     ?= 8
 PICTURE     ?= doc/images/placed.png
+ROUTED_PICTURE ?= doc/images/routed.png
 
 include tools/tools.mk
 include tools/sim.mk
+include tools/check.mk
+include tools/equiv.mk
 
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM    := asap7
@@ -23,11 +26,16 @@ RESULTS     := $(ORFS_DIR)/results
 SYNTH_DIR   := $(BUILD)/synth
 FLOOR_DIR   := $(BUILD)/floorplan
 PLACE_DIR   := $(BUILD)/place
+CTS_DIR     := $(BUILD)/cts
+GRT_DIR     := $(BUILD)/grt
+ROUTE_DIR   := $(BUILD)/route
+FINAL_DIR   := $(BUILD)/final
 
 SDC_PATH    := $(abspath $(SDC_FILE))
 
-.PHONY: all synth floorplan place picture check check-floorplan check-floorplan-bad slvt clean ci tools-check
-all: place
+.PHONY: all synth floorplan place cts grt route final picture picture-routed check \
+  check-floorplan check-floorplan-bad slvt clean ci tools-check
+all: final
 
 # ------------------------------------------------------------------------------
 # Stage cache
@@ -35,6 +43,7 @@ all: place
 # A stage runs again only when the sha256 of its input files and settings
 # differs from its stamp. Each stage hashes the stamp of the stage before
 # it, so a change reruns that stage and all after it, never those before.
+# The run time of each stage that runs goes to runtime.txt in its folder.
 
 # $(1) input files, $(2) names of settings. The expanded settings are
 # hashed from a file that make fills when it expands the recipe.
@@ -50,7 +59,9 @@ run_stage = $(file >$(STAMPS)/$@.settings,$(call settings_text,$(2))) \
   if [ "$$hash" = "$$(cat $(STAMPS)/$@ 2>/dev/null)" ]; then \
     echo "$@: inputs unchanged, stage kept"; \
   else \
-    rm -f $(STAMPS)/$@ && $(MAKE) --no-print-directory run-$@ && echo "$$hash" > $(STAMPS)/$@; \
+    start=$$(date +%s); \
+    rm -f $(STAMPS)/$@ && $(MAKE) --no-print-directory run-$@ && echo "$$hash" > $(STAMPS)/$@ \
+      && echo "$@: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$@/runtime.txt; \
   fi
 
 # ------------------------------------------------------------------------------
@@ -151,6 +162,109 @@ run-place:
 	  | tee $(PLACE_DIR)/check_floorplan.txt
 
 # ------------------------------------------------------------------------------
+# Clock tree: trees, macro clocks on the register tree, timing repair
+# ------------------------------------------------------------------------------
+# Each stage after placement reports into its folder with report_stage.tcl.
+# $(1) database in the results, $(2) stage folder, $(3) parasitics
+# (placement, global_routing or extraction).
+stage_report = STAGE_DB=$(1) STAGE_DIR=$(2) STAGE_PARASITICS=$(3) \
+  $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/report_stage.tcl) \
+  > $(2)/report.log 2>&1 || { tail -30 $(2)/report.log; exit 1; }
+
+CTS_INPUTS   = $(STAMPS)/place \
+  $(addprefix flow/scripts/,cts_prepare.tcl cts_repair.tcl report_stage.tcl)
+CTS_SETTINGS = ORFS CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
+  CTS_WIRE_LAYER MACRO_CLOCK_PIN MACRO_CLOCK_BUFFER MACRO_CLOCK_LATE MACRO_CLOCK_TOLERANCE \
+  MACRO_CLOCK_ROUNDS MACRO_CLOCK_REACH \
+  CLOCK_GATE_CELLS CLOCK_GATE_OUTPUT CLOCK_GATE_SINKS SETUP_SLACK_MARGIN \
+  CTS_HOLD_MARGIN SCAN_ENABLE_PORT TNS_END_PERCENT OR_SEED
+
+cts: place
+	@$(call run_stage,$(CTS_INPUTS),$(sort $(CTS_SETTINGS)))
+
+run-cts:
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	cp $(PLACE_DIR)/3_place.odb $(PLACE_DIR)/3_place.sdc $(RESULTS)/
+	$(ORFS) do-4_1_cts do-4_cts
+	cp $(ORFS_DIR)/logs/4_1_cts.log $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc $(CTS_DIR)/
+	$(call stage_report,4_cts.odb,$(CTS_DIR),placement)
+	cat $(CTS_DIR)/timing.txt
+
+# ------------------------------------------------------------------------------
+# Global route: routing, repair on the routes, congestion
+# ------------------------------------------------------------------------------
+GRT_INPUTS   = $(STAMPS)/cts $(addprefix flow/scripts/,grt_setup.tcl report_stage.tcl)
+GRT_SETTINGS = ORFS PRE_GLOBAL_ROUTE_TCL GRT_LAYER_ADJUSTMENTS GLOBAL_ROUTE_ARGS \
+  SKIP_INCREMENTAL_REPAIR SKIP_ANTENNA_REPAIR SETUP_SLACK_MARGIN ROUTE_HOLD_MARGIN \
+  TNS_END_PERCENT MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED
+
+grt: cts
+	@$(call run_stage,$(GRT_INPUTS),$(sort $(GRT_SETTINGS)))
+
+run-grt:
+	rm -rf $(GRT_DIR) && mkdir -p $(GRT_DIR)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	cp $(CTS_DIR)/4_cts.odb $(CTS_DIR)/4_cts.sdc $(RESULTS)/
+	$(ORFS) do-5_1_grt
+	cp $(ORFS_DIR)/logs/5_1_grt.log $(ORFS_DIR)/reports/congestion.rpt $(RESULTS)/5_1_grt.odb \
+	  $(RESULTS)/5_1_grt.sdc $(GRT_DIR)/
+	$(call stage_report,5_1_grt.odb,$(GRT_DIR),global_routing)
+	{ echo "after repair:"; grep -E 'GRT-90(10|38)' $(GRT_DIR)/5_1_grt.log | tail -1; \
+	  echo "first route:"; sed -n '/GRT-0096/,/GRT-0018/p' $(GRT_DIR)/5_1_grt.log | tail -12; \
+	  } > $(GRT_DIR)/overflow.txt
+	cat $(GRT_DIR)/timing.txt $(GRT_DIR)/overflow.txt
+
+# ------------------------------------------------------------------------------
+# Detailed route and filler cells
+# ------------------------------------------------------------------------------
+ROUTE_INPUTS   = $(STAMPS)/grt
+ROUTE_SETTINGS = ORFS DETAILED_ROUTE_END_ITERATION SKIP_ANTENNA_REPAIR_POST_DRT \
+  FILL_LIST OR_SEED
+
+route: grt
+	@$(call run_stage,$(ROUTE_INPUTS),$(sort $(ROUTE_SETTINGS)))
+
+run-route:
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
+	cp $(GRT_DIR)/5_1_grt.odb $(GRT_DIR)/5_1_grt.sdc $(RESULTS)/
+	$(ORFS) FILL_CELLS='$(FILL_LIST)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(ORFS_DIR)/logs/5_2_route.log $(ORFS_DIR)/reports/5_route_drc.rpt \
+	  $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(ROUTE_DIR)/
+	grep -E 'DRT-0199|DRT-0267' $(ROUTE_DIR)/5_2_route.log | tail -2 > $(ROUTE_DIR)/drc.txt
+	grep -E '^Total wire length|^Total number of vias' $(ROUTE_DIR)/5_2_route.log >> $(ROUTE_DIR)/drc.txt
+	cat $(ROUTE_DIR)/drc.txt
+
+# ------------------------------------------------------------------------------
+# Final: grid analysis, DEF, netlist, GDS and sign-off views
+# ------------------------------------------------------------------------------
+FINAL_INPUTS   = $(STAMPS)/route $(addprefix flow/scripts/,final_prepare.tcl report_stage.tcl) \
+  scripts/check_floorplan.py scripts/power_sources.py
+FINAL_SETTINGS = ORFS PRE_FINAL_REPORT_TCL GRID_LAYER_RESISTANCE USE_FILL GDS_ALLOW_EMPTY \
+  PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
+
+final: route
+	@$(call run_stage,$(FINAL_INPUTS),$(sort $(FINAL_SETTINGS)))
+
+run-final:
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	rm -f $(RESULTS)/6_*
+	cp $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/5_route.sdc $(RESULTS)/
+	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN_NAME).sdc
+	cp $(RESULTS)/6_final.odb $(ORFS_DIR)/logs/6_report.log $(FINAL_DIR)/
+	$(call stage_report,6_final.odb,$(FINAL_DIR),extraction)
+	python3 scripts/check_floorplan.py --config flow/config.mk $(FINAL_DIR)/$(DESIGN_NAME).def \
+	  | tee $(FINAL_DIR)/check_floorplan.txt
+	python3 scripts/power_sources.py $(FINAL_DIR)/$(DESIGN_NAME).def --layer M9 --pitch 50 \
+	  -o $(FINAL_DIR)/power_sources.toml
+	cat $(FINAL_DIR)/timing.txt
+
+# ------------------------------------------------------------------------------
 # Checks and pictures
 # ------------------------------------------------------------------------------
 PLACED_DEF = $(PLACE_DIR)/$(DESIGN_NAME).def
@@ -182,6 +296,13 @@ picture: place
 	  PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef' \
 	  $(VIEWER_CMD) flow/scripts/picture.tcl
 	magick $(PLACE_DIR)/placed_full.png -resize 50% -colors 32 $(PICTURE)
+
+picture-routed: final
+	mkdir -p $(dir $(ROUTED_PICTURE))
+	PICTURE_DEF=$(FINAL_DIR)/$(DESIGN_NAME).def PICTURE_FILE=$(FINAL_DIR)/routed_full.png \
+	  PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef' \
+	  PICTURE_VIEW=routed $(VIEWER_CMD) flow/scripts/picture.tcl
+	magick $(FINAL_DIR)/routed_full.png -resize 50% -colors 64 $(ROUTED_PICTURE)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -4,7 +4,8 @@ malmesbury-oc implementation flow
 
 The block ``malmesbury_oc`` is laid out flat in ASAP7 with 32
 ``fakeram_256x64`` macros (16.72 x 42.0 um, all pins on the west edge on M4).
-The flow takes the RTL through synthesis, floorplan and placement with the
+The flow takes the RTL through synthesis, floorplan, placement, clock tree,
+global and detailed routing to the final DEF, netlist and GDS, with the
 OpenROAD flow scripts and the project's own hooks in ``flow/scripts``. The
 tools that run each step are listed in ``tools/README.rst``.
 
@@ -23,8 +24,22 @@ floorplan    ``floorplan/``  outline, scan swap, pins, macros, rows and       ``
                              taps, power grid
 place        ``place/``      first placement and scan stitch, timed global    ``3_place.odb``, DEF,
                              placement, repair, legalization, timing repair   timing, checks, chain list
+cts          ``cts/``        clock gate copies, clock trees, macro clock      ``4_cts.odb``, timing,
+                             buffers, scan enable tree, timing repair         latency, skew
+grt          ``grt/``        global route, repair on the routes               ``5_1_grt.odb``, timing,
+                                                                              overflow
+route        ``route/``      detailed route, filler cells                     ``5_route.odb``, violations,
+                                                                              wire length
+final        ``final/``      grid analysis, DEF, netlist, GDS, extraction     sign-off files, timing,
+                                                                              checks, feed points
 picture      ``place/``      image of the placed DEF                          ``doc/images/placed.png``
+picture-     ``final/``      image of the routed DEF                          ``doc/images/routed.png``
+routed
 ===========  ==============  ===============================================  ==========================
+
+``make final`` runs every stage that is out of date, and ``make route``
+stops after detailed routing. Each stage that runs writes its run time to
+``runtime.txt`` in its folder.
 
 A stage runs again only when the sha256 of its inputs differs from its
 stamp in ``stamps/``. The inputs are the files it reads (RTL and file list,
@@ -63,6 +78,18 @@ all         signal layers                    M2 to M7, clock M4 to M7
 place       target density                   0.56, timing and routability driven
 place       hold margin                      10 ps
 place       seed                             ``OR_SEED`` = 1
+cts         clock cells, skew limit          LVT ``BUFx4`` to ``BUFx16f``, 30 ps
+cts         clock wire estimate              M5 (``CTS_WIRE_LAYER``)
+cts         registers on one clock gate      32 at most (``CLOCK_GATE_SINKS``)
+cts         macro clock aim                  5 % of the mean latency before it
+                                             (``MACRO_CLOCK_LATE`` = -5)
+cts         hold margin                      2 ps (``CTS_HOLD_MARGIN``)
+grt         capacity cut                     0.25 on M2 to M7
+grt         hold margin                      10 ps (``ROUTE_HOLD_MARGIN``)
+grt, route  antenna repair                   none (ASAP7 has no antenna rules)
+route       router seed                      ``OR_SEED`` = 1
+route       filler cells                     ``FILLER`` and ``FILLERxp5``, three flavours
+final       M8 and M9 resistance             8.4 and 8.9 ohm/um
 ==========  ===============================  ===================================================
 
 Timing uses a 5 % derate on cells and nets and 10 % on the macro, whose
@@ -203,11 +230,164 @@ the west edge. Chains 0 to 14 hold the ``clk`` flops and chain 15 the
 no chain ends on a first stage. SDFH has only QN, so the chains invert at
 every stage. The chain list is written to ``place/scan_chains.txt``.
 
-8. Checks
-=========
+8. Clock tree
+=============
+
+The tree builder makes one tree for ``clk`` (17,552 sinks) and one for
+``ring_clk`` (68 sinks) from LVT buffers, ``BUFx4`` to ``BUFx16f``, with a
+skew limit of 30 ps. Clock wires are estimated at the resistance of M5, the
+layer that the tree mostly uses (19 ohm/um against the platform's 51), and
+the builder balances gated branches against free ones. The hooks
+``flow/scripts/cts_prepare.tcl`` and ``flow/scripts/cts_repair.tcl`` run
+before and after it.
+
+8.1 Clock gates
+---------------
+
+A clock gate that heads many registers sits at the top of a deep subtree,
+so the balanced tree clocks it early, and an enable that arrives late from
+a port misses the gate's setup (62 ps at SS). Before the tree is built,
+each gate with more than 32 registers is copied. Its registers are halved
+by place, along the longer side of their box, until each group holds 32 or
+fewer, and each group but the first gets a copy that shares the gate's
+inputs. The table gives the gates that were copied.
+
+=============================  =====  ===================  =====  ======
+Gate                           Gates  Registers each       Group  Copies
+=============================  =====  ===================  =====  ======
+``u_l1_station*.u_gate``       2      544                  17     62
+``g_slice[k].u_fpd_gate``      8      192                  24     56
+entry and slot gates           208    64                   32     208
+=============================  =====  ===================  =====  ======
+
+With the copies the earliest gate is clocked 98 ps before the last
+register instead of 195 ps, and the worst enable path at the tree went
+from -46.8 ps to -36.0 ps. Copies of 16 registers were worse (-37.5 ps),
+because the enables then drive twice the load.
+
+8.2 Macro clocks
+----------------
+
+The 32 macro clock pins leave the clock net before the tree is built, so
+that the builder does not give them a tree of their own. A macro clock pin
+lies at the far end of its channel, 42 um from the logic band, and loads
+25 fF, so a leaf net of the register tree that took it would clock its own
+registers late. Each macro gets a clock buffer of its own (``BUFx12f``) at
+its channel mouth instead, fed from a net of the register tree that carries
+the free-running clock (no clock gate and no inversion on the way).
+
+The feed sets the macro's clock arrival. The candidates are the nets of the
+tree within 30 um of the mouth and the nets from the leaf buffer nearest
+the mouth up to the root. They are ranked by the arrival that they promise
+at the macro, and for up to six rounds each macro whose arrival is more
+than 5 ps off its aim tries the next one. The aim is set at the slow corner
+only, because the channel wire does not speed up with the cells at the fast
+corner, and no feed meets an aim at both corners.
+
+The placed paths pull the aim both ways. With ideal clocks the bank read
+path (macro clock to the slot registers) had 92.6 ps of slack and the
+address path (grant registers to ``addr_in``) 31.6 ps, which would ask for a
+later macro clock. The write data path decides against it: its hold at the
+macro inputs (50 ps) puts delay cells after the write multiplexer, where
+they also delay the bank write select, and a later macro clock both raises
+that hold and costs the select path the delay of the added cells. The
+table gives the tree stage's figures for each aim, as a share of the
+registers' mean latency at SS (about 290 ps), with a hold margin of 10 ps.
+
+==========  ==========  ===============  ===========  ============  ============
+Aim         Setup WNS   Failing ends     Hold cells   ``wd_in``     ``addr_in``
+            at SS (ps)  at SS                         setup (ps)    setup (ps)
+==========  ==========  ===============  ===========  ============  ============
++7 %        -53.3       265              14,945       -53.3         -6.7
+0           -36.5       190              10,093       -36.5         +0.8
+-5 %        -33.3       101              7,722        -31.7         -5.4
+==========  ==========  ===============  ===========  ============  ============
+
+The aim is 5 % before the registers' mean (``MACRO_CLOCK_LATE`` = -5). The
+address path, which loses by it, is closed by the repair on the global
+routes.
+
+8.3 Repair
+----------
+
+After the macro buffers are placed, the constraints are read again with
+the tree built, so that port delays count from the registers' mean clock
+arrival. The scan enable is held at 0 by the functional constraints, and
+the timer then leaves the slew of its buffer tree unchecked, so the case
+analysis is lifted for the rest of the flow and ``repair_design`` mends the
+tree. The scan inputs keep their setup and hold checks in either case.
+Setup is then repaired, and hold after it, with a margin of 2 ps. The delay
+cells for the macro inputs go to the soft keep-outs at the channel mouths.
+A larger hold margin here adds delay cells on the write data legs, which
+cost the write select path more than they protect.
+
+After routing, 65 delay cells serve the macro inputs, all of them in the
+mouth keep-outs. Most of the 10,793 hold cells sit on scan inputs (4,252)
+and register data inputs (3,640), between registers whose clocks differ by
+the skew of the tree and its derates.
+
+9. Routing
+==========
+
+Signals route on M2 to M7 and clocks on M4 to M7. M8 and M9 hold the
+grid, and M1 and M2 the rails. The global router's capacity is cut by 0.25
+on every layer, and ``flow/scripts/grt_setup.tcl`` sets the layers and the
+cut before routing. The stock step then repairs slew, load, setup and hold
+on the global routes with a hold margin of 10 ps. Detailed routing moves
+hold by up to 9 ps at an input port's register, whose check counts from the
+mean clock arrival, so this margin is larger than the tree stage's.
+
+Global routing stops with an error on any overflow, so detailed routing
+starts only without overflow. It starts only with setup at SS within a
+few picoseconds of 0 as well, which is judged on ``grt/timing.txt``. The
+global routes of the current netlist use at most 39 % of M7 and 34 % of M3
+and M5, and the fullest gcell (at 333, 97 um, in the band east of the
+column) is at 95 % of what detailed routing can fill. No layer needed a
+smaller cut and no channel mouth a routing blockage.
+
+Detailed routing runs with a fixed seed. ASAP7 has no antenna rules, so
+antenna repair is left out. Filler cells of the three flavours then fill
+the rows. Decap cells are not used, since cells placed after routing can
+break spacing to the wires.
+
+10. Final views
+===============
+
+The final stage gives M8 and M9 the resistance of the extraction rules
+(8.4 and 8.9 ohm/um) before the stock report analyses the grid, which stops
+without it. The stock report writes the database, the DEF (without routing
+obstructions) and the netlist (without physical cells), and KLayout merges
+the DEF with the cells' GDS. The macros' GDS is empty. The stage copies the
+files below to ``final/``.
+
+==========================  ===================================================
+File                        Contents
+==========================  ===================================================
+``malmesbury_oc.def``       placed and routed design, read by sign-off
+``malmesbury_oc.gds``       layout with the standard cells' geometry
+``malmesbury_oc.v``         final netlist
+``malmesbury_oc.sdc``       constraints as the flow last wrote them
+``malmesbury_oc.spef``      extracted parasitics
+``power_sources.toml``      supply feed points on the M9 straps, 50 um grid
+==========================  ===================================================
+
+``scripts/power_sources.py`` writes the feed points for the sign-off
+configuration. Each supply net gets one point on its M9 strap nearest each
+node of a 50 um grid, which stands in for the bump array.
+
+Each stage from the tree on reports into its folder with
+``flow/scripts/report_stage.tcl``. The final stage extracts the routed
+design and reads the result for each corner. Every report reads the
+project's constraints afresh with the tree built, so that port delays count
+from that layout's mean clock arrival as at sign-off, and times setup at SS
+and hold at FF with propagated clocks.
+
+11. Checks
+==========
 
 ``make place`` runs two checks on the placed layout, and ``make
-check-floorplan-bad`` shows that the first rejects a faulty one.
+check-floorplan-bad`` shows that the first rejects a faulty one. ``make
+final`` runs the floorplan check again on the final DEF.
 
 ================================  ==============================================================
 Check                             Rule
@@ -227,3 +407,23 @@ Check                             Rule
 The faults that ``tests/cases/floorplan_bad.sed`` writes into the placed DEF
 are a turned macro, a pin in the wrong slice, a pin on M8, the hard
 blockages removed and a broken chain.
+
+12. Run time
+============
+
+The table gives the run time of each stage from an empty build folder with
+8 threads, on a netlist of 63,377 cells that gives 89,852 cells after
+routing.
+
+===========  ==========
+Stage        Time (s)
+===========  ==========
+synth        8
+floorplan    13
+place        50
+cts          33
+grt          25
+route        14
+final        48
+total        191
+===========  ==========

@@ -76,3 +76,55 @@ export SETUP_SLACK_MARGIN    = 0
 export HOLD_SLACK_MARGIN     = 10
 
 export OR_SEED               = 1
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The macro clock pins leave the tree builder, and each macro later gets a
+# buffer at its channel mouth on the register tree (cts_prepare.tcl,
+# cts_repair.tcl). MACRO_CLOCK_LATE is the macros' clock arrival at SS
+# against the registers' mean, in percent of that mean. Timing repair runs
+# in the hook once the constraints are read with the tree.
+export CTS_WIRE_LAYER        = M5
+export MACRO_CLOCK_PIN       = clk
+export MACRO_CLOCK_BUFFER    = BUFx12f_ASAP7_75t_L
+export MACRO_CLOCK_LATE      = -5
+export MACRO_CLOCK_TOLERANCE = 5
+export MACRO_CLOCK_ROUNDS    = 6
+export MACRO_CLOCK_REACH     = 30
+export CLOCK_GATE_CELLS      = ICG*
+export CLOCK_GATE_OUTPUT     = GCLK
+export CLOCK_GATE_SINKS      = 32
+export CTS_ARGS              = -max_skew 30 -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export CTS_HOLD_MARGIN       = 2
+export SCAN_ENABLE_PORT      = scan_en
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/cts_prepare.tcl
+export POST_CTS_TCL          = $(FLOW_SCRIPTS)/cts_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# ASAP7 has no antenna rules, so antenna repair is left out.
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_setup.tcl
+export GRT_LAYER_ADJUSTMENTS = M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+export SKIP_ANTENNA_REPAIR   = 1
+export ROUTE_HOLD_MARGIN     = 10
+
+# ------------------------------------------------------------------------------
+# Detailed route and filler cells
+# ------------------------------------------------------------------------------
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Fillers only, of each flavour, since a row takes the flavour of the cells
+# beside it. Decap cells placed after routing can break spacing to the
+# wires. The make file passes this list on the command line, because the
+# platform appends decap cells of every flavour to FILL_CELLS.
+FILL_LIST                    = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ------------------------------------------------------------------------------
+# Final report and GDS
+# ------------------------------------------------------------------------------
+# Resistance per um of the grid's top layers, in kohm.
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_prepare.tcl
+export GRID_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
