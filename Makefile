@@ -34,7 +34,7 @@ FINAL_DIR   := $(BUILD)/final
 SDC_PATH    := $(abspath $(SDC_FILE))
 
 .PHONY: all synth floorplan place cts grt route final picture picture-routed check \
-  check-floorplan check-floorplan-bad slvt clean ci tools-check
+  check-floorplan check-floorplan-bad check-route check-route-bad slvt clean ci tools-check
 all: final
 
 # ------------------------------------------------------------------------------
@@ -269,7 +269,18 @@ run-final:
 # ------------------------------------------------------------------------------
 PLACED_DEF = $(PLACE_DIR)/$(DESIGN_NAME).def
 
-check: check-floorplan slvt
+check: check-floorplan slvt check-route
+
+# Router violations and slack of the routed design, unless signoff/pending
+# lists them; check-route-bad shows the check failing on planted reports.
+check-route: final
+	python3 scripts/check_route.py --drc $(ROUTE_DIR)/drc.txt --timing $(FINAL_DIR)/timing.txt
+
+check-route-bad:
+	if python3 scripts/check_route.py --drc tests/cases/route_bad/drc.txt \
+	    --timing tests/cases/route_bad/timing.txt --pending /dev/null; then \
+	  echo "check-route-bad: the planted reports passed"; exit 1; fi
+	@echo "check-route-bad: rejected as expected"
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --config flow/config.mk $(PLACED_DEF)

@@ -29,14 +29,21 @@ step() {
 # Function: lock, design description, testbench, coverage and mutants
 step function signoff run "$config" --only lock,design,bench,coverage,mutants
 
-# Layout at full size, as far as the flow goes
-step layout make place THREADS=8
+# Layout at full size through detailed routing, fill and GDS
+step layout make final THREADS=8
 
 # Constraints and taps on the placed design
 step early signoff run "$config" --early build/malmesbury_oc/place/malmesbury_oc.def
 
 # Floorplan and scan targets of the placed design
 step floorplan make check-floorplan
+
+# Router violations and slack of the routed design
+step route make check-route
+
+# The last netlist of the flow against the RTL, and a flush of every chain
+step equiv make equiv CHECK_STAGE=final
+step scan-shift make scan-shift CHECK_STAGE=final
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
