@@ -1,6 +1,6 @@
 # malmesbury_oc: sign-off configuration that follows the implementation
 
-include = "signoff/malmesbury_oc.limits.toml"
+include = ["signoff/malmesbury_oc.limits.toml", "signoff/malmesbury_oc.power.toml"]
 design  = "design.json"
 patience = 3
 
@@ -11,6 +11,12 @@ gds   = "build/malmesbury_oc/final/malmesbury_oc.gds"
 
 [[macro]]
 name = "fakeram_256x64"
+
+# Power from the steady window of the four-collector workload run
+[power]
+workload = "test=workload"
+from_ns  = "workload_window_start_ns"
+to_ns    = "workload_window_end_ns"
 
 # Timing modes
 
