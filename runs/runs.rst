@@ -8,7 +8,8 @@ Runs
 
 Each row is one run of the layout flow from a clean build folder. Slack is
 at SS (setup) and FF (hold) with ideal clocks before the clock tree, and
-after the tree with propagated clocks. Overflow and DRC counts are for
+after the tree with propagated clocks and, at the final stage, extracted
+parasitics. Overflow and DRC counts are for
 global and detailed routing. Area is the placed design area (cells and
 macros) and its share of the core.
 
@@ -20,6 +21,7 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 02  f794b03     place    64,649     -11.0     -104       +2.2     not run  not run  35,088 (62%)
 03  c89676e     place    63,758     -19.0     -2,704     +1.9     not run  not run  not kept
 04  2ac69ef     place    63,377     +20.6     0          +1.8     not run  not run  35,002 (62%)
+05  a715991     final    63,377     +8.4      0          +5.5     0        0        36,161 (64%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -30,3 +32,5 @@ The records below explain the runs that decided something.
   five collectors.
 - ``04-sfd-ready.rst``: ``sfd_ready`` taken off the allocation choice
   (runs 03 and 04).
+- ``05-clock-tree-and-route.rst``: clock trees, macro clock arrival,
+  routing and GDS (fourteen trial builds).
