@@ -133,7 +133,8 @@ registers are all in the operation's own warp.
 
 ``fpd_ctl`` is {opcode[7:0], modifier[13:0], dest[5:0], warp[3:0]} and
 ``sfd_ctl`` is {opcode[5:0], dest[5:0], warp[3:0]}, where modifier[13:0] is
-``issue_op[53:40]``. An operand whose source is not used is dispatched as
+``issue_op[53:40]``. Modifier bits 23:14 (``issue_op[63:54]``) are reserved
+and not read. An operand whose source is not used is dispatched as
 zero. ``fpw_reg`` and ``sfw_reg`` are {warp[3:0], register[5:0]}.
 
 4 Transfers and latency

@@ -12,6 +12,12 @@ gds   = "build/malmesbury_oc/final/malmesbury_oc.gds"
 [[macro]]
 name = "fakeram_256x64"
 
+# Modifier bits 23:14 of the operation reach neither unit
+[[allow]]
+what   = "unread_input"
+names  = ["issue_op[54]", "issue_op[55]", "issue_op[56]", "issue_op[57]", "issue_op[58]", "issue_op[59]", "issue_op[60]", "issue_op[61]", "issue_op[62]", "issue_op[63]"]
+reason = "the operation format passes modifier bits 13:0 to the FP pipe and none to the SFU; bits 23:14 are reserved"
+
 # Power from the steady window of the four-collector workload run
 [power]
 workload = "test=workload"
