@@ -41,8 +41,13 @@ step floorplan make check-floorplan
 # Router violations and slack of the routed design
 step route make check-route
 
-# The last netlist of the flow against the RTL, and a flush of every chain
-step equiv make equiv CHECK_STAGE=final
+# Equivalence: the synthesized and placed netlists against the RTL, and
+# the routed netlist against the synthesized one (the checker gives no
+# answer on the routed netlist against the RTL, see signoff/pending)
+step equiv make equiv CHECK_STAGE=place
+step equiv-routed signoff run "$config" --only equiv --out build/signoff/ci-equiv
+
+# A flush of every chain of the routed netlist
 step scan-shift make scan-shift CHECK_STAGE=final
 
 echo "$passed passed, $failed failed"

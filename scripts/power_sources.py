@@ -53,8 +53,9 @@ def read_straps(path, layer):
     return die, straps
 
 
-def feed_points(die, straps, pitch):
-    """One point on the nearest strap for each node of the grid."""
+def feed_points(die, straps, pitch, pad):
+    """Points on the straps under a square bump of side pad at each node of
+    the grid, or on the nearest strap alone where pad is 0."""
     x_nodes = []
     x = die[0] + pitch / 2
     while x < die[2]:
@@ -79,6 +80,17 @@ def feed_points(die, straps, pitch):
                     best = (distance, point)
             if best and best[1] not in points:
                 points.append(best[1])
+            for x1, y1, x2, y2, _ in straps:
+                if pad <= 0:
+                    break
+                if x1 == x2 and abs(x1 - node_x) <= pad / 2 and min(y1, y2) <= node_y <= max(y1, y2):
+                    point = (x1, node_y)
+                elif y1 == y2 and abs(y1 - node_y) <= pad / 2 and min(x1, x2) <= node_x <= max(x1, x2):
+                    point = (node_x, y1)
+                else:
+                    continue
+                if point not in points:
+                    points.append(point)
     return points
 
 
@@ -87,17 +99,19 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--pitch", type=float, default=50.0, help="grid pitch in um")
+    parser.add_argument("--pad", type=float, default=0.0, help="bump side in um, 0 for one point")
     parser.add_argument("--nets", default="VDD,VSS")
     parser.add_argument("-o", "--output", default="-")
     args = parser.parse_args()
 
     die, straps = read_straps(args.def_file, args.layer)
-    lines = [f"# Feed points on the {args.layer} straps, one for each node of a "
-             f"{args.pitch:g} um grid", "[power]"]
+    under = f", under a {args.pad:g} um bump" if args.pad > 0 else ""
+    lines = [f"# Feed points on the {args.layer} straps at each node of a "
+             f"{args.pitch:g} um grid{under}", "[power]"]
     for net in args.nets.split(","):
         if not straps.get(net):
             sys.exit(f"power_sources: net {net} has no strap on {args.layer}")
-        points = feed_points(die, straps[net], args.pitch)
+        points = feed_points(die, straps[net], args.pitch, args.pad)
         entries = ", ".join(f'["{args.layer}", {x:.3f}, {y:.3f}]' for x, y in points)
         lines.append(f"sources.{net} = [{entries}]")
         print(f"power_sources: {net}, {len(points)} points", file=sys.stderr)
