@@ -1553,27 +1553,24 @@ module malmesbury_oc_tb;
     set_write_policy(2, 4, 8);
     traffic_defaults();
 
-    // R5: a younger writer of R1 waits for an older reader of R1. The reader
-    // is held back by older reads of its bank and by a stream of writes
-    // there, which win every time at a write threshold of 0.
+    // R5: a younger writer of R1 waits for an older reader of R1. Three
+    // older ops read nine rows of the reader's bank ahead of it, while a
+    // stream of SFU writes there wins whenever it has data, at a write
+    // threshold of 0. The sequence starts from an empty block at a clock
+    // edge, so the hold-back does not depend on the seed or start state.
     set_write_policy(0, 4, 8);
     traffic_defaults();
-    u_sfu.results_first    = 1;
-    u_issue.gen_mode       = 3;
-    u_issue.gen_bank       = 2;
-    u_issue.gen_warp_low   = 4;
-    u_issue.gen_warp_high  = 11;
-    u_issue.gen_cap        = 3;
-    u_issue.gen_background = 1;
-    u_issue.gen_on         = 1;
-    step(30);
+    u_sfu.results_first = 1;
+    step(1);
     target = {4'd3, 6'(in_bank(3, 2, 1))};
     for (int i = 0; i < 80; i++) u_sfu.push_direct({4'd14, 6'(in_bank(14, 2, i % 16))}, random_data(), 0);
     step(4);
+    for (int warp = 4; warp < 7; warp++)
+      enqueue(fp_op(warp, in_bank(warp, 3, 1), in_bank(warp, 2, 2), in_bank(warp, 2, 7), in_bank(warp, 2, 12)),
+              held, ticket);
     enqueue(fp_op(3, in_bank(3, 0, 2), target[5:0], -1, -1), x, ticket);
     enqueue(sfu_op(3, target[5:0], in_bank(3, 1, 2)), y, ticket_y);
     wait_issued(ticket_y, issued_at);
-    u_issue.gen_on = 0;
     wait_fp_dispatch(x, at_a);
     wait_sfu_dispatch(y, at_b);
     $display("CASE R5 older reader and younger writer of one register: writer issued %0d, reader dispatched %0d, writer %0d",
@@ -1616,7 +1613,9 @@ module malmesbury_oc_tb;
     // entries while reads there are requested in every cycle and the
     // threshold is out of reach, so each write is granted WR_WAIT cycles
     // after its data arrived, and its reader dispatches a fixed time after
-    // the write's transfer.
+    // the write's transfer. The reads come from a fixed series of ops,
+    // started from an empty block at a clock edge, so both writes meet the
+    // same read traffic and issue timing whatever the seed or start state.
     begin
       int wait_values [4];
       int first_delay;
@@ -1630,13 +1629,17 @@ module malmesbury_oc_tb;
         second_reg = 6'(in_bank(14, 2, 8 + i));
         set_write_policy(3, wait_values[i], 8);
         traffic_defaults();
-        u_issue.gen_mode       = 3;
+        step(1);
+        u_issue.rotation       = 0;
+        u_issue.gen_mode       = 4;
         u_issue.gen_bank       = 2;
         u_issue.gen_warp_low   = 4;
         u_issue.gen_warp_high  = 11;
-        u_issue.gen_cap        = 5;
         u_issue.gen_background = 1;
         u_issue.gen_on         = 1;
+        // A cap of 6 leaves one series op in the issue stage beside the two
+        // waiting readers, so that no refill gap lets a write win early.
+        u_issue.gen_cap        = 6;
         step(40);
         enqueue(sfu_op(14, first_reg, -1), first_write, ticket);
         enqueue(sfu_op(14, second_reg, -1), second_write, ticket);

@@ -29,6 +29,7 @@ module oc_issue_model
   localparam int MODE_PEAK    = 1;
   localparam int MODE_ONEBANK = 2;
   localparam int MODE_HAMMER  = 3;
+  localparam int MODE_SERIES  = 4;
 
   // Settings, written by the test sequence
   int gen_on;
@@ -225,6 +226,22 @@ module oc_issue_model
         op.src_b   = reg_in_bank(op.warp, 2'(gen_bank), row_b);
         op.src_c   = reg_in_bank(op.warp, 2'(gen_bank), row_c);
         op.dest    = reg_in_bank(op.warp, 2'(gen_bank + 1 + $urandom_range(2, 0)), 4'($urandom()));
+      end
+      // Fixed reads of one bank, set by rotation alone, so that a run of
+      // these ops does not depend on the random seed. The destinations
+      // stay out of that bank and do not repeat within a run.
+      MODE_SERIES: begin
+        logic [3:0] row;
+        op.warp    = 4'(gen_warp_low + rotation % (gen_warp_high - gen_warp_low + 1));
+        row        = 4'(rotation);
+        op.unit    = 1'b0;
+        op.a_valid = 1'b1;
+        op.b_valid = 1'b1;
+        op.c_valid = 1'b1;
+        op.src_a   = reg_in_bank(op.warp, 2'(gen_bank), row);
+        op.src_b   = reg_in_bank(op.warp, 2'(gen_bank), 4'(row + 5));
+        op.src_c   = reg_in_bank(op.warp, 2'(gen_bank), 4'(row + 10));
+        op.dest    = reg_in_bank(op.warp, 2'(gen_bank + 1 + (rotation / 8) % 3), 4'(rotation / 24));
       end
       default: begin
         op.src_a   = pick_reg();
