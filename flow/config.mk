@@ -53,6 +53,8 @@ export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macro_place.tcl
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
+export PDN_STRAP_WIDTH     ?= 1.6
+export PDN_STRAP_PITCH     ?= 10.8
 
 # ------------------------------------------------------------------------------
 # Routing layers

@@ -10,8 +10,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_ly [expr {double([[$block getCoreArea] yMin]) / $dbu}]
 
-set strap_width   1.6
-set strap_pitch   10.8
+set strap_width   $::env(PDN_STRAP_WIDTH)
+set strap_pitch   $::env(PDN_STRAP_PITCH)
 set strap_spacing [expr {$strap_pitch / 2 - $strap_width}]
 set strap_offset  1.0
 
