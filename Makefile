@@ -34,7 +34,7 @@ FINAL_DIR   := $(BUILD)/final
 SDC_PATH    := $(abspath $(SDC_FILE))
 
 .PHONY: all synth floorplan place cts grt route final picture picture-routed check \
-  check-floorplan check-floorplan-bad check-route check-route-bad slvt clean ci tools-check
+  check-floorplan check-floorplan-bad check-route check-route-bad slvt clean ci signoff tools-check
 all: final
 
 # ------------------------------------------------------------------------------
@@ -316,10 +316,22 @@ picture-routed: final
 	magick $(FINAL_DIR)/routed_full.png -resize 50% -colors 64 $(ROUTED_PICTURE)
 
 # ------------------------------------------------------------------------------
-# Continuous integration
+# Continuous integration and sign-off
 # ------------------------------------------------------------------------------
 ci:
 	bash scripts/ci.sh
+
+# The whole sign-off run on a build from this checkout, then the project's
+# own checks. Every step runs, and the target fails if any of them failed.
+signoff: final
+	mkdir -p $(BUILD)/signoff-checks
+	status=0; \
+	signoff run signoff/$(DESIGN_NAME).toml -j 10 || status=1; \
+	for check in check-floorplan check-route slvt xcheck; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory equiv CHECK_STAGE=place || status=1; \
+	$(MAKE) --no-print-directory scan-shift CHECK_STAGE=final || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -22,6 +22,8 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 03  c89676e     place    63,758     -19.0     -2,704     +1.9     not run  not run  not kept
 04  2ac69ef     place    63,377     +20.6     0          +1.8     not run  not run  35,002 (62%)
 05  a715991     final    63,377     +8.4      0          +5.5     0        0        36,161 (64%)
+06  6517c07     signoff  63,213     +8.7      0          +4.9     0        0        36,161 (64%)
+07  39b5e7d     final    63,377     +3.7      0          +4.9     0        0        36,219 (64%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -34,3 +36,5 @@ The records below explain the runs that decided something.
   (runs 03 and 04).
 - ``05-clock-tree-and-route.rst``: clock trees, macro clock arrival,
   routing and GDS (fourteen trial builds).
+- ``06-first-signoff.rst``: the first whole sign-off run; run 07 is the
+  grid trial that it records (2.0 um straps at 7.2 um, IR 14.6%).
