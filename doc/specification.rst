@@ -132,10 +132,24 @@ starting utilization from the first synthesized netlist:
    H      = W / 2.2
 
 with A_macros = 32 x 16.72 x 42.0 = 22,472 um2. The first estimate of
-11,100 um2 of cells gave about 357 x 162 um. The netlist of run 04 has
-12,451 um2 of cells after placement and gives a core of 352.6 x 160.4 um,
-with 41.6 um slices and 7.6 um channels. RTL freeze fixes the figure from
-the netlist of that commit. The floorplan needs a core at least 340 um wide, so a
+11,100 um2 of cells gave about 357 x 162 um.
+
+The RTL is frozen at commit 2ac69ef. Its synthesized netlist has 10,288 um2
+of cells, so the outline is fixed as listed below.
+
+===================== ================================================ ===========
+Figure                Value                                            Area
+===================== ================================================ ===========
+Core                  352.512 x 160.110 um                             56,441 um2
+Die                   354.672 x 162.270 um                             57,553 um2
+Slice pitch           41.56 um
+Pin channel           7.58 um
+Starting utilization  58.0%, cells and macros over the core
+Placed utilization    61.9%, by ``scripts/check_floorplan.py``
+Routed utilization    63.9%, by ``scripts/check_floorplan.py``
+===================== ================================================ ===========
+
+The floorplan needs a core at least 340 um wide, so a
 two-collector derivative needs its own outline.
 
 5.2 Regions

@@ -33,11 +33,12 @@ DONT_USE_LIST           = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# Core size is derived from the first netlist unless FLOOR_CORE_SIZE
-# (width and height in um) is given.
+# The core was derived at 58% from the netlist of the frozen RTL (commit
+# 2ac69ef) and is fixed here; with FLOOR_CORE_SIZE empty the script derives
+# it again from the netlist.
 export FLOOR_UTILIZATION    = 58
 export FLOOR_ASPECT         = 2.2
-export FLOOR_CORE_SIZE     ?=
+export FLOOR_CORE_SIZE    ?= 352.512 160.110
 export FLOOR_CORE_MARGIN    = 1.08
 export FLOOR_COLUMN_WIDTH   = 20.0
 export FLOOR_SLICES         = 8
