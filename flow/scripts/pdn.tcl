@@ -58,10 +58,10 @@ define_pdn_grid -name rails -voltage_domains CORE
 add_pdn_stripe -grid rails -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid rails -layer M2 -width 0.018 -followpins
 add_pdn_connect -grid rails -layers {M1 M2}
-add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
+add_pdn_connect -grid rails -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns $::env(PDN_RAIL_COLUMNS)
 
 define_pdn_grid -name macros -macro -cells $::env(MACRO_NAME) -voltage_domains CORE \
   -halo {1.08 1.08 1.08 1.08}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns $::env(PDN_MACRO_COLUMNS)
 
 # The stock step builds these two grids with its own pdngen after this file.
