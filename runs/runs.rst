@@ -24,6 +24,7 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 05  a715991     final    63,377     +8.4      0          +5.5     0        0        36,161 (64%)
 06  6517c07     signoff  63,213     +8.7      0          +4.9     0        0        36,161 (64%)
 07  39b5e7d     final    63,377     +3.7      0          +4.9     0        0        36,219 (64%)
+08  a159603     final    63,377     +5.6      0          +5.3     0        0        see run 06 record
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
