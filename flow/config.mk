@@ -56,8 +56,8 @@ export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
 export PDN_STRAP_WIDTH     ?= 1.6
 export PDN_STRAP_PITCH     ?= 10.8
-export PDN_RAIL_COLUMNS    ?= 2
-export PDN_MACRO_COLUMNS   ?= 2
+export PDN_RAIL_COLUMNS    ?= 4
+export PDN_MACRO_COLUMNS   ?= 12
 
 # ------------------------------------------------------------------------------
 # Routing layers

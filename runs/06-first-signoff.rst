@@ -72,3 +72,20 @@ south macro row, and feeding each bump over a 16 um pad lowered that only to
 12.3% and 13.4%. The grid needs a redesign at the macro supply pins and
 across the band (more via columns under the straps, M8 over the band), which
 is open.
+
+4 Grid trial of run 08
+----------------------
+
+Run 08 (commit ff078b0 with ``PDN_RAIL_COLUMNS=4`` and
+``PDN_MACRO_COLUMNS=12``) kept the straps and widened the via stacks: four
+columns from the rails to M9 and up to twelve from the macro supply pins to
+M9. It routed with no violations, setup +5.6 ps at SS and hold +5.3 ps at FF.
+Sign-off's power and IR checks on it gave the figures below, so these
+settings became the flow's defaults. IR is still open.
+
+=========== ================= =================
+Rail        Run 06            Run 08
+=========== ================= =================
+VDD         9.35% (58.9 mV)   6.90% (43.4 mV)
+VSS         10.85% (68.3 mV)  7.94% (50.0 mV)
+=========== ================= =================
