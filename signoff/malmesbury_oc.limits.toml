@@ -105,3 +105,16 @@ max    = 5
 [[goal]]
 figure = "bench_writeback_to_capture_cycles" # without contention
 max    = 4
+
+[[goal]]
+figure = "bench_peak_rate"                  # dispatches per cycle, sources and destination in four different banks
+min    = 0.99
+
+[[goal]]
+figure = "bench_single_bank_dest_rate"      # the same with every destination in one bank and the sources in the other three
+min    = 0.99
+
+# Outline fixed at RTL freeze: die 354.672 um x 162.270 um
+[[goal]]
+figure = "die_area_um2"
+max    = 57553
