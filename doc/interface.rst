@@ -33,6 +33,7 @@ Name           Value   Meaning
 ============== ======= ==================================================
 ``COLLECTORS`` 5       collector units, accepted range 2 to 5
 ``RING_NODE``  1       node number of this block on the register ring
+``FP_LATENCY`` 4       cycles from ``fpd_valid`` to the result's ``fpw_valid``
 Warps          16      warp field is 4 bits
 Registers      64      per warp, register field is 6 bits
 Lanes          16      32 bits each, so one register is 512 bits
@@ -161,13 +162,15 @@ whenever one more can be taken.
 -------------
 
 An FP result (``fpw_valid``) is taken in every cycle in which it is high. It
-enters the FP port register in the next cycle. The FP pipe returns results in
-dispatch order, so each result belongs to its bank's oldest reservation
-(section 5.3), and ``fpw_reg`` must equal that reservation's register. A
-result that finds no reservation in its bank, or another register, sets
-``STATUS.fp_return_error`` (section 7). A result without a reservation is
-dropped, and one with another register is written to the reserved entry under
-the register that ``fpw_reg`` gives.
+enters the FP port register in the next cycle. The FP pipe has a fixed
+latency: the result of an operation dispatched with ``fpd_valid`` high in
+cycle t has ``fpw_valid`` high in cycle t + ``FP_LATENCY``, and the results
+return in dispatch order. Each result is therefore due in its bank in a known
+cycle (section 5.3), and ``fpw_reg`` must equal the destination of the
+operation whose result is due. A result that is not due in any bank, or that
+carries another register, sets ``STATUS.fp_return_error`` (section 7). A
+result that is not due is dropped, and one with another register is written
+under the register that ``fpw_reg`` gives.
 
 An SFU result enters a one-entry skid buffer. ``sfw_ready`` is high while the
 buffer is empty, so back-to-back SFU results are taken every second cycle.
@@ -225,7 +228,7 @@ places:
 - a queue entry that holds data, including one granted in this cycle.
 
 A write whose bank-bus cycle is the current cycle is already in the macro and
-is not counted. A queue entry that is reserved but holds no data is not
+is not counted. An FP result that is due but has not yet arrived is not
 counted, because the issue rule keeps the operation from depending on it.
 
 The outcome for each source is as follows:
@@ -246,32 +249,41 @@ every slot that names it loads from that read.
 5.3 Queue entries
 -----------------
 
-Each bank has two entries, shared by FP and SFU writes through one allocator
-per bank. In each cycle the allocator serves the SFU skid buffer first and an
-FP reservation from what is left.
+Each bank has two entries, shared by FP and SFU writes, and a book of due FP
+returns. An entry is free, holds a write with its data, or is in its
+bank-bus cycle, the cycle after its write is granted. An entry in its
+bank-bus cycle can be taken again.
 
-- An FP operation reserves an entry in its destination bank when it
-  dispatches. The entry is filled by its result.
-- An SFU result takes an entry when it leaves the skid buffer.
-- An entry can be reserved again, or filled from the SFU, from its bank-bus
-  cycle, the cycle after its write is granted.
+- An FP operation reserves an entry of its destination bank for the cycle in
+  which its result is due. It is entered in the bank's book in the cycle
+  before its ``fpd_valid``, its result is due in the FP port register
+  ``FP_LATENCY`` + 1 cycles later, and it takes an entry in that cycle.
+- An SFU result takes an entry when it leaves the skid buffer. In each cycle
+  the FP port register takes an entry first, and the skid buffer takes one of
+  those left.
+- When a result is due in the next cycle and its bank would otherwise end
+  the current cycle with both entries holding data, the bank grants its
+  candidate write in the current cycle, ahead of any read (section 5.4).
 
-An FP operation dispatches only when its destination bank has an entry to
-reserve in that cycle, after the SFU's share. When the SFU result in the skid
-buffer has waited ``SFU_WAIT`` cycles or more, no FP operation reserves an
-entry in its bank, so the SFU result always finds an entry in bounded time.
+A due result therefore always finds a free entry, without holding one
+before it arrives, and a stream of FP results into one bank is written at
+one a cycle. The FP dispatch is not held for a free entry. When the SFU
+result in the skid buffer has waited ``SFU_WAIT`` cycles or more, no FP
+operation with a destination in its bank dispatches. The book then empties
+within ``FP_LATENCY`` + 2 cycles and the SFU result finds an entry in bounded
+time.
 
 5.4 Bank grant
 --------------
 
 Each bank grants one read or one write per cycle. The candidate write is the
 oldest entry, in allocation order, whose data is present (a filled entry, or
-a reservation whose result is in the FP port register). The write wins when
-the bank has no read request, when the number of writes with data present
-reaches ``WR_THRESHOLD``, or when the candidate has waited ``WR_WAIT`` cycles
-since its data arrived. Otherwise the oldest collector with a read request
-in that bank wins. Writes of one register therefore reach the macro in the
-order of their entries.
+an FP result in the FP port register). The write wins when the bank has no
+read request, when a due result needs it (section 5.3), when the number of
+writes with data present reaches ``WR_THRESHOLD``, or when the candidate has
+waited ``WR_WAIT`` cycles since its data arrived. Otherwise the oldest
+collector with a read request in that bank wins. Writes of one register
+therefore reach the macro in the order of their entries.
 
 5.5 Dispatch
 ------------
@@ -281,9 +293,10 @@ For each unit, the dispatch stage takes the oldest collector that is ready
 
 - no older collector still waits to load a source equal to its destination
   (a younger write never reaches the bank ahead of an older read),
-- for the FP pipe, its destination bank has an entry to reserve (section 5.3),
-  and the SFU skid buffer holds no write of its destination register, so that
-  an FP write never overtakes an older SFU write of one register,
+- for the FP pipe, the SFU skid buffer holds no write of its destination
+  register, so that an FP write never overtakes an older SFU write of one
+  register, and the skid buffer has not waited ``SFU_WAIT`` cycles with a
+  write for its destination bank (section 5.3),
 - for the SFU, the SFU output register is empty or is taken in this cycle.
 
 One FP and one SFU dispatch can take place in the same cycle. A collector
@@ -308,8 +321,10 @@ is being allocated
 write of R on the bank bus while a reader   the reader reads the bank after the write
 of R is being allocated
 two writes of R on their way at allocation  the reader stays in the issue register (section 5.2)
-SFU result and FP reservation for the last  the SFU result takes it, the FP operation waits
-entry of a bank
+SFU result and due FP result for the last   the FP result takes it, the SFU result waits in the
+free entry of a bank                        skid buffer
+FP result due while both entries of its     the bank writes its oldest entry in the cycle before,
+bank hold data                              and reads in that bank wait one cycle
 SFU result in the skid buffer and an FP     the FP operation waits until the SFU result has an
 operation writing the same register         entry
 older reader and younger writer of R        the writer does not dispatch until the read is done
@@ -334,7 +349,7 @@ Address  Name               Access Reset      Function
 0x01     ``COLL_EN``        RW     all ones   bit c enables collector c, bits ``COLLECTORS`` and up read 0
 0x02     ``WR_THRESHOLD``   RW     2          bits 1:0, writes with data present at which a write wins
 0x03     ``WR_WAIT``        RW     4          bits 3:0, cycles after which a waiting write wins
-0x04     ``SFU_WAIT``       RW     8          bits 3:0, skid buffer wait that blocks FP reservations
+0x04     ``SFU_WAIT``       RW     8          bits 3:0, skid buffer wait that holds FP dispatch to its bank
 0x05     ``STATUS``         RC     0          bit 0 ``fp_return_error``, sticky
 0x08     ``CONFLICT0``      RC     0          cycles in which bank 0 left a request ungranted, saturating
 0x09     ``CONFLICT1``      RC     0          the same for bank 1

@@ -80,14 +80,20 @@ the slot load.
 
 Two resources set the sustained rate. A collector is held for three cycles
 plus its bank conflicts, and can be allocated again in the cycle in which it
-dispatches. A queue entry is held from the FP dispatch that reserves it until
-its write is granted, which is 7 cycles with the 4-cycle FP pipe that the
-testbench models (6 when the write is granted from the port register). Eight
-entries then carry about 1.1 dispatches a cycle when destinations spread over
-the banks. A stream whose destinations all fall in one bank is limited to
-two entries in about six cycles (0.33 dispatches a cycle). That is a known
-limitation of this revision, because the requirements have dispatch reserve
-the entry, and the testbench reports it.
+dispatches. A queue entry is held from the arrival of its result until its
+bank-bus cycle, one cycle when the write is granted from the FP port
+register. Entries are not held while the FP pipe computes: each bank keeps a
+book of due FP returns, a shift register of ``FP_LATENCY`` + 2 bits that the
+FP dispatch sets, and gives its write priority over reads in the cycle
+before a due return would find both entries holding data. A stream whose
+destinations all fall in one bank is then written at one result a cycle, and
+peak is one three-operand dispatch and one writeback a cycle whatever the
+destination bank.
+
+The first revision reserved an entry from the FP dispatch until its write
+was granted, which capped such a stream at two entries in about seven cycles
+(0.286 dispatches a cycle in the testbench). The book replaced it after RTL
+freeze, because the requirements' peak rate holds for any destination bank.
 
 The FMA rate with random registers is measured by the testbench with a
 4-cycle FP pipe. The measured figures stand in the README with their run.
@@ -106,15 +112,21 @@ writeback ports (interface, section 5.1). Inside the block the rules are:
   that the first plan derived from the FP and SFU latencies is not needed, and
   ``WR_WAIT`` only sets arbitration fairness.
 - Writes of one register reach the macro in the order of their queue
-  entries, and an FP operation does not reserve an entry while the SFU skid
-  buffer holds a write of its destination. An SFU result that transferred
+  entries, and an FP operation does not dispatch while the SFU skid buffer
+  holds a write of its destination. An SFU result that transferred
   before an FP operation issued is therefore written first.
 - A younger writer does not dispatch while an older collector still waits to
   load that register.
-- FP results fill their bank's oldest reservation, so two reservations of one
-  register stay in order. An SFU result that waits ``SFU_WAIT`` cycles blocks
-  new FP reservations in its bank, so no result waits without bound and no
-  collector waits on a write that can never be granted.
+- FP results take entries in the order in which they arrive, which is their
+  dispatch order, so two FP writes of one register stay in order. An SFU
+  result that waits ``SFU_WAIT`` cycles holds FP dispatch to its bank, so no
+  result waits without bound and no collector waits on a write that can
+  never be granted.
+- A due FP result always finds a free entry. The FP port register takes an
+  entry ahead of the skid buffer, and a bank whose entries would both hold
+  data at the end of a cycle before a due return writes its oldest entry in
+  that cycle, ahead of reads. Since at most one result arrives and one write
+  is granted in a cycle, two entries are enough.
 
 5 Floorplan
 ===========
