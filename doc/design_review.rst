@@ -124,9 +124,9 @@ Each was added to the specification, the models and the testbench.
      - Bench hazards case (b); pipeline model.
    * - S3
      - A stream whose destinations all fall in one bank holds each entry six cycles or more, 0.33 dispatches a cycle at best.
-     - open
-     - None in this revision, because the requirements have dispatch reserve the entry. Listed as open.
-     - Bench peak run, single_bank_dest_rate 0.286.
+     - serious
+     - Left open at RTL freeze (0.286 in the bench). Replaced after freeze by the book of due FP returns (section 3).
+     - Bench peak run, single_bank_dest_rate.
    * - S4
      - A reader that issues after its producer's fpw_valid reads the bank, and writeback to capture is 5 cycles.
      - serious
@@ -134,3 +134,81 @@ Each was added to the specification, the models and the testbench.
      - Bench latency run (3 cycles) and hazards case (c).
 
 Figures are from the bench as run by sign-off at commit c89676e.
+
+3 Review of the due-return book
+===============================
+
+The book of due FP returns replaced entry reservation at dispatch after RTL
+freeze. The change to the specification and the interface document was
+read against the requirements alone, by a reader with no part in it, who
+worked cycle tables for back-to-back FP returns into one bank with reads
+pending, SFU and FP results meeting on the last entry, resets in mid-flight,
+write order of one register, capture from the bank bus, the error cases and
+the book's length. No case was found in which a due result lacks an entry
+or an SFU result waits without bound. The findings below were fixed in the
+documents before the RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Q1
+     - FP results into bank 0 every cycle force a write in every cycle, and a pending bank 0 read waits as long as the stream lasts.
+     - serious
+     - A read that has waited ``READ_WAIT`` cycles while its bank wrote holds FP dispatch to that bank.
+     - Bench book case (b).
+   * - Q2
+     - A result that is not due, in the FP port register, counts as a write of its register, and a reader of it waits for a write that is dropped.
+     - serious
+     - The source compare counts the port register only when its result is due.
+     - Bench book case (c).
+   * - Q3
+     - A result whose register lies in another bank than the due one has two readings, and a later read differs between them.
+     - serious
+     - The bank that ``fpw_reg`` names takes the result. It is dropped and flagged when nothing is due there, and a due result that does not arrive is flagged.
+     - Bench book case (d).
+   * - Q4
+     - A result in the port register also takes an entry, so it could be counted twice and hold a dependent operation.
+     - minor
+     - The port register and its entry are one write, counted once.
+     - Bench latency run (writeback to capture) and book case (e).
+   * - Q5
+     - Whether the skid buffer counts toward ``WR_THRESHOLD`` was open, and with it the meaning of a threshold of 3.
+     - minor
+     - Only entries with data count, so 3 is never reached and the write waits for ``WR_WAIT``.
+     - Bench book case (f).
+   * - Q6
+     - The outcome table's row for the last free entry could mean a result due now or due next, with different ``sfw_ready`` timing.
+     - minor
+     - Two rows, one for each.
+     - Bench book case (g).
+   * - Q7
+     - The due cycle could be counted from the book entry or from ``fpd_valid``.
+     - minor
+     - The text counts from ``fpd_valid`` (cycle t + ``FP_LATENCY`` + 1 in the port register).
+     - Bench book case (h).
+   * - Q8
+     - A due result that never arrives had no stated outcome.
+     - minor
+     - It sets ``STATUS.fp_return_error``.
+     - Bench book case (d).
+   * - Q9
+     - ``FP_LATENCY`` had no range, and a long one could return a pre-reset result after the release.
+     - minor
+     - Range 1 to 8, and the reset's minimum length covers it. The book is named among the state that the core reset clears.
+     - Bench resets run and book case (i).
+   * - Q10
+     - Peak of one dispatch a cycle cannot hold with two collectors, which are held three cycles each.
+     - minor
+     - The claim names three or more collectors.
+     - Not tested, the text limits the claim.
+   * - Q11
+     - Access code RC and a clear meeting a set in one cycle were not defined (older than the change).
+     - minor
+     - A write clears, and an event of the same cycle is kept.
+     - Bench book case (j).

@@ -33,7 +33,7 @@ Name           Value   Meaning
 ============== ======= ==================================================
 ``COLLECTORS`` 5       collector units, accepted range 2 to 5
 ``RING_NODE``  1       node number of this block on the register ring
-``FP_LATENCY`` 4       cycles from ``fpd_valid`` to the result's ``fpw_valid``
+``FP_LATENCY`` 4       cycles from ``fpd_valid`` to the result's ``fpw_valid``, 1 to 8
 Warps          16      warp field is 4 bits
 Registers      64      per warp, register field is 6 bits
 Lanes          16      32 bits each, so one register is 512 bits
@@ -164,13 +164,20 @@ whenever one more can be taken.
 An FP result (``fpw_valid``) is taken in every cycle in which it is high. It
 enters the FP port register in the next cycle. The FP pipe has a fixed
 latency: the result of an operation dispatched with ``fpd_valid`` high in
-cycle t has ``fpw_valid`` high in cycle t + ``FP_LATENCY``, and the results
-return in dispatch order. Each result is therefore due in its bank in a known
-cycle (section 5.3), and ``fpw_reg`` must equal the destination of the
-operation whose result is due. A result that is not due in any bank, or that
-carries another register, sets ``STATUS.fp_return_error`` (section 7). A
-result that is not due is dropped, and one with another register is written
-under the register that ``fpw_reg`` gives.
+cycle t has ``fpw_valid`` high in cycle t + ``FP_LATENCY`` and is in the FP
+port register in cycle t + ``FP_LATENCY`` + 1. Results return in dispatch
+order, so at most one is due in a cycle (section 5.3), and ``fpw_reg`` must
+equal the destination of the operation whose result is due. The result is
+taken by the bank that ``fpw_reg`` names.
+
+``STATUS.fp_return_error`` (section 7) is set in these cases:
+
+- a result arrives in a cycle in which no result is due in the bank that
+  ``fpw_reg`` names, and the result is dropped,
+- a result is due and no result for that bank arrives (``fpw_valid`` low, or
+  ``fpw_reg`` in another bank), and nothing is written for it,
+- a result arrives in its due bank with another register, and it is written
+  under the register that ``fpw_reg`` gives.
 
 An SFU result enters a one-entry skid buffer. ``sfw_ready`` is high while the
 buffer is empty, so back-to-back SFU results are taken every second cycle.
@@ -223,12 +230,14 @@ In cycle 1 each used source is compared with every write of that register
 that has not yet reached its macro. Such a write can be in one of these
 places:
 
-- the FP port register,
+- the FP port register, when its result is due (a dropped result is never
+  counted),
 - the SFU skid buffer,
 - a queue entry that holds data, including one granted in this cycle.
 
-A write whose bank-bus cycle is the current cycle is already in the macro and
-is not counted. An FP result that is due but has not yet arrived is not
+A result in the FP port register and the entry that it takes are one write,
+counted once. A write whose bank-bus cycle is the current cycle is already in
+the macro and is not counted. An FP result that is due but has not yet arrived is not
 counted, because the issue rule keeps the operation from depending on it.
 
 The outcome for each source is as follows:
@@ -256,8 +265,9 @@ bank-bus cycle can be taken again.
 
 - An FP operation reserves an entry of its destination bank for the cycle in
   which its result is due. It is entered in the bank's book in the cycle
-  before its ``fpd_valid``, its result is due in the FP port register
-  ``FP_LATENCY`` + 1 cycles later, and it takes an entry in that cycle.
+  before its ``fpd_valid`` (cycle t), its result is due in the FP port
+  register in cycle t + ``FP_LATENCY`` + 1, and it takes an entry in that
+  cycle.
 - An SFU result takes an entry when it leaves the skid buffer. In each cycle
   the FP port register takes an entry first, and the skid buffer takes one of
   those left.
@@ -267,20 +277,25 @@ bank-bus cycle can be taken again.
 
 A due result therefore always finds a free entry, without holding one
 before it arrives, and a stream of FP results into one bank is written at
-one a cycle. The FP dispatch is not held for a free entry. When the SFU
-result in the skid buffer has waited ``SFU_WAIT`` cycles or more, no FP
-operation with a destination in its bank dispatches. The book then empties
-within ``FP_LATENCY`` + 2 cycles and the SFU result finds an entry in bounded
-time.
+one a cycle. The FP dispatch is not held for a free entry, but it is held
+for the two waits below, so that neither an SFU result nor a read waits
+without bound behind a stream of FP results. Each holds FP operations with a
+destination in that bank. The book then empties within ``FP_LATENCY`` + 2
+cycles, the forced writes stop, and the waiting request is served.
+
+- The SFU result in the skid buffer has waited ``SFU_WAIT`` cycles or more.
+- A read request in the bank has not been granted for ``READ_WAIT`` cycles
+  or more while the bank granted writes.
 
 5.4 Bank grant
 --------------
 
 Each bank grants one read or one write per cycle. The candidate write is the
 oldest entry, in allocation order, whose data is present (a filled entry, or
-an FP result in the FP port register). The write wins when the bank has no
-read request, when a due result needs it (section 5.3), when the number of
-writes with data present reaches ``WR_THRESHOLD``, or when the candidate has
+a due FP result in the FP port register). The write wins when the bank has
+no read request, when a due result needs it (section 5.3), when the number
+of entries with data present reaches ``WR_THRESHOLD`` (the skid buffer is
+not counted, so a threshold of 3 is never reached), or when the candidate has
 waited ``WR_WAIT`` cycles since its data arrived. Otherwise the oldest
 collector with a read request in that bank wins. Writes of one register
 therefore reach the macro in the order of their entries.
@@ -295,8 +310,7 @@ For each unit, the dispatch stage takes the oldest collector that is ready
   (a younger write never reaches the bank ahead of an older read),
 - for the FP pipe, the SFU skid buffer holds no write of its destination
   register, so that an FP write never overtakes an older SFU write of one
-  register, and the skid buffer has not waited ``SFU_WAIT`` cycles with a
-  write for its destination bank (section 5.3),
+  register, and neither wait of section 5.3 holds its destination bank,
 - for the SFU, the SFU output register is empty or is taken in this cycle.
 
 One FP and one SFU dispatch can take place in the same cycle. A collector
@@ -321,10 +335,12 @@ is being allocated
 write of R on the bank bus while a reader   the reader reads the bank after the write
 of R is being allocated
 two writes of R on their way at allocation  the reader stays in the issue register (section 5.2)
-SFU result and due FP result for the last   the FP result takes it, the SFU result waits in the
-free entry of a bank                        skid buffer
+SFU result and an FP result in the FP port   the FP result takes it, the SFU result waits in the
+register for the last free entry of a bank  skid buffer
+SFU result for the last free entry, with    the SFU result takes it, and the bank writes its oldest
+an FP result due in the next cycle          entry in that cycle, ahead of reads
 FP result due while both entries of its     the bank writes its oldest entry in the cycle before,
-bank hold data                              and reads in that bank wait one cycle
+bank would hold data                        and reads in that bank wait (``READ_WAIT`` bounds it)
 SFU result in the skid buffer and an FP     the FP operation waits until the SFU result has an
 operation writing the same register         entry
 older reader and younger writer of R        the writer does not dispatch until the read is done
@@ -339,8 +355,7 @@ ring access and traffic                     independent, the access takes effect
 =========================
 
 The registers are 16 bits wide and are reached over the register ring.
-Addresses not listed read as zero and ignore writes. A write to a counter or
-to ``STATUS`` clears it, whatever the data.
+Addresses not listed read as zero and ignore writes.
 
 ======== ================== ====== ========== ==========================================================
 Address  Name               Access Reset      Function
@@ -351,14 +366,17 @@ Address  Name               Access Reset      Function
 0x03     ``WR_WAIT``        RW     4          bits 3:0, cycles after which a waiting write wins
 0x04     ``SFU_WAIT``       RW     8          bits 3:0, skid buffer wait that holds FP dispatch to its bank
 0x05     ``STATUS``         RC     0          bit 0 ``fp_return_error``, sticky
+0x06     ``READ_WAIT``      RW     8          bits 3:0, read wait that holds FP dispatch to its bank
 0x08     ``CONFLICT0``      RC     0          cycles in which bank 0 left a request ungranted, saturating
 0x09     ``CONFLICT1``      RC     0          the same for bank 1
 0x0A     ``CONFLICT2``      RC     0          the same for bank 2
 0x0B     ``CONFLICT3``      RC     0          the same for bank 3
 ======== ================== ====== ========== ==========================================================
 
-A ``WR_THRESHOLD`` of 0 makes a waiting write win every time. A ``WR_WAIT``
-or ``SFU_WAIT`` of 0 acts as 1. A request counts for the conflict counter
+RC registers are cleared by a write, whatever the data. An event in the
+cycle of the clearing write is kept: ``STATUS`` stays set, and a counter
+restarts at one. A ``WR_THRESHOLD`` of 0 makes a waiting write win every
+time. A ``WR_WAIT``, ``SFU_WAIT`` or ``READ_WAIT`` of 0 acts as 1. A request counts for the conflict counter
 when a collector asks for a read in the bank, or a write with data present is
 waiting there.
 
@@ -408,8 +426,8 @@ while the acknowledge toggle is synchronized back.
 
 Both resets are asynchronous inputs. Each is synchronized into its own
 domain by two flip-flops and then acts as a synchronous reset. Only control
-state is reset: valid bits, collector and queue state, counters and
-configuration registers. The register file and data registers keep their
+state is reset: valid bits, collector and queue state, the books of due FP
+returns, counters and configuration registers. The register file and data registers keep their
 contents.
 
 9.1 Core reset
@@ -418,7 +436,8 @@ contents.
 While the ``clk`` domain is in reset, ``issue_ready``, ``sfw_ready``,
 ``fpd_valid``, ``sfd_valid`` and ``l1_out_valid`` are low, and
 ``fpw_valid``, ``l1_in_valid`` and ``sfd_ready`` are ignored. Operations in
-the block, queued writes and the load-return stations are discarded, and the
+the block, queued writes, due FP results and the load-return stations are
+discarded, and the
 configuration registers return to their reset values. The ring node sees the
 core reset through a synchronizer. A ring request whose access has not been
 done is answered by returning the request frame unchanged, and requests that
@@ -439,7 +458,10 @@ pending handshake, so that both toggles start equal after the reset.
 Each reset must be held low for at least 30 ns with both clocks running in
 functional mode (six ``ring_clk`` cycles and 45 ``clk`` cycles). That covers
 the two synchronizer stages of its own domain, the clearing cycle, and three
-cycles of the other domain to see it. The resets may be applied alone or
+cycles of the other domain to see it. It also covers the FP pipe: an
+operation dispatched before the reset returns its result within
+``FP_LATENCY`` + 1 cycles, at most 9, while the core is still in reset, so no
+such result arrives after the release. The resets may be applied alone or
 together, in any order.
 
 The outputs that section 9.1 holds low are low from the third ``clk`` edge

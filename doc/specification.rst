@@ -87,8 +87,11 @@ book of due FP returns, a shift register of ``FP_LATENCY`` + 2 bits that the
 FP dispatch sets, and gives its write priority over reads in the cycle
 before a due return would find both entries holding data. A stream whose
 destinations all fall in one bank is then written at one result a cycle, and
-peak is one three-operand dispatch and one writeback a cycle whatever the
-destination bank.
+with three or more collectors peak is one three-operand dispatch and one
+writeback a cycle whatever the destination bank. Forced writes could keep a
+read in that bank waiting as long as the stream lasts, so a read that has
+waited ``READ_WAIT`` cycles holds FP dispatch to its bank until it is
+granted, as an SFU result does after ``SFU_WAIT`` cycles.
 
 The first revision reserved an entry from the FP dispatch until its write
 was granted, which capped such a stream at two entries in about seven cycles
