@@ -159,56 +159,56 @@ documents before the RTL was changed.
      - Covered by
    * - Q1
      - FP results into bank 0 every cycle force a write in every cycle, and a pending bank 0 read waits as long as the stream lasts.
-     - serious
+     - medium
      - A read that has waited ``READ_WAIT`` cycles while its bank wrote holds FP dispatch to that bank.
      - Bench book case (b).
    * - Q2
      - A result that is not due, in the FP port register, counts as a write of its register, and a reader of it waits for a write that is dropped.
-     - serious
+     - medium
      - The source compare counts the port register only when its result is due.
      - Bench book case (c).
    * - Q3
      - A result whose register lies in another bank than the due one has two readings, and a later read differs between them.
-     - serious
+     - medium
      - The bank that ``fpw_reg`` names takes the result. It is dropped and flagged when nothing is due there, and a due result that does not arrive is flagged.
      - Bench book case (d).
    * - Q4
      - A result in the port register also takes an entry, so it could be counted twice and hold a dependent operation.
-     - minor
+     - low
      - The port register and its entry are one write, counted once.
      - Bench latency run (writeback to capture) and book case (e).
    * - Q5
      - Whether the skid buffer counts toward ``WR_THRESHOLD`` was open, and with it the meaning of a threshold of 3.
-     - minor
+     - low
      - Only entries with data count, so 3 is never reached and the write waits for ``WR_WAIT``.
      - Bench book case (f).
    * - Q6
      - The outcome table's row for the last free entry could mean a result due now or due next, with different ``sfw_ready`` timing.
-     - minor
+     - low
      - Two rows, one for each.
      - Bench book case (g).
    * - Q7
      - The due cycle could be counted from the book entry or from ``fpd_valid``.
-     - minor
+     - low
      - The text counts from ``fpd_valid`` (cycle t + ``FP_LATENCY`` + 1 in the port register).
      - Bench book case (h).
    * - Q8
      - A due result that never arrives had no stated outcome.
-     - minor
+     - low
      - It sets ``STATUS.fp_return_error``.
      - Bench book case (d).
    * - Q9
      - ``FP_LATENCY`` had no range, and a long one could return a pre-reset result after the release.
-     - minor
+     - low
      - Range 1 to 8, and the reset's minimum length covers it. The book is named among the state that the core reset clears.
      - Bench resets run and book case (i).
    * - Q10
      - Peak of one dispatch a cycle cannot hold with two collectors, which are held three cycles each.
-     - minor
+     - low
      - The claim names three or more collectors.
      - Not tested, the text limits the claim.
    * - Q11
      - Access code RC and a clear meeting a set in one cycle were not defined (older than the change).
-     - minor
+     - low
      - A write clears, and an event of the same cycle is kept.
      - Bench book case (j).
