@@ -1,14 +1,16 @@
 # ==============================================================================
-# equiv.mk : equivalence of the netlists with the RTL, by eqcheck
+# equiv.mk : equivalence of the RTL and the layout netlists, by eqcheck
 # ==============================================================================
 
-.PHONY: equiv equiv-reference equiv-synth equiv-layout equiv-bad
+.PHONY: equiv equiv-reference equiv-synth equiv-layout equiv-bad equiv-routed equiv-routed-bad
 
 EQUIV_EXE       = eqcheck
 EQUIV_DIR       = $(CHECK_ROOT)/equiv
 EQUIV_WALL_S   ?= 3600
 EQUIV_LIB_FILES = $(strip $(SLOW_CELLS)) $(LIB_DIR)/$(MACRO_NAME).lib
 EQUIV_BAD_CASE  = tests/cases/equiv_bad.sed
+EQUIV_ROUTED_WALL_S  ?= 600
+EQUIV_ROUTED_BAD_CASE = tests/cases/equiv_routed_bad.sed
 EQUIV_COMMA    := ,
 
 equiv: equiv-synth equiv-layout
@@ -93,3 +95,51 @@ equiv-bad: equiv-reference
 	$(call equiv_run,bad)
 	@test "$$(cat $(EQUIV_DIR)/bad/exit_code)" = 1 || { echo "equiv-bad: not rejected"; exit 1; }
 	@echo "equiv-bad: rejected as expected"
+
+# ------------------------------------------------------------------------------
+# Routed netlist against the placed one
+# ------------------------------------------------------------------------------
+# The two netlists differ by the clock trees, the clock gate copies made
+# before them and the repair and hold buffers, so every register keeps its
+# name. Registers are paired one to one, and each clock gate with its copies
+# stands for the enable of its flip-flops. scan_en is left free, so the
+# shift mode and the chains are compared too.
+EQUIV_ROUTED_JOB = \
+  'input_paths: ["in/place.v", "in/final.v"]' \
+  'verilog_design1_top: "$(DESIGN_NAME)"' \
+  'verilog_design2_top: "$(DESIGN_NAME)"' \
+  'liberty_files: [$(subst " ","$(EQUIV_COMMA) ",$(patsubst %,"%",$(EQUIV_LIB_FILES)))]' \
+  'registers: paired' \
+  'clock_gates: as_enables' \
+  'cloned_gates: allow' \
+  'clock: ["clk", "ring_clk"]' \
+  'control_rule: off' \
+  'threads: $(CHECK_THREADS)' \
+  'budget_wall_s: $(EQUIV_ROUTED_WALL_S)' \
+  'report_json: "report.json"' \
+  'log_file: "eqcheck.log"'
+
+# $(1) run folder name
+define equiv_routed_prepare
+	$(MAKE) --no-print-directory layout-netlist CHECK_STAGE=place
+	$(MAKE) --no-print-directory layout-netlist CHECK_STAGE=final
+	rm -rf $(EQUIV_DIR)/$(1) && mkdir -p $(EQUIV_DIR)/$(1)/in
+	cp $(CHECK_ROOT)/netlists/place.v $(CHECK_ROOT)/netlists/final.v $(EQUIV_DIR)/$(1)/in/
+	printf '%s\n' $(EQUIV_ROUTED_JOB) > $(EQUIV_DIR)/$(1)/job.yaml
+endef
+
+equiv-routed:
+	$(call equiv_routed_prepare,routed)
+	$(call equiv_run,routed)
+	@test "$$(cat $(EQUIV_DIR)/routed/exit_code)" = 0
+
+# Passes only if the checker proves the altered routed netlist different
+# (exit 1).
+equiv-routed-bad:
+	$(call equiv_routed_prepare,routed_bad)
+	sed -i -f $(EQUIV_ROUTED_BAD_CASE) $(EQUIV_DIR)/routed_bad/in/final.v
+	@! cmp -s $(CHECK_ROOT)/netlists/final.v $(EQUIV_DIR)/routed_bad/in/final.v \
+	  || { echo "equiv-routed-bad: $(EQUIV_ROUTED_BAD_CASE) changed nothing"; exit 1; }
+	$(call equiv_run,routed_bad)
+	@test "$$(cat $(EQUIV_DIR)/routed_bad/exit_code)" = 1 || { echo "equiv-routed-bad: not rejected"; exit 1; }
+	@echo "equiv-routed-bad: rejected as expected"
