@@ -41,10 +41,11 @@ step floorplan make check-floorplan
 # Router violations and slack of the routed design
 step route make check-route
 
-# Equivalence: the synthesized and placed netlists against the RTL, and
-# the routed netlist against the synthesized one (the checker gives no
-# answer on the routed netlist against the RTL, see signoff/pending)
+# Equivalence: the synthesized and placed netlists against the RTL, the
+# routed netlist against the placed one, and the routed netlist against the
+# synthesized one by sign-off
 step equiv make equiv CHECK_STAGE=place
+step equiv-placed-routed make equiv-routed
 step equiv-routed signoff run "$config" --only equiv --out build/signoff/ci-equiv
 
 # A flush of every chain of the routed netlist
