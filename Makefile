@@ -34,7 +34,8 @@ FINAL_DIR   := $(BUILD)/final
 SDC_PATH    := $(abspath $(SDC_FILE))
 
 .PHONY: all synth floorplan place cts grt route final picture picture-routed check \
-  check-floorplan check-floorplan-bad check-route check-route-bad slvt clean ci signoff tools-check
+  check-floorplan check-floorplan-bad check-route check-route-bad check-read-path \
+  check-read-path-bad slvt clean ci signoff tools-check
 all: final
 
 # ------------------------------------------------------------------------------
@@ -45,8 +46,9 @@ all: final
 # it, so a change reruns that stage and all after it, never those before.
 # The run time of each stage that runs goes to runtime.txt in its folder.
 
-# $(1) input files, $(2) names of settings. The expanded settings are
-# hashed from a file that make fills when it expands the recipe.
+# $(1) input files, $(2) names of settings, $(3) the stage's folder where it
+# is not named as the stage. The expanded settings are hashed from a file
+# that make fills when it expands the recipe.
 define newline
 
 
@@ -61,7 +63,7 @@ run_stage = $(file >$(STAMPS)/$@.settings,$(call settings_text,$(2))) \
   else \
     start=$$(date +%s); \
     rm -f $(STAMPS)/$@ && $(MAKE) --no-print-directory run-$@ && echo "$$hash" > $(STAMPS)/$@ \
-      && echo "$@: $$(( $$(date +%s) - start )) s" | tee $(BUILD)/$@/runtime.txt; \
+      && echo "$@: $$(( $$(date +%s) - start )) s" | tee $(or $(3),$(BUILD)/$@)/runtime.txt; \
   fi
 
 # ------------------------------------------------------------------------------
@@ -239,13 +241,21 @@ run-route:
 # ------------------------------------------------------------------------------
 # Final: grid analysis, DEF, netlist, GDS and sign-off views
 # ------------------------------------------------------------------------------
-FINAL_INPUTS   = $(STAMPS)/route $(addprefix flow/scripts/,final_prepare.tcl report_stage.tcl) \
+FINAL_INPUTS   = $(STAMPS)/route \
+  $(addprefix flow/scripts/,final_prepare.tcl report_stage.tcl report_read_path.tcl) \
   scripts/check_floorplan.py scripts/power_sources.py
 FINAL_SETTINGS = ORFS PRE_FINAL_REPORT_TCL GRID_LAYER_RESISTANCE USE_FILL GDS_ALLOW_EMPTY \
   PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
 final: route
 	@$(call run_stage,$(FINAL_INPUTS),$(sort $(FINAL_SETTINGS)))
+
+# Slack of the bank read and slot capture paths on the extracted design.
+# $(1) folder of 6_final.odb and its parasitics, $(2) report folder.
+read_path_report = READ_PATH_DB=$(1)/6_final.odb READ_PATH_SPEF=$(1)/$(DESIGN_NAME).spef \
+  READ_PATH_DIR=$(2) $(ORFS) LOG_DIR=$(2) RUN_LOG_NAME_STEM=read_path_run \
+  run RUN_SCRIPT=$(abspath flow/scripts/report_read_path.tcl) \
+  > $(2)/read_path.log 2>&1 || { tail -30 $(2)/read_path.log; exit 1; }
 
 run-final:
 	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
@@ -258,11 +268,211 @@ run-final:
 	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN_NAME).sdc
 	cp $(RESULTS)/6_final.odb $(ORFS_DIR)/logs/6_report.log $(FINAL_DIR)/
 	$(call stage_report,6_final.odb,$(FINAL_DIR),extraction)
+	$(call read_path_report,$(FINAL_DIR),$(FINAL_DIR))
 	python3 scripts/check_floorplan.py --config flow/config.mk $(FINAL_DIR)/$(DESIGN_NAME).def \
 	  | tee $(FINAL_DIR)/check_floorplan.txt
 	python3 scripts/power_sources.py $(FINAL_DIR)/$(DESIGN_NAME).def --layer M9 --pitch 50 \
 	  -o $(FINAL_DIR)/power_sources.toml
-	cat $(FINAL_DIR)/timing.txt
+	cat $(FINAL_DIR)/timing.txt $(FINAL_DIR)/read_path.txt
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# The views are written from a final folder, this build's unless
+# HANDOFF_SOURCE names another (an ECO build's), into HANDOFF_DIR. Each view
+# is a stage of its own. It is written again when the sha256 of its inputs
+# and settings differs from its stamp, or when one of its files is missing.
+HANDOFF_SOURCE   ?= $(FINAL_DIR)
+HANDOFF_DIR      ?= $(BUILD)/handoff
+HANDOFF_MODES    ?= func shift
+HANDOFF_CORNERS   = ss ff
+HANDOFF_CLOCKS    = clk ring_clk
+FLOW_CORNER_ss    = slow
+FLOW_CORNER_ff    = fast
+
+HANDOFF_FROM     := $(abspath $(HANDOFF_SOURCE))
+HANDOFF_TO       := $(abspath $(HANDOFF_DIR))
+HANDOFF_WORK      = $(HANDOFF_TO)/work
+HANDOFF_FINAL_DB  = $(HANDOFF_FROM)/6_final.odb
+HANDOFF_FINAL     = $(HANDOFF_FROM)/$(DESIGN_NAME)
+HANDOFF_FILE      = $(HANDOFF_TO)/$(DESIGN_NAME)
+HANDOFF_MODELS    = $(foreach mode,$(HANDOFF_MODES),$(addprefix $(mode)-,$(HANDOFF_CORNERS)))
+HANDOFF_VIEWS     = handoff-gds handoff-lef handoff-netlist handoff-spef handoff-sdc handoff-pins \
+  $(addprefix handoff-liberty-,$(HANDOFF_MODELS)) $(addprefix handoff-latency-,$(HANDOFF_CORNERS))
+HANDOFF_LIBRARY_SETTINGS = PLATFORM_DIR ASAP7_USE_VT MACRO_NAME DESIGN_NAME
+
+# This build's final folder is made first, another one must exist.
+HANDOFF_BUILD     = $(if $(filter $(FINAL_DIR),$(HANDOFF_FROM)),final,handoff-source)
+
+.PHONY: handoff handoff-source handoff-gds handoff-lef handoff-netlist handoff-spef handoff-sdc \
+  handoff-pins handoff-check handoff-check-bad
+
+# $(1) input files, $(2) names of settings, $(3) files that the view writes
+run_view = $(file >$(STAMPS)/$@.settings,$(call settings_text,$(2))) \
+  hash=$$(cat $(1) $(STAMPS)/$@.settings | sha256sum | cut -c1-64); \
+  if [ "$$hash" = "$$(cat $(STAMPS)/$@ 2>/dev/null)" ] && ls $(3) > /dev/null 2>&1; then \
+    echo "$@: inputs unchanged, view kept"; \
+  else \
+    start=$$(date +%s); \
+    rm -f $(STAMPS)/$@ && mkdir -p $(HANDOFF_WORK) && $(MAKE) --no-print-directory run-$@ \
+      && echo "$$hash" > $(STAMPS)/$@ \
+      && echo "$@: $$(( $$(date +%s) - start )) s" | tee $(HANDOFF_WORK)/$@.runtime; \
+  fi
+
+# A session of the layout tool under the stock flow, with its settings in
+# the environment. $(1) script, $(2) log name
+handoff_session = $(ORFS) run RUN_SCRIPT=$(abspath flow/scripts/$(1)) RUN_LOG_NAME_STEM=$(2) \
+  > $(HANDOFF_WORK)/$(2).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(2).log; exit 1; }
+
+# A model name such as func-ss gives its mode and corner.
+model_mode   = $(word 1,$(subst -, ,$(1)))
+model_corner = $(word 2,$(subst -, ,$(1)))
+
+handoff: $(HANDOFF_VIEWS)
+	@cd $(HANDOFF_TO) && ls -l $(DESIGN_NAME)* reports/*
+
+handoff-source:
+	@for file in $(HANDOFF_FINAL_DB) $(addprefix $(HANDOFF_FINAL).,def gds v spef); do \
+	  test -f $$file || { echo "handoff: no $$file"; exit 1; }; done
+
+# GDS
+handoff-gds: $(HANDOFF_BUILD)
+	@$(call run_view,$(HANDOFF_FINAL).gds,,$(HANDOFF_FILE).gds)
+
+run-handoff-gds:
+	cp $(HANDOFF_FINAL).gds $(HANDOFF_FILE).gds
+
+# Abstract
+handoff-lef: $(HANDOFF_BUILD)
+	@$(call run_view,$(HANDOFF_FINAL_DB) flow/scripts/handoff_lef.tcl,,$(HANDOFF_FILE).lef)
+
+run-handoff-lef:
+	HANDOFF_DB=$(HANDOFF_FINAL_DB) HANDOFF_LEF=$(HANDOFF_FILE).lef \
+	  $(call handoff_session,handoff_lef.tcl,$@)
+
+# Netlists: the flow's own, without supply pins, for timing and simulation,
+# and one with VDD and VSS on the module and on every cell, for LVS
+HANDOFF_NETLIST_INPUTS = $(HANDOFF_FINAL).v $(HANDOFF_FINAL_DB) flow/scripts/handoff_netlist.tcl
+
+handoff-netlist: $(HANDOFF_BUILD)
+	@$(call run_view,$(HANDOFF_NETLIST_INPUTS),,$(HANDOFF_FILE).v $(HANDOFF_FILE)_pg.v)
+
+run-handoff-netlist:
+	cp $(HANDOFF_FINAL).v $(HANDOFF_FILE).v
+	HANDOFF_DB=$(HANDOFF_FINAL_DB) HANDOFF_NETLIST=$(HANDOFF_FILE)_pg.v \
+	  $(call handoff_session,handoff_netlist.tcl,$@)
+
+# ASAP7 has one set of extraction rules, so the flow's single extraction
+# stands for the maximum RC at SS and the minimum RC at FF.
+handoff-spef: $(HANDOFF_BUILD)
+	@$(call run_view,$(HANDOFF_FINAL).spef,HANDOFF_CORNERS,$(addprefix $(HANDOFF_FILE)_,$(HANDOFF_CORNERS:=.spef)))
+
+run-handoff-spef:
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_FINAL).spef $(HANDOFF_FILE)_$$corner.spef; done
+
+# Constraints of each mode, and a copy without set_driving_cell for the models
+HANDOFF_SDC_OUTPUTS = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_FILE)_$(mode).sdc $(HANDOFF_WORK)/$(mode)_model.sdc)
+
+handoff-sdc:
+	@$(call run_view,$(addprefix constraints/,$(addsuffix .sdc,$(HANDOFF_MODES))),HANDOFF_MODES,$(HANDOFF_SDC_OUTPUTS))
+
+run-handoff-sdc:
+	for mode in $(HANDOFF_MODES); do \
+	  cp constraints/$$mode.sdc $(HANDOFF_FILE)_$$mode.sdc; \
+	  sed '/^[[:space:]]*set_driving_cell[[:space:]]/d' constraints/$$mode.sdc \
+	    > $(HANDOFF_WORK)/$${mode}_model.sdc; \
+	  if grep -q set_driving_cell $(HANDOFF_WORK)/$${mode}_model.sdc; then \
+	    echo "handoff-sdc: set_driving_cell is left in the $$mode model constraints"; exit 1; fi; \
+	done
+
+# Timing models, one session for each mode and corner (the stem, such as
+# func-ss, names both)
+HANDOFF_MODEL        = $(HANDOFF_FILE)_$(subst -,_,$*).lib
+HANDOFF_MODEL_INPUTS = $(HANDOFF_FINAL_DB) $(HANDOFF_FILE)_$(call model_corner,$*).spef \
+  $(HANDOFF_WORK)/$(call model_mode,$*)_model.sdc flow/scripts/handoff_timing_model.tcl
+
+handoff-liberty-%: handoff-spef handoff-sdc
+	@$(call run_view,$(HANDOFF_MODEL_INPUTS),$(HANDOFF_LIBRARY_SETTINGS),$(HANDOFF_MODEL))
+
+run-handoff-liberty-%:
+	HANDOFF_CORNER=$(FLOW_CORNER_$(call model_corner,$*)) HANDOFF_DB=$(HANDOFF_FINAL_DB) \
+	  HANDOFF_SPEF=$(HANDOFF_FILE)_$(call model_corner,$*).spef \
+	  HANDOFF_SDC=$(HANDOFF_WORK)/$(call model_mode,$*)_model.sdc \
+	  HANDOFF_LIBRARY=$(DESIGN_NAME)_$(subst -,_,$*) HANDOFF_MODEL=$(HANDOFF_MODEL) \
+	  $(call handoff_session,handoff_timing_model.tcl,$@)
+
+# Clock arrival at the port registers in the functional mode, with the
+# constraints as sign-off reads them
+HANDOFF_LATENCY        = $(HANDOFF_TO)/reports/port_latency_$*.txt
+HANDOFF_LATENCY_INPUTS = $(HANDOFF_FINAL_DB) $(HANDOFF_FILE)_$*.spef constraints/func.sdc \
+  flow/scripts/port_latency.tcl
+
+handoff-latency-%: handoff-spef
+	@$(call run_view,$(HANDOFF_LATENCY_INPUTS),$(HANDOFF_LIBRARY_SETTINGS) CLOCK_GATE_CELLS,$(HANDOFF_LATENCY))
+
+run-handoff-latency-%:
+	mkdir -p $(HANDOFF_TO)/reports
+	HANDOFF_CORNER=$(FLOW_CORNER_$*) HANDOFF_DB=$(HANDOFF_FINAL_DB) HANDOFF_SPEF=$(HANDOFF_FILE)_$*.spef \
+	  HANDOFF_SDC=$(abspath constraints/func.sdc) HANDOFF_REPORT=$(HANDOFF_LATENCY) \
+	  $(call handoff_session,port_latency.tcl,$@)
+	cat $(HANDOFF_LATENCY)
+
+# Pin order
+handoff-pins: $(HANDOFF_BUILD)
+	@$(call run_view,$(HANDOFF_FINAL).def scripts/pin_order.py,,$(HANDOFF_FILE)_pins.csv)
+
+run-handoff-pins:
+	python3 scripts/pin_order.py $(HANDOFF_FINAL).def -o $(HANDOFF_FILE)_pins.csv
+
+# ------------------------------------------------------------------------------
+# Hand-off read-back
+# ------------------------------------------------------------------------------
+# The LEF, netlists and models are held to the ports of the RTL top, and
+# the pin order to the DEF. The timer reads every model back. Every step
+# runs, and the target fails if any of them failed.
+HANDOFF_CHECK     = $(HANDOFF_WORK)/check
+HANDOFF_BAD       = $(HANDOFF_WORK)/check_bad
+HANDOFF_BAD_CASE  = tests/cases/handoff_bad.sed
+TIMER_CMD         = sta -no_splash -exit
+
+# The clock gate and the macro come in as their behavioural views, so that
+# the top elaborates. $(1) file to write
+rtl_ports = yosys -q -p 'read_slang -f $(FILE_LIST) $(SIM_VIEW_FILES) --top $(DESIGN_NAME); \
+  tee -q -o $(1) portlist $(DESIGN_NAME)'
+
+handoff-check: handoff
+	rm -rf $(HANDOFF_CHECK) && mkdir -p $(HANDOFF_CHECK)
+	$(call rtl_ports,$(HANDOFF_CHECK)/rtl_ports.txt)
+	status=0; \
+	for model in $(subst -,_,$(HANDOFF_MODELS)); do \
+	  HANDOFF_LIBERTY=$(HANDOFF_FILE)_$$model.lib HANDOFF_REPORT=$(HANDOFF_CHECK)/liberty_$$model.txt \
+	    HANDOFF_CLOCKS='$(HANDOFF_CLOCKS)' DESIGN_NAME=$(DESIGN_NAME) \
+	    $(TIMER_CMD) flow/scripts/handoff_liberty_check.tcl || status=1; \
+	done; \
+	python3 scripts/check_handoff.py --design $(DESIGN_NAME) --rtl-ports $(HANDOFF_CHECK)/rtl_ports.txt \
+	  --lef $(HANDOFF_FILE).lef --netlist $(HANDOFF_FILE).v --pg-netlist $(HANDOFF_FILE)_pg.v \
+	  $(foreach model,$(subst -,_,$(HANDOFF_MODELS)),--liberty-report $(HANDOFF_CHECK)/liberty_$(model).txt) \
+	  --clocks '$(HANDOFF_CLOCKS)' --pins $(HANDOFF_FILE)_pins.csv --def $(HANDOFF_FINAL).def \
+	  > $(HANDOFF_CHECK)/check.txt || status=1; \
+	cat $(HANDOFF_CHECK)/check.txt; \
+	exit $$status
+
+# The recipe passes only if the check rejects the altered pin order and
+# names every fault that the case expects.
+handoff-check-bad: handoff-pins
+	rm -rf $(HANDOFF_BAD) && mkdir -p $(HANDOFF_BAD)
+	sed -f $(HANDOFF_BAD_CASE) $(HANDOFF_FILE)_pins.csv > $(HANDOFF_BAD)/pins.csv
+	@! cmp -s $(HANDOFF_FILE)_pins.csv $(HANDOFF_BAD)/pins.csv \
+	  || { echo "handoff-check-bad: $(HANDOFF_BAD_CASE) changed nothing"; exit 1; }
+	$(call rtl_ports,$(HANDOFF_BAD)/rtl_ports.txt)
+	if python3 scripts/check_handoff.py --design $(DESIGN_NAME) --rtl-ports $(HANDOFF_BAD)/rtl_ports.txt \
+	    --pins $(HANDOFF_BAD)/pins.csv --def $(HANDOFF_FINAL).def > $(HANDOFF_BAD)/check.txt; then \
+	  cat $(HANDOFF_BAD)/check.txt; echo "handoff-check-bad: the altered pin order passed"; exit 1; fi
+	cat $(HANDOFF_BAD)/check.txt
+	grep -o 'expect: .*' $(HANDOFF_BAD_CASE) | cut -d' ' -f2- | while read -r fault; do \
+	  grep -qF -- "$$fault" $(HANDOFF_BAD)/check.txt \
+	    || { echo "handoff-check-bad: missing fault '$$fault'"; exit 1; }; done
+	@echo "handoff-check-bad: rejected as expected"
 
 # ------------------------------------------------------------------------------
 # Checks and pictures
@@ -281,6 +491,34 @@ check-route-bad:
 	    --timing tests/cases/route_bad/timing.txt --pending /dev/null; then \
 	  echo "check-route-bad: the planted reports passed"; exit 1; fi
 	@echo "check-route-bad: rejected as expected"
+
+# The age compare of the late change lands on the slot clock-gate enables in
+# the bank-bus cycle, so those and the bank read keep the slack at SS that
+# the specification derives for it (section 7.1). check-read-path-bad shows
+# the check failing on a planted report.
+READ_PATH_HEADROOM ?= 90
+READ_PATH_DIR      ?= $(FINAL_DIR)
+
+check-read-path:
+	@test -f $(FINAL_DIR)/6_final.odb -a -f $(FINAL_DIR)/$(DESIGN_NAME).spef \
+	  || { echo "check-read-path: no routed database in $(FINAL_DIR)"; exit 1; }
+	mkdir -p $(READ_PATH_DIR)
+	$(call read_path_report,$(FINAL_DIR),$(abspath $(READ_PATH_DIR)))
+	python3 scripts/check_read_path.py --report $(READ_PATH_DIR)/read_path.txt \
+	  --headroom $(READ_PATH_HEADROOM)
+
+check-read-path-bad:
+	mkdir -p $(READ_PATH_DIR)
+	if python3 scripts/check_read_path.py --report tests/cases/read_path_bad/read_path.txt \
+	    --headroom $(READ_PATH_HEADROOM) > $(READ_PATH_DIR)/read_path_bad.txt; then \
+	  cat $(READ_PATH_DIR)/read_path_bad.txt; \
+	  echo "check-read-path-bad: the planted report passed"; exit 1; fi
+	cat $(READ_PATH_DIR)/read_path_bad.txt
+	grep -q '^FAIL read: slack' $(READ_PATH_DIR)/read_path_bad.txt \
+	  && grep -q '^FAIL gate: no timed path' $(READ_PATH_DIR)/read_path_bad.txt \
+	  && ! grep -q '^FAIL read' $(READ_PATH_DIR)/read_path_bad.txt \
+	  || { echo "check-read-path-bad: the faults named are not the planted ones"; exit 1; }
+	@echo "check-read-path-bad: rejected as expected"
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --config flow/config.mk $(PLACED_DEF)
@@ -330,6 +568,7 @@ signoff: final
 	for check in check-floorplan check-route slvt xcheck; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory equiv CHECK_STAGE=place || status=1; \
+	$(MAKE) --no-print-directory equiv-routed || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_STAGE=final || status=1; \
 	exit $$status
 

@@ -380,7 +380,12 @@ Each stage from the tree on reports into its folder with
 design and reads the result for each corner. Every report reads the
 project's constraints afresh with the tree built, so that port delays count
 from that layout's mean clock arrival as at sign-off, and times setup at SS
-and hold at FF with propagated clocks.
+and hold at FF with propagated clocks. The final stage then reads its
+extraction once more with ``flow/scripts/report_read_path.tcl`` and writes
+the setup slack at SS of the bank read (macro clock pins to the slot data
+registers), of the slot capture decision (``slot_load`` and the collectors'
+``waiting`` and ``loading`` registers) and of the slot clock gate enables
+to ``final/read_path.txt``.
 
 11. Checks
 ==========
@@ -402,11 +407,20 @@ Check                             Rule
                                   balanced, none ending on a synchronizer's first stage; a buffer
                                   tree on ``scan_en``
 ``scripts/slvt_share.py``         SLVT cells at most 25 % of all standard cells
+``scripts/check_read_path.py``    the bank read and the slot clock gate enables of
+                                  ``read_path.txt`` timed, each with the specification's
+                                  headroom for the age compare (``READ_PATH_HEADROOM``), and
+                                  the capture decision reported
 ================================  ==============================================================
 
 The faults that ``tests/cases/floorplan_bad.sed`` writes into the placed DEF
 are a turned macro, a pin in the wrong slice, a pin on M8, the hard
 blockages removed and a broken chain.
+
+``make check-read-path`` times the routed database in ``final/`` and runs
+the read path check on the result, and ``make signoff`` runs it. ``make
+check-read-path-bad`` shows it rejecting a planted report (a bank read
+short of the headroom and a group with no endpoint).
 
 12. Run time
 ============
