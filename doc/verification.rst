@@ -228,8 +228,129 @@ specified length also clears the counters after it. No test at the ports
 can tell the mutant from the design. It is listed here and the design is
 left as it is.
 
-The hazards run also fails its own set-up check for case R5 with
-``+seed=6``, which is not one of the listed runs: the older reader is not
-held back long enough for the case to mean anything. The unchanged bench
-fails the same way. The case needs a set-up that does not depend on the
-seed, and this is open.
+The hazards run used to fail its own set-up check for case R5 with
+``+seed=6``. Since the case is set up from a fixed sequence (commit 129323c)
+it passes with that seed.
+
+7.1 Checks changed by the book of due FP returns
+------------------------------------------------
+
+The book of due FP returns (*malmesbury_oc interface*, sections 4.2 and 5.3)
+replaced entry reservation at FP dispatch. The reference model books an FP
+dispatch in cycle t as a result due with ``fpw_valid`` in cycle t +
+``FP_LATENCY``. It expects ``STATUS.fp_return_error`` for a result that is
+not due in the bank that ``fpw_reg`` names, which is dropped, for a due
+result that does not arrive in its bank, which writes nothing, and for a due
+result under another register, which is written under that register. The
+checks that assumed reservations were changed as listed below. No check was
+dropped.
+
+=============== =========================================== ==================================================
+Check           Before                                      Now
+=============== =========================================== ==================================================
+FP returns      matched to the bank's oldest reservation,   matched to the result due in that cycle, a missing
+                at most eight reservations a bank           result is an error, no two results due in a cycle
+hazards R2      an op whose bank had no free entry was      three ops writing bank 0 and one writing bank 1,
+                passed by a younger one                     back to back, each dispatch 5 cycles after issue
+hazards (a)     FP reservations filled bank 0, so the SFU   two SFU writes held by reads (``WR_THRESHOLD`` 3,
+and (b)         write of R8 waited in the skid buffer       ``WR_WAIT`` 15) fill it, and (a) also checks that
+                                                            R8 stayed in the buffer for more than one cycle
+hazards R6      ``STATUS`` only                             the FP op dispatches in 5 cycles beside the SFU
+                                                            write, and every result is read back
+ring            0x06 checked as an unlisted address         ``READ_WAIT`` checked like ``WR_WAIT``, and its
+                                                            reset value wherever the others are checked
+config, random  three write-policy registers set            ``READ_WAIT`` set with them
+=============== =========================================== ==================================================
+
+The fp_error, resets and R8 cases are unchanged apart from their wording.
+
+7.2 Book run
+------------
+
+The ``book`` run holds the directed cases below. Each is a fixed sequence
+started from an empty block at a clock edge, so its timing does not depend
+on the seed or the start state, and each prints a ``CASE`` line. In the
+table, t is the cycle in which ``fpd_valid`` is high for the FP operation of
+the case. ``+book_case=`` with a letter runs one case alone.
+
+==== ============================================= ==============================================================
+Case Set-up                                        Checked outcome
+==== ============================================= ==============================================================
+(a)  bank 2 entries hold SFU writes X1 and X2      the readers of X1 and X2 dispatch in t + ``FP_LATENCY`` + 3 of
+     under reads in every cycle, two FP results    the first and the second FP op, so the oldest entry is written
+     due there                                     in the cycle before each due result, ``STATUS`` is 0 and all
+                                                   values read back right
+(b)  48 FP results into bank 0 one a cycle, an     issue to dispatch at most ``READ_WAIT`` + ``FP_LATENCY`` + 9
+     op reading two registers of bank 0,           cycles (section 7.2.1), and more than uncontended
+     ``READ_WAIT`` 1 and 15
+(c)  result not due for R in the cycle in which    the reader dispatches 5 cycles after issue with the value
+     a reader of R issues, every bank              before the result, ``STATUS`` set
+(d)  result for bank 1 under a register of bank    ``STATUS`` set, the due and the named register keep their
+     2, and a due result with ``fpw_valid`` low    values, the reference sees the results as not due and missing
+(e)  reader issued with its producer's             4 cycles from issue to dispatch, and 5 when the reader issues a
+     ``fpw_valid``, every bank                     cycle later
+(f)  ``WR_THRESHOLD`` 3, both bank 2 entries       the oldest write is captured the same number of cycles past
+     full under reads, ``WR_WAIT`` 6 and 12,       ``WR_WAIT`` in all four rounds, and ``sfw_ready`` stays low
+     a third write in the skid buffer or none      until that write is granted
+(g)  one bank 2 entry holds data under reads, an   taken in t + 3, ``sfw_ready`` is low in t + 4 and high in t + 5,
+     SFU write to bank 2 taken in t + 3 or t + 4   and the oldest entry is written in t + 4. Taken in t + 4,
+                                                   ``sfw_ready`` is low in t + 5 and t + 6, and no write is forced
+(h)  result returned in t + 4, t + 3 and t + 5     on time it is written and ``STATUS`` is 0, early or late it is
+                                                   dropped and flagged and the register keeps its value
+(i)  ``rst_n`` falls in t + 1 for the minimum      the result arrives in reset and is ignored, ``STATUS`` is 0 after
+     length                                        the release and the register keeps its value
+(j)  core clock stopped while a ``STATUS`` read    the read misses events from the same offset on from which the
+     or clearing write arrives, error events at    clearing write keeps them (offset 0 in the runs)
+     offsets -3 to 10 from the restart
+==== ============================================= ==============================================================
+
+7.2.1 Read bound of case (b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With no read pending, each FP result of the stream is written from the port
+register in the cycle it arrives. The reader's first read wins in cycle 2,
+which leaves both entries holding data, so its second read loses to a write
+in every cycle from cycle 3. From cycle 3 + ``READ_WAIT`` FP dispatch to bank
+0 is held, and the last result, dispatched in that cycle, is in the port
+register ``FP_LATENCY`` + 1 cycles later. One more write wins by threshold
+there, the read is granted in the next cycle, and the reader dispatches 3
+cycles after the grant, in cycle ``READ_WAIT`` + ``FP_LATENCY`` + 8. The
+bound allows one cycle more, for a wait count that is registered. The ops of
+the stream ahead of the reader read one register of bank 1 and those after
+it none, so that the reader's issue cycle leaves no gap in the FP results,
+in which the read would win early.
+
+7.2.2 Not covered
+~~~~~~~~~~~~~~~~~
+
+The ports do not show the cycle of an error event or of a ring access, so
+case (j) holds only if a read and a write that arrive alike take effect in
+the same cycle. The interface does not say whether ``READ_WAIT`` counts every
+cycle of the wait or only those in which the bank granted a write. In case
+(b) the two are the same. No case checks the ``SFU_WAIT`` hold alone, since
+hazards (a) meets it together with the skid-buffer rule.
+
+7.3 Results of the book change
+------------------------------
+
+The run list was run on the RTL that implements the book, in the simulator
+and in Verilator. All 13 runs pass in both, and the figures are below, with
+those of the frozen RTL in the simulator for comparison. The
+book run also passes from random start states 1 to 3, from all ones and
+all zeros, and with seeds 2, 3 and 7. On the frozen RTL (2ac69ef), cases
+(a), (d), (g) and (h) of the book run fail, and with them the ring run
+(0x06) and hazards R2. Cases (b), (c), (e), (f), (i) and (j) pass there,
+because that RTL already meets them. The sign-off checks ``design`` and
+``bench`` pass. Coverage and mutants were not run again, and the bench was
+not run on netlists of this RTL, since none had been built.
+
+=========================== ========== ========== ============
+Figure                      Simulator  Verilator  Frozen RTL
+=========================== ========== ========== ============
+``peak_rate``               1.000      1.000      1.000
+``single_bank_dest_rate``   1.000      1.000      0.286
+``fma_rate``                0.772      0.774      0.633
+``fma_rate_two``            0.518      0.515      0.470
+issue to FP dispatch        5          5          5
+writeback to capture        3          3          3
+=========================== ========== ========== ============

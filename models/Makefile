@@ -9,10 +9,8 @@ CFLAGS  := -O2 -mcx16
 BUILD   ?= $(abspath ../build/model)
 MODELS  := pipeline messages
 
-# model, then the switches that make it wrong. The skid-buffer rule and the
-# SFU-first allocator each keep an SFU result ahead of a later FP write of
-# its register, so only the two taken out together show the fault.
-BAD     := pipeline:HOLD_TWO=0 pipeline:SKID_RULE=0,SFU_FIRST=0 messages:WAR_RULE=0
+# model, then the switches that make it wrong
+BAD     := pipeline:HOLD_TWO=0 pipeline:SKID_RULE=0 pipeline:FORCED_WRITE=0 messages:WAR_RULE=0
 
 .PHONY: model model-bad
 .SECONDARY:

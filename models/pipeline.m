@@ -7,11 +7,12 @@ const
   WR_THRESHOLD : 2;
   WR_WAIT      : 4;
   SFU_WAIT     : 8;
-  ANY_WAIT     : 1;     -- 1: write timeout and SFU block may act in any cycle
+  READ_WAIT    : 8;
+  ANY_WAIT     : 1;     -- 1: write timeout and dispatch holds may act in any cycle
   SFU_SLOTS    : 1;     -- SFU operations in flight
   HOLD_TWO     : 1;
   SKID_RULE    : 1;
-  SFU_FIRST    : 1;     -- 1: the allocator serves the skid buffer first
+  FORCED_WRITE : 1;     -- 1: a due result makes its bank write ahead of reads
   WAR_RULE     : 1;
   AGE_TOP      : 7;
 
@@ -21,14 +22,14 @@ type
   coll_t   : 0..1;
   entry_t  : 0..1;
   age_t    : 0..AGE_TOP;
-  choice_t : 0..16;
+  choice_t : 0..15;
   slot_t   : 0..SFU_SLOTS - 1;
   show_t   : 0..SFU_SLOTS;
   stage_t  : 0..FP_LATENCY;
   count_t  : 0..15;
   unit_t   : enum { FP, SFU };
   need_t   : enum { UNUSED, READ, GRANTED, WAITING, LOADED };
-  state_t  : enum { FREE, RESERVED, FILLED, ONBUS };
+  state_t  : enum { FREE, FILLED, ONBUS };
   busk_t   : enum { IDLE, READDATA, WRITEDATA };
 
   -- ages count the later writes of a register issued in program order,
@@ -60,7 +61,6 @@ type
     valid : boolean;
     reg   : name_t;
     age   : age_t;
-    entry : entry_t;
   end;
 
   skid_t : record
@@ -89,6 +89,7 @@ type
     entryOld : entry_t;
     fpPort   : port_t;
     skid     : skid_t;
+    readWait : count_t;
     bus      : bus_t;
     macro    : array [reg_t] of age_t;
     fpPipe   : array [stage_t] of result_t;
@@ -119,6 +120,13 @@ begin
   return SFU_WAIT;
 end;
 
+function readLimit() : count_t;
+begin
+  if ANY_WAIT = 1 then return 1; end;
+  if READ_WAIT = 0 then return 1; end;
+  return READ_WAIT;
+end;
+
 function older(k : 0..1) : coll_t;
 begin
   if k = 0 then return m.collOld; else return 1 - m.collOld; end;
@@ -129,10 +137,26 @@ begin
   if k = 0 then return m.entryOld; else return 1 - m.entryOld; end;
 end;
 
+function isOpen(e : entry_t) : boolean;
+begin
+  return m.entry[e].state = FREE | m.entry[e].state = ONBUS;
+end;
+
+-- The FP port register holds a due result, since the FP pipe of the model
+-- returns every result on time. It takes the lowest open entry, ahead of
+-- the skid buffer.
+function portEntry() : 0..2;
+begin
+  if !m.fpPort.valid then return 2; end;
+  for e : entry_t do
+    if isOpen(e) then return e; end;
+  end;
+  return 2;
+end;
+
 function hasData(e : entry_t) : boolean;
 begin
-  return m.entry[e].state = FILLED
-       | (m.entry[e].state = RESERVED & m.fpPort.valid & m.fpPort.entry = e);
+  return m.entry[e].state = FILLED | portEntry() = e;
 end;
 
 function entryWait(e : entry_t) : count_t;
@@ -151,12 +175,13 @@ begin
   return k;
 end;
 
+-- filled entries in allocation order, then the result in the port register
 function candidate() : 0..2;
 begin
   for k : 0..1 do
-    if hasData(entryOrder(k)) then return entryOrder(k); end;
+    if m.entry[entryOrder(k)].state = FILLED then return entryOrder(k); end;
   end;
-  return 2;
+  return portEntry();
 end;
 
 function readWanted() : boolean;
@@ -170,7 +195,7 @@ function sfuTarget() : 0..2;
 begin
   if !m.skid.valid then return 2; end;
   for e : entry_t do
-    if m.entry[e].state = FREE | m.entry[e].state = ONBUS then return e; end;
+    if isOpen(e) & e != portEntry() then return e; end;
   end;
   return 2;
 end;
@@ -205,8 +230,8 @@ end;
 -- Operations have one source at most. Name 2 stands for every register of
 -- the bank other than the two followed, and only FP operations use it.
 -- choice 1 to 8: FP writing register 0 or 1, no source or source 0, 1, 2
--- choice 9, 10:  FP writing another register, no source or source 2
--- choice 11-16:  SFU writing register 0 or 1, no source or source 0, 1
+-- choice 9:      FP writing another register, no source
+-- choice 10-15:  SFU writing register 0 or 1, no source or source 0, 1
 function decode(choice : choice_t) : operation_t;
 var op : operation_t; k : 0..3;
 begin
@@ -217,14 +242,14 @@ begin
     op.unit := FP;
     op.dest := (choice - 1) / 4;
     k := (choice - 1) % 4;
-  elsif choice <= 10 then
+  elsif choice = 9 then
     op.unit := FP;
     op.dest := 2;
-    k := (choice - 9) * 3;
+    k := 0;
   else
     op.unit := SFU;
-    op.dest := (choice - 11) / 3;
-    k := (choice - 11) % 3;
+    op.dest := (choice - 10) / 3;
+    k := (choice - 10) % 3;
   end;
   for r : name_t do op.source[r] := k = r + 1; end;
   return op;
@@ -267,18 +292,37 @@ begin
          end;
 end;
 
+-- A result is due in the next cycle, and the entries filled, the port
+-- register and the skid buffer would fill both entries by the cycle's end.
+-- The book is the FP pipe itself, whose results return on time.
+function writeForced() : boolean;
+var k : 0..4;
+begin
+  if FORCED_WRITE = 0 | !m.fpPipe[FP_LATENCY].valid then return false; end;
+  k := 0;
+  for e : entry_t do
+    if m.entry[e].state = FILLED then k := k + 1; end;
+  end;
+  if m.fpPort.valid then k := k + 1; end;
+  if m.skid.valid then k := k + 1; end;
+  return k >= 2;
+end;
+
 function timeoutMatters() : boolean;
 var e : 0..2;
 begin
   if ANY_WAIT = 0 then return false; end;
   e := candidate();
   if e = 2 then return false; end;
-  return readWanted() & dataCount() < WR_THRESHOLD & entryWait(e) >= 1;
+  return readWanted() & !writeForced() & dataCount() < WR_THRESHOLD & entryWait(e) >= 1;
 end;
 
-function blockMatters() : boolean;
+-- The SFU_WAIT and READ_WAIT holds of FP dispatch. A read that has lost
+-- to a write is still waiting, so any waiting read stands in for it, and the
+-- read wait needs no state of its own.
+function holdMatters() : boolean;
 begin
-  return ANY_WAIT = 1 & m.skid.valid & m.skid.wait >= 1;
+  return ANY_WAIT = 1 & ((m.skid.valid & m.skid.wait >= 1) | readWanted());
 end;
 
 procedure bump(var a : age_t);
@@ -292,12 +336,12 @@ end;
 -- -----------------------------------------------------------------------------
 
 ruleset choice : choice_t; sfdReady : boolean; show : show_t;
-        timeout : boolean; block : boolean do
+        timeout : boolean; hold : boolean do
 rule "cycle"
   (show = SFU_SLOTS | (m.sfwShown = SFU_SLOTS & m.sfu[show].valid))
   & (!sfdReady | (m.sfdOut.valid & exists j : slot_t do !m.sfu[j].valid end))
   & (!timeout | timeoutMatters())
-  & (!block | blockMatters())
+  & (!hold | holdMatters())
   & mayIssue(choice, show)
 ==>
 var
@@ -309,20 +353,19 @@ var
   sfwTake   : boolean;
   sfdTake   : boolean;
   cand      : 0..2;
+  portTake  : 0..2;
   writeWins : boolean;
   readColl  : 0..2;
   readReg   : name_t;
   sfuEntry  : 0..2;
-  sfuBlock  : boolean;
-  fpEntry   : 0..2;
+  fpHeld    : boolean;
   fpColl    : 0..2;
   sfuColl   : 0..2;
   ok        : boolean;
   c         : coll_t;
-  hold      : boolean;
+  stay      : boolean;
   matches   : 0..4;
   freeColl  : 0..2;
-  target    : 0..2;
   slot      : show_t;
   newOp     : operation_t;
   d         : name_t;
@@ -337,6 +380,10 @@ begin
   shown := shownOp(show);
   sfwTake := shown != SFU_SLOTS & sfwReady();
   sfdTake := m.sfdOut.valid & sfdReady;
+
+  -- A due result always finds an open entry
+  portTake := portEntry();
+  assert !m.fpPort.valid | portTake != 2 "due FP result finds no open entry";
 
   -- Bank grant
   cand := candidate();
@@ -354,7 +401,7 @@ begin
   end;
   writeWins := false;
   if cand != 2 then
-    if readColl = 2 | dataCount() >= WR_THRESHOLD then
+    if readColl = 2 | writeForced() | dataCount() >= WR_THRESHOLD then
       writeWins := true;
     elsif ANY_WAIT = 1 then
       writeWins := timeout;
@@ -363,21 +410,12 @@ begin
     end;
   end;
 
-  -- Entry allocator, SFU first
+  -- Entry allocator, the port register first, and the dispatch holds
   sfuEntry := sfuTarget();
   if ANY_WAIT = 1 then
-    sfuBlock := block;
+    fpHeld := hold;
   else
-    sfuBlock := m.skid.valid & m.skid.wait >= skidLimit();
-  end;
-  fpEntry := 2;
-  if !sfuBlock then
-    for e : entry_t do
-      if fpEntry = 2 & (SFU_FIRST = 0 | e != sfuEntry)
-         & (m.entry[e].state = FREE | m.entry[e].state = ONBUS) then
-        fpEntry := e;
-      end;
-    end;
+    fpHeld := (m.skid.valid & m.skid.wait >= skidLimit()) | m.readWait >= readLimit();
   end;
 
   -- Dispatch, oldest ready collector that may go
@@ -396,7 +434,7 @@ begin
           ok := false;
         end;
       end;
-      if ok & m.coll[c].unit = FP & fpColl = 2 & fpEntry != 2 then
+      if ok & m.coll[c].unit = FP & fpColl = 2 & !fpHeld then
         if SKID_RULE = 0 | !m.skid.valid | m.skid.reg != m.coll[c].dest
            | m.coll[c].dest = 2 then
           fpColl := c;
@@ -410,7 +448,7 @@ begin
 
   -- Source compare and collector choice
   op := m.issue[0];
-  hold := false;
+  stay := false;
   if op.valid then
     for r : reg_t do
       if op.source[r] then
@@ -422,7 +460,7 @@ begin
             matches := matches + 1;
           end;
         end;
-        if HOLD_TWO = 1 & matches >= 2 then hold := true; end;
+        if HOLD_TWO = 1 & matches >= 2 then stay := true; end;
       end;
     end;
   end;
@@ -432,7 +470,7 @@ begin
       freeColl := j;
     end;
   end;
-  if !op.valid | hold then freeColl := 2; end;
+  if !op.valid | stay then freeColl := 2; end;
 
   -- Slot loads from the bank bus
   for j : coll_t do
@@ -459,15 +497,14 @@ begin
   undefine n.bus;
   n.bus.kind := IDLE;
   if writeWins then
-    if m.entry[cand].reg < 2 then
-      if m.entry[cand].state = FILLED then
-        n.bus.age := m.entry[cand].age;
-      else
-        n.bus.age := m.fpPort.age;
-      end;
-    end;
     n.bus.kind := WRITEDATA;
-    n.bus.reg := m.entry[cand].reg;
+    if m.entry[cand].state = FILLED then
+      n.bus.reg := m.entry[cand].reg;
+      if n.bus.reg < 2 then n.bus.age := m.entry[cand].age; end;
+    else
+      n.bus.reg := m.fpPort.reg;
+      if n.bus.reg < 2 then n.bus.age := m.fpPort.age; end;
+    end;
     if n.bus.reg < 2 then
       assert m.macro[n.bus.reg] = n.bus.age + 1 "order: write out of order";
       n.macro[n.bus.reg] := n.bus.age;
@@ -538,61 +575,38 @@ begin
     n.collOld := 0;
   end;
 
-  -- FP first: the skid buffer takes what the reservation leaves
-  if SFU_FIRST = 0 & fpColl != 2 & sfuEntry = fpEntry then
-    sfuEntry := 2;
-    for e : entry_t do
-      if sfuEntry = 2 & e != fpEntry
-         & (m.entry[e].state = FREE | m.entry[e].state = ONBUS) then
-        sfuEntry := e;
-      end;
-    end;
-  end;
-
   -- Queue entries
   for e : entry_t do
     fresh[e] := false;
-    if m.entry[e].state = ONBUS then
+    if writeWins & e = cand then
+      undefine n.entry[e];
+      n.entry[e].state := ONBUS;
+    elsif e = portTake then
+      n.entry[e].state := FILLED;
+      n.entry[e].reg := m.fpPort.reg;
+      if m.fpPort.reg < 2 then n.entry[e].age := m.fpPort.age; end;
+      n.entry[e].wait := 1;
+      fresh[e] := true;
+    elsif e = sfuEntry then
+      n.entry[e].state := FILLED;
+      n.entry[e].reg := m.skid.reg;
+      if m.skid.reg < 2 then n.entry[e].age := m.skid.age; end;
+      n.entry[e].wait := 0;
+      fresh[e] := true;
+    elsif m.entry[e].state = ONBUS then
       undefine n.entry[e];
       n.entry[e].state := FREE;
-    elsif hasData(e) & !(writeWins & e = cand) then
-      n.entry[e].state := FILLED;
-      if m.entry[e].state = RESERVED & m.fpPort.reg < 2 then
-        n.entry[e].age := m.fpPort.age;
-      end;
-      if entryWait(e) < writeLimit() then
-        n.entry[e].wait := entryWait(e) + 1;
-      else
-        n.entry[e].wait := entryWait(e);
-      end;
+    elsif m.entry[e].state = FILLED & m.entry[e].wait < writeLimit() then
+      n.entry[e].wait := m.entry[e].wait + 1;
     end;
-  end;
-  if writeWins then
-    undefine n.entry[cand];
-    n.entry[cand].state := ONBUS;
-  end;
-  if sfuEntry != 2 then
-    n.entry[sfuEntry].state := FILLED;
-    n.entry[sfuEntry].reg := m.skid.reg;
-    if m.skid.reg < 2 then n.entry[sfuEntry].age := m.skid.age; end;
-    n.entry[sfuEntry].wait := 0;
-    fresh[sfuEntry] := true;
-  end;
-  if fpColl != 2 then
-    undefine n.entry[fpEntry];
-    n.entry[fpEntry].state := RESERVED;
-    n.entry[fpEntry].reg := m.coll[fpColl].dest;
-    fresh[fpEntry] := true;
   end;
   busy := 0;
   for e : entry_t do
-    if n.entry[e].state = RESERVED | n.entry[e].state = FILLED then
-      busy := busy + 1;
-    end;
+    if n.entry[e].state = FILLED then busy := busy + 1; end;
   end;
   if busy = 2 then
     if fresh[0] & fresh[1] then
-      n.entryOld := sfuEntry;
+      n.entryOld := portTake;
     elsif fresh[0] then
       n.entryOld := 1;
     elsif fresh[1] then
@@ -602,23 +616,20 @@ begin
     n.entryOld := 0;
   end;
 
-  -- FP port register, oldest reservation takes the result
+  -- Read wait
+  if ANY_WAIT = 0 & readColl != 2 & writeWins then
+    if m.readWait < readLimit() then n.readWait := m.readWait + 1; end;
+  else
+    n.readWait := 0;
+  end;
+
+  -- FP port register
   undefine n.fpPort;
   n.fpPort.valid := false;
   if fpw then
-    target := 2;
-    for k2 : 0..1 do
-      if target = 2 & m.entry[entryOrder(k2)].state = RESERVED
-         & !(m.fpPort.valid & m.fpPort.entry = entryOrder(k2)) then
-        target := entryOrder(k2);
-      end;
-    end;
-    assert target != 2 "FP return without reservation";
-    assert m.entry[target].reg = fpwReg "FP return to another register";
     n.fpPort.valid := true;
     n.fpPort.reg := fpwReg;
     if fpwReg < 2 then n.fpPort.age := 0; end;
-    n.fpPort.entry := target;
   end;
 
   -- SFU skid buffer
@@ -720,6 +731,7 @@ begin
   m.entryOld := 0;
   m.fpPort.valid := false;
   m.skid.valid := false;
+  m.readWait := 0;
   m.bus.kind := IDLE;
   for r : reg_t do
     m.macro[r] := 0;
@@ -734,5 +746,6 @@ end;
 -- a slot waiting on a write that is never granted keeps a collector busy
 liveness "deadlock: the block drains"
   forall c : coll_t do !m.coll[c].valid end
-  & !m.issue[0].valid & !m.skid.valid
+  & !m.issue[0].valid & !m.skid.valid & !m.fpPort.valid
+  & forall s : stage_t do !m.fpPipe[s].valid end
   & forall e : entry_t do m.entry[e].state = FREE end;

@@ -107,6 +107,7 @@ module malmesbury_oc
   logic [1:0]            wr_threshold;
   logic [WAIT_WIDTH-1:0] wr_wait;
   logic [WAIT_WIDTH-1:0] sfu_wait;
+  logic [WAIT_WIDTH-1:0] read_wait;
   logic [BANKS-1:0]      conflict_event;
   logic [BANKS-1:0]      conflict_event_q;
   logic                  fp_return_error_q;
@@ -169,7 +170,8 @@ module malmesbury_oc
     .coll_en         (coll_en),
     .wr_threshold    (wr_threshold),
     .wr_wait         (wr_wait),
-    .sfu_wait        (sfu_wait)
+    .sfu_wait        (sfu_wait),
+    .read_wait       (read_wait)
   );
 
   // ==========================================================================
@@ -201,36 +203,42 @@ module malmesbury_oc
   // ==========================================================================
   // Writeback ports
   // ==========================================================================
-  logic                  port_valid;
+  logic [BANKS-1:0]      due_next;
+  logic [BANKS-1:0]      port_due;
   logic [TAG_WIDTH-1:0]  port_reg;
-  logic [BANKS-1:0]      port_bank;
   logic                  port_load;
+  logic                  fp_return_error;
   logic                  skid_valid;
   logic [TAG_WIDTH-1:0]  skid_reg;
   logic [BANKS-1:0]      skid_bank;
   logic                  skid_load;
   logic                  skid_blocking;
   logic [BANKS-1:0]      skid_take;
+  logic [BANKS-1:0]      fp_reserve;
+  logic [TAG_WIDTH-1:0]  fp_tag;
 
   oc_wb_ports u_wb_ports (
-    .clk           (clk),
-    .rst           (rst),
-    .fpw_valid     (fpw_valid),
-    .fpw_reg       (fpw_reg),
-    .sfw_valid     (sfw_valid),
-    .sfw_reg       (sfw_reg),
-    .sfw_ready     (sfw_ready),
-    .skid_take     (|skid_take),
-    .sfu_wait      (sfu_wait),
-    .port_valid    (port_valid),
-    .port_reg      (port_reg),
-    .port_bank     (port_bank),
-    .port_load     (port_load),
-    .skid_valid    (skid_valid),
-    .skid_reg      (skid_reg),
-    .skid_bank     (skid_bank),
-    .skid_load     (skid_load),
-    .skid_blocking (skid_blocking)
+    .clk             (clk),
+    .rst             (rst),
+    .fpw_valid       (fpw_valid),
+    .fpw_reg         (fpw_reg),
+    .sfw_valid       (sfw_valid),
+    .sfw_reg         (sfw_reg),
+    .sfw_ready       (sfw_ready),
+    .fp_reserve      (fp_reserve),
+    .fp_tag          (fp_tag),
+    .skid_take       (|skid_take),
+    .sfu_wait        (sfu_wait),
+    .due_next        (due_next),
+    .port_due        (port_due),
+    .port_reg        (port_reg),
+    .port_load       (port_load),
+    .fp_return_error (fp_return_error),
+    .skid_valid      (skid_valid),
+    .skid_reg        (skid_reg),
+    .skid_bank       (skid_bank),
+    .skid_load       (skid_load),
+    .skid_blocking   (skid_blocking)
   );
 
   // ==========================================================================
@@ -238,17 +246,17 @@ module malmesbury_oc
   // ==========================================================================
   logic [BANKS-1:0][ENTRIES-1:0][1:0]           entry_state;
   logic [BANKS-1:0][ENTRIES-1:0][TAG_WIDTH-1:0] entry_tag;
-  logic [BANKS-1:0]                             port_accepted;
-  logic [BANKS-1:0]                             fp_return_error;
   logic [BANKS-1:0]                             candidate_valid;
   logic [BANKS-1:0]                             candidate_entry;
   logic [BANKS-1:0]                             candidate_direct;
   logic [BANKS-1:0][TAG_WIDTH-1:0]              candidate_tag;
   logic [BANKS-1:0][WAIT_WIDTH-1:0]             candidate_wait;
   logic [BANKS-1:0][1:0]                        present_count;
+  logic [BANKS-1:0]                             write_forced;
   logic [BANKS-1:0][ENTRIES-1:0]                write_grant_entry;
   logic [BANKS-1:0][ENTRIES-1:0]                capture_grant;
-  logic [BANKS-1:0]                             fp_available;
+  logic [BANKS-1:0]                             read_blocking;
+  logic [BANKS-1:0]                             fp_held;
   logic [BANKS-1:0][ENTRIES-1:0]                entry_load;
   logic [BANKS-1:0][ENTRIES-1:0]                entry_from_skid;
   logic [BANKS-1:0]                             write_grant;
@@ -260,42 +268,37 @@ module malmesbury_oc
   logic [BANKS-1:0]                             bank_ce;
   logic [BANKS-1:0]                             bank_we;
   logic [BANKS-1:0][ROW_WIDTH-1:0]              bank_addr;
-  logic [BANKS-1:0]                             fp_reserve;
-  logic [TAG_WIDTH-1:0]                         fp_tag;
   logic [COLLECTORS-1:0][COLLECTORS-1:0]        older;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     oc_wb_queue u_wb_queue (
       .clk               (clk),
       .rst               (rst),
-      .port_valid        (port_valid),
+      .port_due          (port_due[b]),
       .port_reg          (port_reg),
-      .port_in_bank      (port_bank[b]),
       .skid_valid        (skid_valid),
       .skid_reg          (skid_reg),
       .skid_in_bank      (skid_bank[b]),
-      .skid_blocking     (skid_blocking),
+      .due_next          (due_next[b]),
       .write_grant       (write_grant[b]),
-      .fp_reserve        (fp_reserve[b]),
-      .fp_tag            (fp_tag),
       .entry_state       (entry_state[b]),
       .entry_tag         (entry_tag[b]),
-      .port_accepted     (port_accepted[b]),
-      .fp_return_error   (fp_return_error[b]),
       .candidate_valid   (candidate_valid[b]),
       .candidate_entry   (candidate_entry[b]),
       .candidate_direct  (candidate_direct[b]),
       .candidate_tag     (candidate_tag[b]),
       .candidate_wait    (candidate_wait[b]),
       .present_count     (present_count[b]),
+      .write_forced      (write_forced[b]),
       .write_grant_entry (write_grant_entry[b]),
       .skid_take         (skid_take[b]),
-      .fp_available      (fp_available[b]),
       .entry_load        (entry_load[b]),
       .entry_from_skid   (entry_from_skid[b])
     );
 
     oc_bank_arbiter #(.COLLECTORS(COLLECTORS)) u_bank_arbiter (
+      .clk             (clk),
+      .rst             (rst),
       .read_request    (read_request[b]),
       .read_row        (read_row[b]),
       .older           (older),
@@ -303,20 +306,26 @@ module malmesbury_oc
       .candidate_tag   (candidate_tag[b]),
       .candidate_wait  (candidate_wait[b]),
       .present_count   (present_count[b]),
+      .write_forced    (write_forced[b]),
       .wr_threshold    (wr_threshold),
       .wr_wait         (wr_wait),
+      .read_wait       (read_wait),
       .write_grant     (write_grant[b]),
       .read_grant      (read_grant[b]),
       .bank_ce         (bank_ce[b]),
       .bank_we         (bank_we[b]),
       .bank_addr       (bank_addr[b]),
-      .conflict_event  (conflict_event[b])
+      .conflict_event  (conflict_event[b]),
+      .read_blocking   (read_blocking[b])
     );
 
     // A direct grant writes from the port register and is captured by the
-    // port's register, which replaces the reservation's tag.
+    // port's register, not by the entry that it takes.
     assign direct_grant[b]  = write_grant[b] && candidate_direct[b];
     assign capture_grant[b] = candidate_direct[b] ? '0 : write_grant_entry[b];
+
+    // Waits that hold FP dispatch to this bank
+    assign fp_held[b] = (skid_blocking && skid_bank[b]) || read_blocking[b];
   end
 
   assign port_grant = |direct_grant;
@@ -327,7 +336,7 @@ module malmesbury_oc
       fp_return_error_q <= 1'b0;
     end else begin
       conflict_event_q  <= conflict_event;
-      fp_return_error_q <= |fp_return_error;
+      fp_return_error_q <= fp_return_error;
     end
   end
 
@@ -364,7 +373,7 @@ module malmesbury_oc
     .coll_en          (coll_en),
     .busy             (busy),
     .releasing        (reusable),
-    .port_valid       (|port_accepted),
+    .port_valid       (|port_due),
     .port_reg         (port_reg),
     .port_grant       (port_grant),
     .skid_valid       (skid_valid),
@@ -445,7 +454,7 @@ module malmesbury_oc
     .pending      (pending),
     .slot_tag     (slot_tag),
     .older        (older),
-    .fp_available (fp_available),
+    .fp_held      (fp_held),
     .skid_valid   (skid_valid),
     .skid_reg     (skid_reg),
     .sfd_ready    (sfd_ready),

@@ -7,6 +7,9 @@ module oc_bank_arbiter
 #(
   parameter int COLLECTORS = 4
 ) (
+  input  logic                                  clk,
+  input  logic                                  rst,
+
   input  logic [COLLECTORS-1:0]                 read_request,
   input  logic [COLLECTORS-1:0][ROW_WIDTH-1:0]  read_row,
   input  logic [COLLECTORS-1:0][COLLECTORS-1:0] older,
@@ -15,16 +18,19 @@ module oc_bank_arbiter
   input  logic [TAG_WIDTH-1:0]                  candidate_tag,
   input  logic [WAIT_WIDTH-1:0]                 candidate_wait,
   input  logic [1:0]                            present_count,
+  input  logic                                  write_forced,
 
   input  logic [1:0]                            wr_threshold,
   input  logic [WAIT_WIDTH-1:0]                 wr_wait,
+  input  logic [WAIT_WIDTH-1:0]                 read_wait,
 
   output logic                                  write_grant,
   output logic [COLLECTORS-1:0]                 read_grant,
   output logic                                  bank_ce,
   output logic                                  bank_we,
   output logic [ROW_WIDTH-1:0]                  bank_addr,
-  output logic                                  conflict_event
+  output logic                                  conflict_event,
+  output logic                                  read_blocking
 );
 
   // --------------------------------------------------------------------------
@@ -35,8 +41,28 @@ module oc_bank_arbiter
   assign read_any    = |read_request;
   assign write_grant = candidate_valid &&
                        (!read_any ||
+                        write_forced ||
                         present_count >= wr_threshold ||
                         wait_reached(candidate_wait, wr_wait));
+
+  // --------------------------------------------------------------------------
+  // Read wait
+  // --------------------------------------------------------------------------
+  // Consecutive cycles in which a read request lost to a write. Its limit
+  // holds FP dispatch to this bank, so that the forced writes stop.
+  logic [WAIT_WIDTH-1:0] read_waited;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_waited <= '0;
+    end else if (!(read_any && write_grant)) begin
+      read_waited <= '0;
+    end else if (read_waited != '1) begin
+      read_waited <= read_waited + 1'b1;
+    end
+  end
+
+  assign read_blocking = wait_reached(read_waited, read_wait);
 
   // --------------------------------------------------------------------------
   // Oldest reader

@@ -17,7 +17,8 @@ module oc_config #(
   output logic [COLLECTORS-1:0] coll_en,
   output logic [1:0]            wr_threshold,
   output logic [3:0]            wr_wait,
-  output logic [3:0]            sfu_wait
+  output logic [3:0]            sfu_wait,
+  output logic [3:0]            read_wait
 );
 
   // ------------------------------------------------------------------------
@@ -30,6 +31,7 @@ module oc_config #(
   localparam logic [7:0]  ADDR_WR_WAIT      = 8'h03;
   localparam logic [7:0]  ADDR_SFU_WAIT     = 8'h04;
   localparam logic [7:0]  ADDR_STATUS       = 8'h05;
+  localparam logic [7:0]  ADDR_READ_WAIT    = 8'h06;
   localparam logic [5:0]  ADDR_CONFLICT     = 6'b000010;
 
   localparam logic [15:0] ID_VALUE          = 16'h4F10 + 16'(COLLECTORS);
@@ -39,6 +41,7 @@ module oc_config #(
   logic [1:0]            wr_threshold_q;
   logic [3:0]            wr_wait_q;
   logic [3:0]            sfu_wait_q;
+  logic [3:0]            read_wait_q;
   logic                  status_q;
   logic [15:0]           conflict_count [4];
   logic [15:0]           access_rdata_q;
@@ -66,6 +69,7 @@ module oc_config #(
         ADDR_WR_WAIT:      read_value = 16'(wr_wait_q);
         ADDR_SFU_WAIT:     read_value = 16'(sfu_wait_q);
         ADDR_STATUS:       read_value = 16'(status_q);
+        ADDR_READ_WAIT:    read_value = 16'(read_wait_q);
         default:           read_value = 16'h0000;
       endcase
     end
@@ -95,12 +99,14 @@ module oc_config #(
       wr_threshold_q <= 2'd2;
       wr_wait_q      <= 4'd4;
       sfu_wait_q     <= 4'd8;
+      read_wait_q    <= 4'd8;
     end else if (write) begin
       case (access_addr)
         ADDR_COLL_EN:      coll_en_q      <= access_wdata[COLLECTORS-1:0];
         ADDR_WR_THRESHOLD: wr_threshold_q <= access_wdata[1:0];
         ADDR_WR_WAIT:      wr_wait_q      <= access_wdata[3:0];
         ADDR_SFU_WAIT:     sfu_wait_q     <= access_wdata[3:0];
+        ADDR_READ_WAIT:    read_wait_q    <= access_wdata[3:0];
         default:           ;
       endcase
     end
@@ -110,6 +116,7 @@ module oc_config #(
   assign wr_threshold = wr_threshold_q;
   assign wr_wait      = wr_wait_q;
   assign sfu_wait     = sfu_wait_q;
+  assign read_wait    = read_wait_q;
 
   // ------------------------------------------------------------------------
   // Status and conflict counters

@@ -22,7 +22,7 @@ module oc_dispatch
   input  logic [COLLECTORS-1:0][SLOTS-1:0][TAG_WIDTH-1:0]   slot_tag,
   input  logic [COLLECTORS-1:0][COLLECTORS-1:0]             older,
 
-  input  logic [BANKS-1:0]                                  fp_available,
+  input  logic [BANKS-1:0]                                  fp_held,
   input  logic                                              skid_valid,
   input  logic [TAG_WIDTH-1:0]                              skid_reg,
   input  logic                                              sfd_ready,
@@ -76,7 +76,7 @@ module oc_dispatch
   always_comb begin
     for (int c = 0; c < COLLECTORS; c++) begin
       fp_eligible[c]  = ready[c] && !unit[c] && !read_hazard[c] &&
-                        |(fp_available & dest_bank[c]) &&
+                        !(|(fp_held & dest_bank[c])) &&
                         !(skid_valid && skid_reg == dest_tag[c]);
       sfu_eligible[c] = ready[c] && unit[c] && !read_hazard[c];
     end
@@ -128,7 +128,7 @@ module oc_dispatch
   end
 
   // --------------------------------------------------------------------------
-  // Reservation and control words
+  // Book entry and control words
   // --------------------------------------------------------------------------
   logic [31:0] fp_ctl_next;
   logic [15:0] sfu_ctl_next;

@@ -103,8 +103,10 @@ module oc_issue
   // --------------------------------------------------------------------------
   // Source compare
   // --------------------------------------------------------------------------
-  // Writes still on their way to the macros: the FP port register, the skid
-  // buffer and filled entries. Entries in their bus cycle are already written.
+  // Writes still on their way to the macros: a due result in the FP port
+  // register, the skid buffer and filled entries. The entry that the port
+  // register takes is not filled yet, and entries in their bus cycle are
+  // already written.
   logic [SLOTS-1:0] match_any;
   logic [SLOTS-1:0] match_several;
   logic [SLOTS-1:0] match_granted;

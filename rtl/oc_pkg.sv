@@ -24,6 +24,13 @@ package oc_pkg;
   localparam int WAIT_WIDTH   = 4;
 
   // ------------------------------------------------------------------------
+  // FP pipe
+  // ------------------------------------------------------------------------
+  // Cycles from fpd_valid to the result's fpw_valid, 1 to 8. The core
+  // reset's minimum length covers a result of the longest latency.
+  localparam int FP_LATENCY   = 4;
+
+  // ------------------------------------------------------------------------
   // Operation fields
   // ------------------------------------------------------------------------
   localparam int OP_WARP_LSB     = 0;
@@ -42,7 +49,6 @@ package oc_pkg;
   // Queue entry states
   // ------------------------------------------------------------------------
   localparam logic [1:0] ENTRY_FREE     = 2'd0;
-  localparam logic [1:0] ENTRY_RESERVED = 2'd1;
   localparam logic [1:0] ENTRY_FILLED   = 2'd2;
   localparam logic [1:0] ENTRY_BUS      = 2'd3;
 

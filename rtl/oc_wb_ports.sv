@@ -1,5 +1,5 @@
 // ===========================================================================
-// oc_wb_ports.sv: FP port register and SFU skid buffer control
+// oc_wb_ports.sv: FP port register, due-return book and SFU skid buffer
 // ===========================================================================
 
 module oc_wb_ports
@@ -14,13 +14,16 @@ module oc_wb_ports
   input  logic [TAG_WIDTH-1:0]   sfw_reg,
   output logic                   sfw_ready,
 
+  input  logic [BANKS-1:0]       fp_reserve,
+  input  logic [TAG_WIDTH-1:0]   fp_tag,
   input  logic                   skid_take,
   input  logic [WAIT_WIDTH-1:0]  sfu_wait,
 
-  output logic                   port_valid,
+  output logic [BANKS-1:0]       due_next,
+  output logic [BANKS-1:0]       port_due,
   output logic [TAG_WIDTH-1:0]   port_reg,
-  output logic [BANKS-1:0]       port_bank,
   output logic                   port_load,
+  output logic                   fp_return_error,
   output logic                   skid_valid,
   output logic [TAG_WIDTH-1:0]   skid_reg,
   output logic [BANKS-1:0]       skid_bank,
@@ -29,26 +32,67 @@ module oc_wb_ports
 );
 
   // --------------------------------------------------------------------------
-  // FP port register
+  // Book of due FP returns
   // --------------------------------------------------------------------------
-  assign port_load = fpw_valid;
+  // Stage k holds the operation whose fpd_valid was k cycles ago, so stage
+  // FP_LATENCY is due in the port register in the next cycle and the last
+  // stage is due now. With one dispatch a cycle, one shift register serves
+  // every bank, and it keeps the bank one-hot for the grant logic.
+  localparam int STAGES = FP_LATENCY + 2;
+
+  logic [STAGES-1:0][BANKS-1:0]     book_bank;
+  logic [STAGES-1:0][TAG_WIDTH-1:0] book_tag;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      port_valid <= 1'b0;
+      book_bank <= '0;
     end else begin
-      port_valid <= fpw_valid;
+      book_bank <= {book_bank[STAGES-2:0], fp_reserve};
     end
   end
 
-  // The bank is decoded as the result enters, to keep the adder off the
-  // grant and allocation paths of the next cycle.
   always_ff @(posedge clk) begin
-    if (fpw_valid) begin
-      port_reg  <= fpw_reg;
-      port_bank <= bank_onehot(fpw_reg);
+    book_tag <= {book_tag[STAGES-2:0], fp_tag};
+  end
+
+  assign due_next = book_bank[FP_LATENCY];
+
+  // --------------------------------------------------------------------------
+  // FP port register
+  // --------------------------------------------------------------------------
+  logic port_valid;
+
+  assign port_load = fpw_valid;
+
+  // The bank is decoded and matched with the book as the result enters, so
+  // that the grant and allocation logic of the next cycle starts at a flop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid <= 1'b0;
+      port_due   <= '0;
+    end else begin
+      port_valid <= fpw_valid;
+      port_due   <= fpw_valid ? (bank_onehot(fpw_reg) & due_next) : '0;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (fpw_valid) begin
+      port_reg <= fpw_reg;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Return error
+  // --------------------------------------------------------------------------
+  // A result with nothing due in its bank, a due result that does not
+  // arrive in its bank, or a due result under another register.
+  logic port_taken;
+  logic due_now;
+
+  assign port_taken      = |port_due;
+  assign due_now         = |book_bank[STAGES-1];
+  assign fp_return_error = port_taken ? (port_reg != book_tag[STAGES-1]) : (port_valid || due_now);
 
   // --------------------------------------------------------------------------
   // SFU skid buffer

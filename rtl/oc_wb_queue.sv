@@ -8,22 +8,17 @@ module oc_wb_queue
   input  logic                               clk,
   input  logic                               rst,
 
-  input  logic                               port_valid,
+  input  logic                               port_due,
   input  logic [TAG_WIDTH-1:0]               port_reg,
-  input  logic                               port_in_bank,
   input  logic                               skid_valid,
   input  logic [TAG_WIDTH-1:0]               skid_reg,
   input  logic                               skid_in_bank,
-  input  logic                               skid_blocking,
+  input  logic                               due_next,
 
   input  logic                               write_grant,
-  input  logic                               fp_reserve,
-  input  logic [TAG_WIDTH-1:0]               fp_tag,
 
   output logic [ENTRIES-1:0][1:0]            entry_state,
   output logic [ENTRIES-1:0][TAG_WIDTH-1:0]  entry_tag,
-  output logic                               port_accepted,
-  output logic                               fp_return_error,
 
   output logic                               candidate_valid,
   output logic                               candidate_entry,
@@ -31,10 +26,10 @@ module oc_wb_queue
   output logic [TAG_WIDTH-1:0]               candidate_tag,
   output logic [WAIT_WIDTH-1:0]              candidate_wait,
   output logic [1:0]                         present_count,
+  output logic                               write_forced,
   output logic [ENTRIES-1:0]                 write_grant_entry,
 
   output logic                               skid_take,
-  output logic                               fp_available,
 
   output logic [ENTRIES-1:0]                 entry_load,
   output logic [ENTRIES-1:0]                 entry_from_skid
@@ -44,50 +39,62 @@ module oc_wb_queue
   logic                               older_entry;
 
   // --------------------------------------------------------------------------
-  // FP return
+  // Allocator, FP port register first
   // --------------------------------------------------------------------------
-  logic [ENTRIES-1:0] reserved;
-  logic               reservation_any;
-  logic               reservation_entry;
-  logic               port_here;
+  logic [ENTRIES-1:0] open;
+  logic [ENTRIES-1:0] filled;
+  logic               port_entry;
   logic [ENTRIES-1:0] fill;
+  logic               skid_here;
+  logic [ENTRIES-1:0] skid_open;
+  logic               skid_entry;
+  logic [ENTRIES-1:0] skid_fill;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      reserved[e] = entry_state[e] == ENTRY_RESERVED;
+      filled[e] = entry_state[e] == ENTRY_FILLED;
     end
   end
 
-  assign reservation_any   = |reserved;
-  assign reservation_entry = reserved[older_entry] ? older_entry : !older_entry;
-  assign port_here         = port_valid && port_in_bank;
-  assign port_accepted     = port_here && reservation_any;
-  assign fp_return_error   = port_here &&
-                             (!reservation_any || entry_tag[reservation_entry] != port_reg);
+  // A free entry, or one in its bank-bus cycle, can be taken
+  assign open = ~filled;
+
+  // The forced write keeps an entry open for every due result.
+  assign port_entry = !open[0];
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
-      fill[e] = port_accepted && reservation_entry == 1'(e);
+      fill[e]      = port_due && port_entry == 1'(e);
+      skid_open[e] = open[e] && !fill[e];
     end
   end
+
+  assign skid_here  = skid_valid && skid_in_bank;
+  assign skid_take  = skid_here && |skid_open;
+  assign skid_entry = !skid_open[0];
+
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      skid_fill[e] = skid_take && skid_entry == 1'(e);
+    end
+  end
+
+  assign entry_load      = fill | skid_fill;
+  assign entry_from_skid = skid_fill;
 
   // --------------------------------------------------------------------------
   // Write candidate
   // --------------------------------------------------------------------------
-  logic [ENTRIES-1:0] present;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      present[e] = entry_state[e] == ENTRY_FILLED || fill[e];
-    end
-  end
-
-  assign candidate_valid  = |present;
-  assign candidate_entry  = present[older_entry] ? older_entry : !older_entry;
-  assign candidate_direct = fill[candidate_entry];
+  // A filled entry is always older than the port register's result, which
+  // goes directly only when no entry is filled. It then takes entry 0, so
+  // the choice reads no port state. The allocation order matters only when
+  // both entries are filled.
+  assign candidate_entry  = filled[1] && (!filled[0] || older_entry);
+  assign candidate_direct = port_due && !(|filled);
+  assign candidate_valid  = |filled || port_due;
   assign candidate_tag    = candidate_direct ? port_reg : entry_tag[candidate_entry];
-  assign candidate_wait   = entry_wait[candidate_entry];
-  assign present_count    = 2'(present[0]) + 2'(present[1]);
+  assign candidate_wait   = candidate_direct ? '0 : entry_wait[candidate_entry];
+  assign present_count    = 2'(filled[0]) + 2'(filled[1]) + 2'(port_due);
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
@@ -96,46 +103,16 @@ module oc_wb_queue
   end
 
   // --------------------------------------------------------------------------
-  // Allocator, SFU first
+  // Forced write
   // --------------------------------------------------------------------------
-  logic [ENTRIES-1:0] open;
-  logic               skid_here;
-  logic               skid_entry;
-  logic [ENTRIES-1:0] skid_fill;
-  logic [ENTRIES-1:0] fp_open;
-  logic               fp_entry;
-  logic [ENTRIES-1:0] fp_take;
+  // With a result due in the next cycle, the bank must not end this cycle
+  // with both entries holding data. The skid buffer's request stands in for
+  // its fill, because it finds no entry only when the other two already
+  // make two.
+  logic [2:0] data_count;
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      open[e] = entry_state[e] == ENTRY_FREE || entry_state[e] == ENTRY_BUS;
-    end
-  end
-
-  assign skid_here  = skid_valid && skid_in_bank;
-  assign skid_take  = skid_here && |open;
-  assign skid_entry = !open[0];
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      skid_fill[e] = skid_take && skid_entry == 1'(e);
-      fp_open[e]   = open[e] && !skid_fill[e];
-    end
-  end
-
-  // An SFU result that has waited too long stops new reservations here, so
-  // the next entry to drain goes to it.
-  assign fp_available = |fp_open && !(skid_here && skid_blocking);
-  assign fp_entry     = !fp_open[0];
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      fp_take[e] = fp_reserve && fp_entry == 1'(e);
-    end
-  end
-
-  assign entry_load      = fill | skid_fill;
-  assign entry_from_skid = skid_fill;
+  assign data_count   = 3'(filled[0]) + 3'(filled[1]) + 3'(port_due) + 3'(skid_here);
+  assign write_forced = due_next && data_count >= 3'd2;
 
   // --------------------------------------------------------------------------
   // Entry state
@@ -145,13 +122,9 @@ module oc_wb_queue
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       state_next[e] = entry_state[e];
-      if (skid_fill[e]) begin
-        state_next[e] = ENTRY_FILLED;
-      end else if (fp_take[e]) begin
-        state_next[e] = ENTRY_RESERVED;
-      end else if (write_grant_entry[e]) begin
+      if (write_grant_entry[e]) begin
         state_next[e] = ENTRY_BUS;
-      end else if (fill[e]) begin
+      end else if (fill[e] || skid_fill[e]) begin
         state_next[e] = ENTRY_FILLED;
       end else if (entry_state[e] == ENTRY_BUS) begin
         state_next[e] = ENTRY_FREE;
@@ -167,20 +140,20 @@ module oc_wb_queue
     end else begin
       entry_state <= state_next;
       for (int e = 0; e < ENTRIES; e++) begin
-        if (skid_fill[e] || fp_take[e]) begin
+        if (skid_fill[e]) begin
           entry_wait[e] <= '0;
         end else if (fill[e]) begin
           entry_wait[e] <= WAIT_WIDTH'(1);
-        end else if (entry_state[e] == ENTRY_FILLED && entry_wait[e] != '1) begin
+        end else if (filled[e] && entry_wait[e] != '1) begin
           entry_wait[e] <= entry_wait[e] + 1'b1;
         end
       end
 
-      // Allocation order, the SFU result ahead of a reservation made with it
-      if (skid_take) begin
-        older_entry <= (|fp_take) ? skid_entry : !skid_entry;
-      end else if (|fp_take) begin
-        older_entry <= !fp_entry;
+      // Allocation order, the FP result ahead of an SFU result taken with it
+      if (|fill) begin
+        older_entry <= skid_take ? port_entry : !port_entry;
+      end else if (skid_take) begin
+        older_entry <= !skid_entry;
       end
     end
   end
@@ -189,8 +162,6 @@ module oc_wb_queue
     for (int e = 0; e < ENTRIES; e++) begin
       if (skid_fill[e]) begin
         entry_tag[e] <= skid_reg;
-      end else if (fp_take[e]) begin
-        entry_tag[e] <= fp_tag;
       end else if (fill[e]) begin
         entry_tag[e] <= port_reg;
       end

@@ -18,6 +18,7 @@ module malmesbury_oc_tb;
   localparam logic [7:0] ADDR_WR_WAIT      = 8'h03;
   localparam logic [7:0] ADDR_SFU_WAIT     = 8'h04;
   localparam logic [7:0] ADDR_STATUS       = 8'h05;
+  localparam logic [7:0] ADDR_READ_WAIT    = 8'h06;
   localparam logic [7:0] ADDR_CONFLICT0    = 8'h08;
 
   localparam int  CORE_RESET_CYCLES = 45;
@@ -31,6 +32,7 @@ module malmesbury_oc_tb;
 
   real   clk_period;
   string test_name;
+  string book_only;
   int    seed;
   logic  clk;
   logic  ring_clk;
@@ -45,6 +47,8 @@ module malmesbury_oc_tb;
     if ($value$plusargs("test=%s", text)) test_name = text;
     seed = 1;
     if ($value$plusargs("seed=%d", seed)) ;
+    book_only = "";
+    if ($value$plusargs("book_case=%s", text)) book_only = text;
     void'($urandom(seed));
   end
 
@@ -285,14 +289,16 @@ module malmesbury_oc_tb;
   // Port events by control word and register
   // =========================================================================
 
-  int fp_dispatch_at  [logic [31:0]];
-  int sfu_offer_at    [logic [15:0]];
-  int fpw_at          [RF_SIZE];
-  int sfw_at          [RF_SIZE];
-  int sfw_refused     [RF_SIZE];
-  int first_issue_after_release;
-  int first_sfw_after_release;
-  int fp_dispatch_total;
+  int    fp_dispatch_at  [logic [31:0]];
+  data_t fp_dispatch_a   [logic [31:0]];
+  int    sfu_offer_at    [logic [15:0]];
+  logic  sfw_ready_at    [256];
+  int    fpw_at          [RF_SIZE];
+  int    sfw_at          [RF_SIZE];
+  int    sfw_refused     [RF_SIZE];
+  int    first_issue_after_release;
+  int    first_sfw_after_release;
+  int    fp_dispatch_total;
 
   initial begin
     for (int i = 0; i < RF_SIZE; i++) begin
@@ -300,6 +306,7 @@ module malmesbury_oc_tb;
       sfw_at[i]      = -1;
       sfw_refused[i] = 0;
     end
+    for (int i = 0; i < 256; i++) sfw_ready_at[i] = 1'b0;
     first_issue_after_release = -1;
     first_sfw_after_release   = -1;
     fp_dispatch_total         = 0;
@@ -309,12 +316,14 @@ module malmesbury_oc_tb;
     if (!core_sure_reset) begin
       if (fpd_valid === 1'b1) begin
         fp_dispatch_at[fpd_ctl] = cycle;
+        fp_dispatch_a[fpd_ctl]  = fpd_a;
         fp_dispatch_total++;
       end
       if (sfd_valid === 1'b1 && !sfu_offer_at.exists(sfd_ctl)) sfu_offer_at[sfd_ctl] = cycle;
       if (fpw_valid === 1'b1) fpw_at[fpw_reg] = cycle;
       if (sfw_valid === 1'b1 && sfw_ready === 1'b1) sfw_at[sfw_reg] = cycle;
       if (sfw_valid === 1'b1 && sfw_ready !== 1'b1) sfw_refused[sfw_reg]++;
+      sfw_ready_at[cycle % 256] = (sfw_ready === 1'b1);
       if (issue_valid === 1'b1 && issue_ready === 1'b1 && first_issue_after_release < 0)
         first_issue_after_release = cycle;
       if (sfw_valid === 1'b1 && sfw_ready === 1'b1 && first_sfw_after_release < 0)
@@ -337,7 +346,7 @@ module malmesbury_oc_tb;
   end
 
   function automatic int total_errors();
-    return tb_errors + u_ref.errors + u_ring.errors + u_sfu.errors;
+    return tb_errors + u_ref.errors + u_ring.errors + u_sfu.errors + u_fp.errors;
   endfunction
 
   task automatic check(input logic condition, input string message);
@@ -350,8 +359,9 @@ module malmesbury_oc_tb;
   task automatic end_fail(input string reason);
     if (!finished) begin
       finished = 1'b1;
-      $display("bench: %s, %0d errors (test %s, bench %0d, reference %0d, ring %0d, SFU %0d)",
-               reason, total_errors(), test_name, tb_errors, u_ref.errors, u_ring.errors, u_sfu.errors);
+      $display("bench: %s, %0d errors (test %s, bench %0d, reference %0d, ring %0d, SFU %0d, FP %0d)",
+               reason, total_errors(), test_name, tb_errors, u_ref.errors, u_ring.errors, u_sfu.errors,
+               u_fp.errors);
       $display("BENCH FAIL");
       $error("bench failed");
       $finish;
@@ -480,6 +490,7 @@ module malmesbury_oc_tb;
     reg_expect(ADDR_WR_WAIT, 16'd4, what);
     reg_expect(ADDR_SFU_WAIT, 16'd8, what);
     reg_expect(ADDR_STATUS, 16'd0, what);
+    reg_expect(ADDR_READ_WAIT, 16'd8, what);
     for (int bank = 0; bank < 4; bank++) reg_expect(ADDR_CONFLICT0 + 8'(bank), 16'd0, what);
   endtask
 
@@ -719,6 +730,10 @@ module malmesbury_oc_tb;
     reg_write(ADDR_WR_THRESHOLD, 16'(threshold));
     reg_write(ADDR_WR_WAIT, 16'(wait_cycles));
     reg_write(ADDR_SFU_WAIT, 16'(sfu_wait));
+  endtask
+
+  task automatic set_read_wait(input int wait_cycles);
+    reg_write(ADDR_READ_WAIT, 16'(wait_cycles));
   endtask
 
   task automatic core_reset_cycles(output int cycles);
@@ -987,7 +1002,7 @@ module malmesbury_oc_tb;
     // Read-only and unlisted registers
     reg_write(ADDR_ID, 16'h0000);
     reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
-    unlisted = '{8'h06, 8'h07, 8'h0C, 8'h0F, 8'h10, 8'h41, 8'h85, 8'hFF};
+    unlisted = '{8'h07, 8'h0C, 8'h0D, 8'h0F, 8'h10, 8'h41, 8'h85, 8'hFF};
     foreach (unlisted[i]) begin
       reg_write(unlisted[i], 16'hFFFF);
       reg_expect(unlisted[i], 16'h0000, "unlisted address");
@@ -1004,10 +1019,10 @@ module malmesbury_oc_tb;
     reg_write(ADDR_COLL_EN, 16'h0000);
     reg_expect(ADDR_COLL_EN, 16'h0000, "COLL_EN 0");
     reg_write(ADDR_COLL_EN, COLL_EN_ALL);
-    for (int field = 0; field < 3; field++) begin
+    for (int field = 0; field < 4; field++) begin
       logic [7:0]  address;
       logic [15:0] mask;
-      address = ADDR_WR_THRESHOLD + 8'(field);
+      address = (field == 3) ? ADDR_READ_WAIT : ADDR_WR_THRESHOLD + 8'(field);
       mask    = (field == 0) ? 16'h0003 : 16'h000F;
       reg_write(address, 16'hFFFF);
       reg_expect(address, mask, "all ones");
@@ -1022,6 +1037,7 @@ module malmesbury_oc_tb;
     reg_write(ADDR_WR_THRESHOLD, 16'd2);
     reg_write(ADDR_WR_WAIT, 16'd4);
     reg_write(ADDR_SFU_WAIT, 16'd8);
+    reg_write(ADDR_READ_WAIT, 16'd8);
     reg_write(ADDR_STATUS, 16'hFFFF);
     reg_expect(ADDR_STATUS, 16'h0000, "STATUS after a write");
 
@@ -1192,6 +1208,7 @@ module malmesbury_oc_tb;
 
     // Core reset in mid-traffic, at a cycle with fpd_valid high
     set_write_policy(1, 6, 3);
+    set_read_wait(5);
     reg_write(ADDR_COLL_EN, 16'h0007);
     mixed_traffic(11, REGS - 1);
     l1_chance         = 50;
@@ -1212,19 +1229,19 @@ module malmesbury_oc_tb;
     step(1500);
     drain("traffic after core reset");
 
-    // Core reset with every bank holding FP reservations
+    // Core reset with FP results due in every bank
     traffic_defaults();
     u_issue.gen_mode      = 1;
     u_issue.gen_warp_high = 11;
     u_issue.gen_on        = 1;
     step(300);
     wait_fp_busy();
-    $display("CASE core reset with reservations in every bank: %0d FP results outstanding", u_fp.in_flight);
+    $display("CASE core reset with results due in every bank: %0d FP results outstanding", u_fp.in_flight);
     rst_n = 1'b0;
     u_issue.gen_on = 0;
     step(cycles - 1);
-    release_core_with_traffic("core reset with reservations");
-    drain("after reset with reservations");
+    release_core_with_traffic("core reset with results due");
+    drain("after reset with results due");
     reload_unknown();
     u_issue.gen_on = 1;
     step(600);
@@ -1402,6 +1419,33 @@ module malmesbury_oc_tb;
     else         wait_fp_dispatch(op, at);
   endtask
 
+  // Reads of one bank in nearly every cycle from a fixed series of ops,
+  // started from an empty block at a clock edge, so that the cases built on
+  // them do not depend on the seed or the start state
+  task automatic start_series(input int bank, input int cap);
+    traffic_defaults();
+    step(1);
+    u_issue.rotation       = 0;
+    u_issue.gen_mode       = 4;
+    u_issue.gen_bank       = bank;
+    u_issue.gen_warp_low   = 4;
+    u_issue.gen_warp_high  = 11;
+    u_issue.gen_background = 1;
+    u_issue.gen_cap        = cap;
+    u_issue.gen_on         = 1;
+    step(40);
+  endtask
+
+  // Two SFU writes that hold both entries of the series' bank while
+  // WR_THRESHOLD is 3
+  task automatic fill_entries(input logic [9:0] first, input logic [9:0] second);
+    int start;
+    start = cycle;
+    u_sfu.push_direct(first, random_data(), 0);
+    u_sfu.push_direct(second, random_data(), 0);
+    while (sfw_at[second] < start) step(1);
+  endtask
+
   task automatic run_hazards();
     op_t  f0a, f0b, f1, f2, x, x2, y, z, held, reader;
     int   ticket, ticket_y, ticket_z, at, at_a, at_b, issued_at, refused;
@@ -1412,22 +1456,30 @@ module malmesbury_oc_tb;
     traffic_defaults();
     r8 = {4'd0, 6'd8};
 
-    // R2: a collector whose destination bank has no free entry is skipped.
-    // The first two ops take both entries of bank 0 with no delay.
-    enqueue(fp_op(0, in_bank(0, 0, 3), in_bank(0, 1, 0), in_bank(0, 2, 0), in_bank(0, 3, 0)), f0a, ticket_y);
-    enqueue(fp_op(0, in_bank(0, 0, 4), in_bank(0, 1, 1), in_bank(0, 2, 1), in_bank(0, 3, 1)), f0b, ticket_z);
-    enqueue(fp_op(0, in_bank(0, 0, 5), in_bank(0, 1, 2), in_bank(0, 2, 2), in_bank(0, 3, 2)), f1, ticket);
-    enqueue(fp_op(0, in_bank(0, 1, 6), in_bank(0, 2, 3), in_bank(0, 3, 3), -1), f2, ticket);
-    wait_fp_dispatch(f1, dispatched_f1);
-    wait_fp_dispatch(f2, dispatched_f2);
-    $display("CASE R2 blocked destination bank: younger op dispatched in cycle %0d, blocked op in cycle %0d",
-             dispatched_f2, dispatched_f1);
-    check(dispatched_f2 < dispatched_f1, "R2: a ready collector waited behind one whose bank had no entry");
-    check(fp_dispatch_at[fp_control(f0a)] - u_issue.issued_cycle(ticket_y) == PIPE_CYCLES &&
-          fp_dispatch_at[fp_control(f0b)] - u_issue.issued_cycle(ticket_z) == PIPE_CYCLES,
-          $sformatf("R2: two ops writing bank 0 dispatched %0d and %0d cycles after their issue, expected %0d",
-                    fp_dispatch_at[fp_control(f0a)] - u_issue.issued_cycle(ticket_y),
-                    fp_dispatch_at[fp_control(f0b)] - u_issue.issued_cycle(ticket_z), PIPE_CYCLES));
+    // R2: FP dispatch does not wait for a free entry. Three ops writing
+    // bank 0 and one writing bank 1 issue back to back, and each dispatches
+    // five cycles after its issue, in issue order.
+    begin
+      int tickets [4];
+      int delays  [4];
+      enqueue(fp_op(0, in_bank(0, 0, 3), in_bank(0, 1, 0), in_bank(0, 2, 0), in_bank(0, 3, 0)), f0a, tickets[0]);
+      enqueue(fp_op(0, in_bank(0, 0, 4), in_bank(0, 1, 1), in_bank(0, 2, 1), in_bank(0, 3, 1)), f0b, tickets[1]);
+      enqueue(fp_op(0, in_bank(0, 0, 5), in_bank(0, 1, 2), in_bank(0, 2, 2), in_bank(0, 3, 2)), f1, tickets[2]);
+      enqueue(fp_op(0, in_bank(0, 1, 6), in_bank(0, 2, 3), in_bank(0, 3, 3), -1), f2, tickets[3]);
+      wait_fp_dispatch(f1, dispatched_f1);
+      wait_fp_dispatch(f2, dispatched_f2);
+      delays[0] = fp_dispatch_at[fp_control(f0a)] - u_issue.issued_cycle(tickets[0]);
+      delays[1] = fp_dispatch_at[fp_control(f0b)] - u_issue.issued_cycle(tickets[1]);
+      delays[2] = dispatched_f1 - u_issue.issued_cycle(tickets[2]);
+      delays[3] = dispatched_f2 - u_issue.issued_cycle(tickets[3]);
+      $display("CASE R2 three FP writes of bank 0 back to back: issue to dispatch %0d, %0d, %0d, then %0d for bank 1",
+               delays[0], delays[1], delays[2], delays[3]);
+      for (int i = 0; i < 4; i++)
+        check(delays[i] == PIPE_CYCLES,
+              $sformatf("R2: op %0d of four back-to-back FP ops (three writing bank 0) dispatched %0d cycles after its issue, expected %0d",
+                        i, delays[i], PIPE_CYCLES));
+      check(dispatched_f1 < dispatched_f2, "R2: the third writer of bank 0 dispatched after the younger op");
+    end
     drain("R2");
 
     // R3 and (c): a reader waits while the SFU result it needs is refused
@@ -1462,52 +1514,43 @@ module malmesbury_oc_tb;
     drain("(c)");
 
     // (a): an SFU result for R8 waits in the skid buffer while an FP op
-    // writing R8 issues; R8 ends with the FP op's value
-    hold_sfu(1);
+    // writing R8 issues; R8 ends with the FP op's value. Two SFU writes hold
+    // both entries of bank 0 under reads, so R8 cannot leave the buffer.
+    set_write_policy(3, 15, 8);
+    start_series(0, 6);
+    fill_entries({4'd0, 6'(in_bank(0, 0, 3))}, {4'd0, 6'(in_bank(0, 0, 4))});
     enqueue(sfu_op(0, 8, 9), x, ticket);
-    dispatch_of(x, at);
-    step(4);
-    enqueue(fp_op(0, in_bank(0, 0, 3), in_bank(0, 1, 0), in_bank(0, 2, 0), in_bank(0, 3, 0)), f0a, ticket);
-    enqueue(fp_op(0, in_bank(0, 0, 4), in_bank(0, 1, 1), in_bank(0, 2, 1), in_bank(0, 3, 1)), f0b, ticket);
     enqueue(fp_op(0, 8, 1, 2, 3), f1, ticket);
     enqueue(fp_op(0, 13, 8, -1, -1), y, ticket_y);
-    wait_fp_dispatch(f0a, at);
-    u_sfu.results_first = 1;
-    hold_sfu(0);
+    wait_sfu_dispatch(x, at);
     target = {4'd0, 6'(in_bank(0, 0, 6))};
     refused = sfw_refused[target];
-    u_sfu.push_direct(target, random_data(), cycle + 1);
+    u_sfu.push_direct(target, random_data(), at + 2);
     wait_issued(ticket_y, issued_at);
     wait_fp_dispatch(y, at);
     wait_fp_dispatch(f1, dispatched_f1);
-    u_sfu.results_first = 0;
+    u_issue.gen_on = 0;
     $display("CASE (a) SFU write of R8 in the skid buffer, FP write of R8 issued: SFU taken %0d, FP dispatch %0d, reader dispatch %0d, later write refused %0d cycles",
              sfw_at[r8], dispatched_f1, at, sfw_refused[target] - refused);
-    check(sfw_refused[target] > refused, "(a): the skid buffer was never seen full");
+    check(sfw_refused[target] > refused + 1, "(a): the skid buffer never held R8 beyond the cycle after its transfer");
     check(dispatched_f1 > sfw_at[target],
           $sformatf("(a): the FP write of R8 dispatched in cycle %0d while the SFU write of R8 sat in the skid buffer until %0d",
                     dispatched_f1, sfw_at[target]));
     drain("(a)");
     run_op(fp_op(0, 14, 8, -1, -1), reader, issued_at, at);
 
-    // (b): W1 for R8 waits, an SFU op writing R8 issues, its result W2 is
-    // refused, then a reader of R8 issues; it must get W2
-    set_write_policy(3, 4, 8);
-    hold_sfu(1);
-    enqueue(sfu_op(0, 8, 9), x, ticket);
-    dispatch_of(x, at);
-    step(4);
-    enqueue(fp_op(0, in_bank(0, 0, 3), in_bank(0, 1, 0), in_bank(0, 2, 0), in_bank(0, 3, 0)), f0a, ticket);
-    enqueue(fp_op(0, in_bank(0, 0, 4), in_bank(0, 1, 1), in_bank(0, 2, 1), in_bank(0, 3, 1)), f0b, ticket);
-    enqueue(sfu_op(0, 8, in_bank(0, 1, 5)), x2, ticket);
-    enqueue(fp_op(4, in_bank(4, 1, 1), in_bank(4, 0, 1), in_bank(4, 0, 2), in_bank(4, 0, 3)), z, ticket);
-    enqueue(fp_op(5, in_bank(5, 2, 1), in_bank(5, 0, 1), in_bank(5, 0, 2), in_bank(5, 0, 3)), z, ticket);
-    enqueue(fp_op(0, 15, 8, -1, -1), y, ticket_y);
+    // (b): W1 for R8 waits in the skid buffer behind the same two writes,
+    // an SFU op writing R8 issues, its result W2 is refused, then a reader
+    // of R8 issues; it must get W2
+    start_series(0, 6);
+    fill_entries({4'd0, 6'(in_bank(0, 0, 3))}, {4'd0, 6'(in_bank(0, 0, 4))});
     refused = u_issue.held_by_sfw_ready;
-    wait_fp_dispatch(f0a, at);
-    hold_sfu(0);
+    enqueue(sfu_op(0, 8, 9), x, ticket);
+    enqueue(sfu_op(0, 8, in_bank(0, 1, 5)), x2, ticket);
+    enqueue(fp_op(0, 15, 8, -1, -1), y, ticket_y);
     wait_issued(ticket_y, issued_at);
     wait_fp_dispatch(y, at);
+    u_issue.gen_on = 0;
     $display("CASE (b) two SFU writes of R8, the second refused: reader waited %0d cycles on the refused W2, dispatched %0d cycles after its issue",
              u_issue.held_by_sfw_ready - refused, at - issued_at);
     check(u_issue.held_by_sfw_ready > refused, "(b): W2 was never refused while the reader waited");
@@ -1666,7 +1709,8 @@ module malmesbury_oc_tb;
     set_write_policy(2, 4, 8);
     traffic_defaults();
 
-    // R6: SFU result and FP reservation meet on the last entry of a bank
+    // R6: an SFU result and two FP results meet on the entries of a bank.
+    // Neither FP op waits for an entry, and every result is written.
     for (int offset = 0; offset < 8; offset++) begin
       enqueue(fp_op(2, in_bank(2, 1, 1), in_bank(2, 0, 1), in_bank(2, 2, 1), in_bank(2, 3, 1)), f0a, ticket);
       at = u_issue.last_issue_cycle;
@@ -1677,14 +1721,19 @@ module malmesbury_oc_tb;
       drain("R6");
       $display("CASE R6 last entry, SFU write %0d cycles after the second FP issue: SFU taken %0d, FP dispatch %0d",
                offset - 1, sfw_at[{4'd13, 6'(in_bank(13, 1, offset))}], dispatched_f1);
+      check(dispatched_f1 - issued_at == PIPE_CYCLES,
+            $sformatf("R6: FP op writing bank 1 dispatched %0d cycles after its issue beside an SFU write of that bank",
+                      dispatched_f1 - issued_at));
+      run_op(fp_op(2, in_bank(2, 3, 9), in_bank(2, 1, 1), in_bank(2, 1, 2), -1), reader, issued_at, at);
+      run_op(sfu_op(13, in_bank(13, 2, 9), in_bank(13, 1, offset)), reader, issued_at, at);
     end
     check_status("R6");
 
     // R7 is a timing finding: every output is registered
     $display("CASE R7 registered outputs: covered by timing, not by simulation");
 
-    // R8: reset with reservations outstanding, then every bank must still
-    // take FP operations
+    // R8: reset with FP results due, then every bank must still take FP
+    // operations
     begin
       int cycles;
       core_reset_cycles(cycles);
@@ -1736,16 +1785,19 @@ module malmesbury_oc_tb;
     preload(0, WARPS - 1);
     for (int phase = 0; phase < 8; phase++) begin
       logic [15:0] enables;
-      int          threshold, wait_cycles, sfu_wait;
+      int          threshold, wait_cycles, sfu_wait, read_wait;
       enables     = 16'($urandom_range(15, 1));
       threshold   = $urandom_range(3, 0);
       wait_cycles = $urandom_range(15, 0);
       sfu_wait    = $urandom_range(15, 0);
+      read_wait   = $urandom_range(15, 0);
       random_phase();
-      $display("bench: phase %0d, COLL_EN %h, WR_THRESHOLD %0d, WR_WAIT %0d, SFU_WAIT %0d, FP %0d%%, registers 0-%0d",
-               phase, enables, threshold, wait_cycles, sfu_wait, u_issue.gen_fp_chance, u_issue.gen_reg_high);
+      $display("bench: phase %0d, COLL_EN %h, WR_THRESHOLD %0d, WR_WAIT %0d, SFU_WAIT %0d, READ_WAIT %0d, FP %0d%%, registers 0-%0d",
+               phase, enables, threshold, wait_cycles, sfu_wait, read_wait, u_issue.gen_fp_chance,
+               u_issue.gen_reg_high);
       reg_write(ADDR_COLL_EN, enables);
       set_write_policy(threshold, wait_cycles, sfu_wait);
+      set_read_wait(read_wait);
       reg_expect(ADDR_ID, ID_VALUE, "ID under traffic");
       reg_expect(ADDR_COLL_EN, enables, "COLL_EN under traffic");
       step(1200);
@@ -1755,6 +1807,7 @@ module malmesbury_oc_tb;
     drain("random");
     reg_write(ADDR_COLL_EN, COLL_EN_ALL);
     set_write_policy(2, 4, 8);
+    set_read_wait(8);
   endtask
 
   task automatic run_config();
@@ -1801,6 +1854,7 @@ module malmesbury_oc_tb;
         wait_cycles = (wait_index == 0) ? 0 : (wait_index == 1) ? 1 : (wait_index == 2) ? 4 : 15;
         sfu_wait    = (wait_index % 2 == 0) ? 0 : 15;
         set_write_policy(threshold, wait_cycles, sfu_wait);
+        set_read_wait((threshold % 2 == 0) ? 15 - wait_cycles : wait_cycles);
         mixed_traffic(7, 31);
         u_issue.gen_fp_chance = 60;
         step(500);
@@ -1808,6 +1862,7 @@ module malmesbury_oc_tb;
     u_issue.gen_on = 0;
     drain("write policies");
     set_write_policy(2, 4, 8);
+    set_read_wait(8);
 
     // One collector, FMA rate for the record
     reg_write(ADDR_COLL_EN, 16'h0001);
@@ -1830,21 +1885,21 @@ module malmesbury_oc_tb;
     preload(0, WARPS - 1);
     check_status("before errors");
 
-    // A result with no reservation is dropped, in every bank
+    // A result that is not due is dropped, in every bank
     for (int bank = 3; bank >= 0; bank--) begin
-      logic [5:0] unreserved;
-      unreserved     = 6'(in_bank(2, bank, 2));
-      u_fp.extra_reg = {4'd2, unreserved};
+      logic [5:0] not_due;
+      not_due        = 6'(in_bank(2, bank, 2));
+      u_fp.extra_reg = {4'd2, not_due};
       u_fp.extra_at  = cycle + 5;
       step(20);
-      drain("unreserved result");
-      reg_expect(ADDR_STATUS, 16'h0001, "STATUS after an unreserved result");
+      drain("result not due");
+      reg_expect(ADDR_STATUS, 16'h0001, "STATUS after a result that was not due");
       reg_expect(ADDR_STATUS, 16'h0001, "STATUS is sticky");
-      run_op(fp_op(2, 30, unreserved, -1, -1), reader, issued_at, at);
+      run_op(fp_op(2, 30, not_due, -1, -1), reader, issued_at, at);
       reg_write(ADDR_STATUS, 16'h0000);
       u_ref.fp_error_expected = 1'b0;
       reg_expect(ADDR_STATUS, 16'h0000, "STATUS cleared by a write");
-      $display("CASE FP result without a reservation in bank %0d: dropped, STATUS set", bank);
+      $display("CASE FP result not due in bank %0d: dropped, STATUS set", bank);
     end
 
     // A result under another register of the same bank is written there
@@ -1873,6 +1928,487 @@ module malmesbury_oc_tb;
     reload_unknown();
   endtask
 
+  // =========================================================================
+  // Book of due FP returns
+  // =========================================================================
+
+  // Reader of one register, FP, with its operand A checked against a value
+  task automatic read_back(input logic [9:0] address, input int dest, input data_t expected, input string what);
+    op_t reader;
+    int  issued_at, at;
+    run_op(fp_op(address[9:6], dest, address[5:0], -1, -1), reader, issued_at, at);
+    check(fp_dispatch_a[fp_control(reader)] === expected,
+          $sformatf("%s: w%0d r%0d reads %h..., expected %h...", what, address[9:6], address[5:0],
+                    fp_dispatch_a[fp_control(reader)][63:0], expected[63:0]));
+  endtask
+
+  task automatic clear_status();
+    reg_write(ADDR_STATUS, 16'h0000);
+    u_ref.fp_error_expected = 1'b0;
+    reg_expect(ADDR_STATUS, 16'h0000, "STATUS cleared");
+  endtask
+
+  // Events of the reference model's FP return check, since a mark
+  task automatic return_events(input int mark [3], output int not_due, output int missing, output int misnamed);
+    not_due  = u_ref.returns_not_due - mark[0];
+    missing  = u_ref.returns_missing - mark[1];
+    misnamed = u_ref.returns_misnamed - mark[2];
+  endtask
+
+  task automatic mark_returns(output int mark [3]);
+    mark[0] = u_ref.returns_not_due;
+    mark[1] = u_ref.returns_missing;
+    mark[2] = u_ref.returns_misnamed;
+  endtask
+
+  // A STATUS access made while the core clock is stopped, so that it takes
+  // effect a fixed number of cycles after the restart, with a result that
+  // is not due at a given offset from the restart
+  task automatic paused_status_access(input logic write, input int offset, input logic [9:0] address,
+                                      output logic [15:0] value);
+    logic [7:0]  header;
+    logic [31:0] frame;
+    int          base, restart, start, first, got;
+    header = {1'b0, write, RING_NODE};
+    @(negedge clk);
+    #(0.001);
+    base    = cycle;
+    restart = base + 5;
+    u_fp.extra_reg = address;
+    u_fp.extra_at  = restart + offset;
+    repeat (4) @(posedge clk);
+    clk_pause = 1'b1;
+    @(negedge clk);
+    u_ring.busy++;
+    u_ring.clear_seen();
+    u_ring.send_frame(header, ADDR_STATUS, 16'h0000, start);
+    u_ring.idle(4);
+    clk_pause = 1'b0;
+    u_ring.collect(60, frame, first, got);
+    u_ring.busy--;
+    check(got == 4 && frame[7:0] == (header | 8'h80) && frame[15:8] == ADDR_STATUS,
+          $sformatf("STATUS %s with the core clock stopped: %0d bytes %h", write ? "write" : "read", got, frame));
+    value = {frame[31:24], frame[23:16]};
+    step(12);
+  endtask
+
+  // One case of the book run alone, by +book_case=LETTER
+  function automatic logic book_case(input string name);
+    return book_only == "" || book_only == name;
+  endfunction
+
+  task automatic run_book();
+    op_t         f1, f2, r1, r2, reader, producer, consumer;
+    int          ticket, issued_at, at, t1, t2, d1, d2, start;
+    int          mark [3];
+    int          not_due, missing, misnamed;
+    logic [9:0]  x1, x2, x3, y1, y2;
+    data_t       old_value;
+
+    preload(0, WARPS - 1);
+    traffic_defaults();
+
+    // (a) FP results due while both entries of bank 2 hold SFU writes and
+    // reads are pending there in every cycle. Each due result forces the
+    // oldest entry out in the cycle before it arrives, so the reader of X1
+    // dispatches FP_LATENCY + 3 cycles after the first FP dispatch and the
+    // reader of X2 as much after the second.
+    if (book_case("a")) begin
+      set_write_policy(3, 15, 8);
+      set_read_wait(15);
+      start_series(2, 6);
+      x1 = {4'd14, 6'(in_bank(14, 2, 1))};
+      x2 = {4'd14, 6'(in_bank(14, 2, 2))};
+      y1 = {4'd15, 6'(in_bank(15, 2, 1))};
+      y2 = {4'd15, 6'(in_bank(15, 2, 2))};
+      fill_entries(x1, x2);
+      enqueue(fp_op(15, y1[5:0], -1, -1, -1), f1, ticket);
+      enqueue(fp_op(15, y2[5:0], -1, -1, -1), f2, ticket);
+      enqueue(sfu_op(14, in_bank(14, 0, 1), x1[5:0]), r1, ticket);
+      enqueue(sfu_op(14, in_bank(14, 0, 2), x2[5:0]), r2, ticket);
+      wait_fp_dispatch(f1, t1);
+      wait_fp_dispatch(f2, t2);
+      wait_sfu_dispatch(r1, d1);
+      wait_sfu_dispatch(r2, d2);
+      u_issue.gen_on = 0;
+      $display("CASE book (a) due results meet full entries under reads: X written %0d, FP dispatch %0d and %0d, readers of X1 and X2 dispatched %0d and %0d",
+               sfw_at[x1], t1, t2, d1, d2);
+      check(d1 == t1 + FP_LATENCY + 3,
+            $sformatf("book (a): reader of the oldest entry dispatched in cycle %0d, expected %0d (written in the cycle before the first due result)",
+                      d1, t1 + FP_LATENCY + 3));
+      check(d2 == t2 + FP_LATENCY + 3,
+            $sformatf("book (a): reader of the second entry dispatched in cycle %0d, expected %0d (written in the cycle before the second due result)",
+                      d2, t2 + FP_LATENCY + 3));
+      drain("book (a)");
+      run_op(fp_op(14, in_bank(14, 3, 1), x1[5:0], x2[5:0], -1), reader, issued_at, at);
+      run_op(fp_op(15, in_bank(15, 3, 1), y1[5:0], y2[5:0], -1), reader, issued_at, at);
+      check_status("book (a)");
+      reg_expect(ADDR_STATUS, 16'h0000, "book (a) STATUS");
+      set_write_policy(2, 4, 8);
+      set_read_wait(8);
+    end
+
+    // (b) FP results into bank 0 one a cycle while an op reads two registers
+    // of bank 0. With no read pending each result is written from the port
+    // register. The first read wins in cycle 2, which leaves both entries
+    // holding data, so the second waits behind a write in every cycle. After
+    // READ_WAIT such cycles FP dispatch to bank 0 stops, the book empties in
+    // FP_LATENCY + 2 cycles, one more write wins by threshold, and the read
+    // is granted: issue to dispatch is at most READ_WAIT + FP_LATENCY + 9
+    // cycles, one more than that sequence gives. The stream ops before the
+    // reader read one register of bank 1 and those after it none, so that
+    // the reader's issue cycle leaves no gap in the FP dispatches, which
+    // would let the read win early.
+    if (book_case("b")) begin
+      for (int round = 0; round < 2; round++) begin
+        int read_wait, bound, reader_ticket, first_fp, last_fp;
+        op_t stream_op;
+        read_wait = (round == 0) ? 1 : 15;
+        bound     = read_wait + FP_LATENCY + 9;
+        set_read_wait(read_wait);
+        traffic_defaults();
+        step(1);
+        start = u_ref.fp_dispatches;
+        for (int k = 0; k < 48; k++) begin
+          enqueue(fp_op(k % 16, in_bank(k % 16, 0, k / 16), (k < 16) ? in_bank(k % 16, 1, 4) : -1, -1, -1),
+                  stream_op, ticket);
+          if (k == 0) f1 = stream_op;
+          if (k == 15)
+            enqueue(fp_op(13, in_bank(13, 2, 9 + round), in_bank(13, 0, 9), in_bank(13, 0, 10), -1), reader,
+                    reader_ticket);
+        end
+        wait_issued(reader_ticket, issued_at);
+        wait_fp_dispatch(reader, at);
+        wait_fp_dispatch(stream_op, last_fp);
+        first_fp = fp_dispatch_at[fp_control(f1)];
+        $display("CASE book (b) READ_WAIT %0d: 48 FP writes of bank 0 dispatched in cycles %0d to %0d, reader of two bank 0 registers issued %0d, dispatched %0d cycles later (bound %0d)",
+                 read_wait, first_fp, last_fp, issued_at, at - issued_at, bound);
+        check(at - issued_at <= bound,
+              $sformatf("book (b): read of bank 0 under a stream of FP writes at READ_WAIT %0d: issue to dispatch %0d cycles, bound %0d",
+                        read_wait, at - issued_at, bound));
+        check(at - issued_at > PIPE_CYCLES + 1,
+              $sformatf("book (b): the second read of bank 0 at READ_WAIT %0d never waited behind the stream", read_wait));
+        check(issued_at - first_fp > 2 * FP_LATENCY,
+              "book (b): the reader issued before the stream of FP results reached bank 0");
+        drain("book (b)");
+        check_status("book (b)");
+      end
+      set_read_wait(8);
+    end
+
+    // (c) A result that is not due, for R, in the cycle in which a reader of
+    // R issues: the dropped result is never counted, so the reader reads the
+    // bank and dispatches five cycles after its issue with the old value
+    if (book_case("c")) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [9:0] target;
+        int         at_extra;
+        target    = {4'd2, 6'(in_bank(2, bank, 5))};
+        old_value = u_ref.rf[target];
+        mark_returns(mark);
+        at_extra       = cycle + 8;
+        u_fp.extra_reg = target;
+        u_fp.extra_at  = at_extra;
+        ticket = u_issue.enqueue_from(fp_op(2, in_bank(2, bank ^ 2, 12), target[5:0], -1, -1), at_extra, reader);
+        wait_issued(ticket, issued_at);
+        wait_fp_dispatch(reader, at);
+        drain("book (c)");
+        return_events(mark, not_due, missing, misnamed);
+        $display("CASE book (c) bank %0d: result not due at %0d, reader issued %0d, dispatched %0d cycles later",
+                 bank, at_extra, issued_at, at - issued_at);
+        check(issued_at == at_extra && fpw_at[target] == at_extra,
+              $sformatf("book (c): reader issued in cycle %0d, result not due in cycle %0d", issued_at, fpw_at[target]));
+        check(at - issued_at == PIPE_CYCLES,
+              $sformatf("book (c): reader of a register whose result was dropped dispatched %0d cycles after its issue, expected %0d",
+                        at - issued_at, PIPE_CYCLES));
+        check(fp_dispatch_a[fp_control(reader)] === old_value, "book (c): reader did not get the value before the dropped result");
+        check(not_due == 1 && missing == 0 && misnamed == 0,
+              $sformatf("book (c): reference saw %0d results not due, %0d missing, %0d misnamed", not_due, missing, misnamed));
+        reg_expect(ADDR_STATUS, 16'h0001, "book (c) STATUS after a result that was not due");
+        clear_status();
+      end
+    end
+
+    // (d) A result under a register of another bank than the due one: both
+    // the named and the due register keep their old values. Then a due
+    // result that never arrives: its register keeps its old value.
+    if (book_case("d")) begin
+      logic [9:0] intended, named;
+      data_t      old_named;
+      intended  = {4'd2, 6'(in_bank(2, 1, 6))};
+      named     = {4'd2, 6'(in_bank(2, 2, 6))};
+      old_value = u_ref.rf[intended];
+      old_named = u_ref.rf[named];
+      mark_returns(mark);
+      u_fp.corrupt_mask  = intended ^ named;
+      u_fp.corrupt_count = 1;
+      run_op(fp_op(2, intended[5:0], -1, -1, -1), producer, issued_at, at);
+      step(10);
+      u_issue.pending[intended] = 1'b0;
+      u_ref.writer[intended]    = 1'b0;
+      drain("book (d)");
+      return_events(mark, not_due, missing, misnamed);
+      $display("CASE book (d) result for bank 1 returned under a register of bank 2 in cycle %0d: %0d not due, %0d missing",
+               fpw_at[named], not_due, missing);
+      check(fpw_at[named] == at + FP_LATENCY, "book (d): misnamed result not returned in its due cycle");
+      check(not_due == 1 && missing == 1 && misnamed == 0,
+            $sformatf("book (d): reference saw %0d results not due, %0d missing, %0d misnamed", not_due, missing, misnamed));
+      reg_expect(ADDR_STATUS, 16'h0001, "book (d) STATUS after a result in another bank");
+      read_back(intended, in_bank(2, 3, 6), old_value, "book (d) due register");
+      read_back(named, in_bank(2, 0, 6), old_named, "book (d) named register");
+      clear_status();
+
+      intended  = {4'd2, 6'(in_bank(2, 1, 7))};
+      old_value = u_ref.rf[intended];
+      mark_returns(mark);
+      u_fp.lose_count = 1;
+      run_op(fp_op(2, intended[5:0], -1, -1, -1), producer, issued_at, at);
+      step(10);
+      u_issue.pending[intended] = 1'b0;
+      u_ref.writer[intended]    = 1'b0;
+      drain("book (d) lost");
+      return_events(mark, not_due, missing, misnamed);
+      $display("CASE book (d) due result never arrives (dispatch %0d): %0d missing", at, missing);
+      check(fpw_at[intended] < at, "book (d): the lost result arrived");
+      check(not_due == 0 && missing == 1 && misnamed == 0,
+            $sformatf("book (d): reference saw %0d results not due, %0d missing, %0d misnamed", not_due, missing, misnamed));
+      reg_expect(ADDR_STATUS, 16'h0001, "book (d) STATUS after a due result that never arrived");
+      read_back(intended, in_bank(2, 3, 7), old_value, "book (d) lost result");
+      clear_status();
+    end
+
+    // (e) A reader issued with its producer's fpw_valid finds the result in
+    // the port register, one write, and dispatches four cycles later. Issued
+    // a cycle later, the write is on the bank bus, and the reader reads the
+    // bank in five.
+    if (book_case("e")) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        logic [9:0] target;
+        int         producer_ticket, consumer_ticket, producer_issue;
+        target = {4'd7, 6'(in_bank(7, bank, 8))};
+        enqueue(fp_op(7, target[5:0], -1, -1, -1), producer, producer_ticket);
+        enqueue(fp_op(7, in_bank(7, bank ^ 2, 13), target[5:0], -1, -1), consumer, consumer_ticket);
+        wait_issued(consumer_ticket, issued_at);
+        wait_fp_dispatch(consumer, at);
+        $display("CASE book (e) bank %0d: writeback %0d, reader issued %0d, dispatched %0d cycles later",
+                 bank, fpw_at[target], issued_at, at - issued_at);
+        check(issued_at == fpw_at[target], "book (e): reader did not issue in the cycle of its producer's fpw_valid");
+        check(at - issued_at == PIPE_CYCLES - 1,
+              $sformatf("book (e): reader issued with fpw_valid dispatched %0d cycles after its issue, expected %0d",
+                        at - issued_at, PIPE_CYCLES - 1));
+        wait_until_quiet(2000, "book (e)");
+
+        target = {4'd7, 6'(in_bank(7, bank, 9))};
+        enqueue(fp_op(7, target[5:0], -1, -1, -1), producer, producer_ticket);
+        wait_issued(producer_ticket, producer_issue);
+        consumer_ticket = u_issue.enqueue_from(fp_op(7, in_bank(7, bank ^ 2, 14), target[5:0], -1, -1),
+                                               producer_issue + 3 + FP_LATENCY + 1, consumer);
+        wait_issued(consumer_ticket, issued_at);
+        wait_fp_dispatch(consumer, at);
+        $display("CASE book (e) bank %0d: writeback %0d, reader issued %0d, dispatched %0d cycles later",
+                 bank, fpw_at[target], issued_at, at - issued_at);
+        check(issued_at == fpw_at[target] + 1, "book (e): reader did not issue in the cycle after fpw_valid");
+        check(at - issued_at == PIPE_CYCLES,
+              $sformatf("book (e): reader issued a cycle after fpw_valid dispatched %0d cycles after its issue, expected %0d",
+                        at - issued_at, PIPE_CYCLES));
+        wait_until_quiet(2000, "book (e)");
+      end
+      check_status("book (e)");
+    end
+
+    // (f) WR_THRESHOLD 3 with both entries of bank 2 full under reads, with
+    // and without a third write in the skid buffer: the skid buffer does not
+    // count, so the oldest write waits for WR_WAIT in every round
+    if (book_case("f")) begin
+      int offsets [4];
+      int waits   [4];
+      for (int round = 0; round < 4; round++) begin
+        int   wait_cycles, delay;
+        logic third, held;
+        wait_cycles = (round < 2) ? 6 : 12;
+        third       = round[0];
+        waits[round] = wait_cycles;
+        set_write_policy(3, wait_cycles, 8);
+        start_series(2, 6);
+        x1 = {4'd14, 6'(in_bank(14, 2, 3 + round))};
+        x2 = {4'd14, 6'(in_bank(14, 2, 8 + round))};
+        x3 = {4'd13, 6'(in_bank(13, 2, 3 + round))};
+        start = cycle;
+        fill_entries(x1, x2);
+        if (third) u_sfu.push_direct(x3, random_data(), 0);
+        enqueue(sfu_op(14, in_bank(14, 0, 3 + round), x1[5:0]), r1, ticket);
+        wait_sfu_dispatch(r1, d1);
+        u_issue.gen_on = 0;
+        delay = d1 - sfw_at[x1];
+        offsets[round] = delay - wait_cycles;
+        held = 1'b1;
+        if (third) begin
+          check(sfw_at[x3] > sfw_at[x2], "book (f): third write not taken after the two that fill the entries");
+          for (int c = sfw_at[x3] + 1; c <= d1 - 3; c++) if (sfw_ready_at[c % 256]) held = 1'b0;
+          check(held, "book (f): the third write left the skid buffer before the oldest entry was written");
+        end
+        $display("CASE book (f) WR_THRESHOLD 3, WR_WAIT %0d, %s: oldest write taken %0d, its reader dispatched %0d cycles later",
+                 wait_cycles, third ? "third write in the skid buffer" : "skid buffer empty", sfw_at[x1], delay);
+        check(delay > wait_cycles,
+              $sformatf("book (f): oldest write captured %0d cycles after its transfer at WR_WAIT %0d", delay, wait_cycles));
+        drain("book (f)");
+      end
+      for (int round = 1; round < 4; round++)
+        check(offsets[round] == offsets[0],
+              $sformatf("book (f): WR_WAIT %0d %s: write captured WR_WAIT + %0d cycles after its transfer, WR_WAIT + %0d without a third write at WR_WAIT %0d",
+                        waits[round], round[0] ? "with a third write in the skid buffer" : "with an empty skid buffer",
+                        offsets[round], offsets[0], waits[0]));
+      check_status("book (f)");
+    end
+
+    // (g) An SFU result for the last free entry of bank 2, with an FP result
+    // due in the next cycle: the SFU result leaves the skid buffer, and the
+    // bank writes its oldest entry in that cycle. Then the same with the SFU
+    // result a cycle later, when the FP result is in the port register: the
+    // FP result takes the entry and the SFU result waits.
+    if (book_case("g")) begin
+      set_write_policy(3, 15, 8);
+      set_read_wait(15);
+      for (int round = 0; round < 2; round++) begin
+        int offset;
+        offset = 3 + round;
+        start_series(2, 6);
+        x1 = {4'd14, 6'(in_bank(14, 2, 12 + round))};
+        x2 = {4'd14, 6'(in_bank(14, 2, 14 + round))};
+        y1 = {4'd15, 6'(in_bank(15, 2, 12 + round))};
+        start = cycle;
+        u_sfu.push_direct(x1, random_data(), 0);
+        while (sfw_at[x1] < start) step(1);
+        enqueue(fp_op(15, y1[5:0], -1, -1, -1), f1, ticket);
+        enqueue(sfu_op(14, in_bank(14, 0, 12 + round), x1[5:0]), r1, ticket);
+        wait_fp_dispatch(f1, t1);
+        u_sfu.push_direct(x2, random_data(), t1 + offset);
+        wait_sfu_dispatch(r1, d1);
+        while (sfw_at[x2] < start) step(1);
+        step(2);
+        u_issue.gen_on = 0;
+        $display("CASE book (g) SFU write %0d cycles after an FP dispatch to bank 2 with one entry free: taken %0d, sfw_ready %b%b%b from cycle %0d, reader of the oldest entry dispatched %0d cycles after the FP dispatch",
+                 offset, sfw_at[x2], sfw_ready_at[(t1 + offset + 1) % 256], sfw_ready_at[(t1 + offset + 2) % 256],
+                 sfw_ready_at[(t1 + offset + 3) % 256], t1 + offset + 1, d1 - t1);
+        check(sfw_at[x2] == t1 + offset, "book (g): SFU write not taken in the cycle it was offered");
+        if (round == 0) begin
+          check(!sfw_ready_at[(t1 + 4) % 256] && sfw_ready_at[(t1 + 5) % 256],
+                "book (g): SFU result for the last free entry did not leave the skid buffer in the cycle before the FP result was due");
+          check(d1 == t1 + FP_LATENCY + 3,
+                $sformatf("book (g): oldest entry written %0d cycles after the FP dispatch, expected %0d",
+                          d1 - t1 - 3, FP_LATENCY));
+        end else begin
+          check(!sfw_ready_at[(t1 + 5) % 256] && !sfw_ready_at[(t1 + 6) % 256],
+                "book (g): SFU result left the skid buffer while the FP result in the port register took the last entry");
+          check(d1 > t1 + FP_LATENCY + 3, "book (g): oldest entry written ahead of reads with no result due after it");
+        end
+        drain("book (g)");
+        run_op(fp_op(14, in_bank(14, 3, 12 + round), x1[5:0], x2[5:0], y1[5:0]), reader, issued_at, at);
+        check_status("book (g)");
+      end
+      set_write_policy(2, 4, 8);
+      set_read_wait(8);
+    end
+
+    // (h) Due cycle: a result at exactly its dispatch + FP_LATENCY is taken,
+    // and one a cycle early or late is dropped and flagged
+    if (book_case("h")) begin
+      for (int round = 0; round < 3; round++) begin
+        logic [9:0] target;
+        int         shift;
+        shift     = (round == 0) ? 0 : (round == 1) ? -1 : 1;
+        target    = {4'd3, 6'(in_bank(3, 1, 8 + round))};
+        old_value = u_ref.rf[target];
+        mark_returns(mark);
+        u_fp.shift_next = shift;
+        run_op(fp_op(3, target[5:0], -1, -1, -1), producer, issued_at, at);
+        drain("book (h)");
+        return_events(mark, not_due, missing, misnamed);
+        $display("CASE book (h) result %0d cycles after its dispatch: %0d not due, %0d missing",
+                 fpw_at[target] - at, not_due, missing);
+        check(fpw_at[target] == at + FP_LATENCY + shift, "book (h): shifted result not returned in its cycle");
+        if (shift == 0) begin
+          check(not_due == 0 && missing == 0, "book (h): result on time counted as an error by the reference");
+          reg_expect(ADDR_STATUS, 16'h0000, "book (h) STATUS after a result on time");
+          read_back(target, in_bank(3, 3, 8 + round), fp_result('0, '0, '0), "book (h) result on time");
+        end else begin
+          check(not_due == 1 && missing == 1, "book (h): shifted result not seen as dropped and missing by the reference");
+          reg_expect(ADDR_STATUS, 16'h0001, "book (h) STATUS after a shifted result");
+          read_back(target, in_bank(3, 3, 8 + round), old_value, "book (h) shifted result");
+          clear_status();
+        end
+      end
+    end
+
+    // (i) Core reset of the minimum length one cycle after an FP dispatch:
+    // the result arrives in reset and is ignored, and nothing is flagged
+    if (book_case("i")) begin
+      logic [9:0] target;
+      int         cycles;
+      core_reset_cycles(cycles);
+      target    = {4'd5, 6'(in_bank(5, 2, 8))};
+      old_value = u_ref.rf[target];
+      enqueue(fp_op(5, target[5:0], -1, -1, -1), producer, ticket);
+      wait_fp_dispatch(producer, at);
+      #(DRIVE_EARLY);
+      rst_n = 1'b0;
+      step(cycles - 1);
+      release_core_with_traffic("book (i)");
+      drain("book (i)");
+      $display("CASE book (i) core reset one cycle after an FP dispatch (%0d), result returned in cycle %0d",
+               at, fpw_at[target]);
+      check(fpw_at[target] == at + FP_LATENCY, "book (i): the FP result was not returned during the reset");
+      reg_expect(ADDR_STATUS, 16'h0000, "book (i) STATUS after the reset");
+      read_back(target, in_bank(5, 0, 8), old_value, "book (i) result returned in reset");
+      reload_unknown();
+    end
+
+    // (j) STATUS access and an error event in one cycle. With the core clock
+    // stopped while the request arrives, a read and a clearing write each
+    // take effect a fixed number of cycles after the restart. Over a sweep
+    // of the event, the read sees the events before its cycle, and the
+    // clearing write must keep every event that the read misses.
+    if (book_case("j")) begin
+      logic [9:0]  target;
+      logic [15:0] value;
+      logic        seen [14];
+      logic        kept [14];
+      int          seen_step, kept_step;
+      logic        ordered;
+      string       pattern;
+      target = {4'd6, 6'(in_bank(6, 3, 15))};
+      for (int index = 0; index < 14; index++) begin
+        paused_status_access(1'b0, index - 3, target, value);
+        seen[index] = value[0];
+        clear_status();
+        u_fp.extra_reg = target;
+        u_fp.extra_at  = cycle + 3;
+        step(12);
+        paused_status_access(1'b1, index - 3, target, value);
+        reg_read(ADDR_STATUS, value);
+        kept[index] = value[0];
+        clear_status();
+      end
+      seen_step = -1;
+      kept_step = -1;
+      ordered   = 1'b1;
+      pattern   = "";
+      for (int index = 0; index < 14; index++) begin
+        if (!seen[index] && seen_step < 0) seen_step = index;
+        if (kept[index] && kept_step < 0) kept_step = index;
+        if (seen_step >= 0 && seen[index]) ordered = 1'b0;
+        if (kept_step >= 0 && !kept[index]) ordered = 1'b0;
+        pattern = {pattern, $sformatf(" %0d:%b%b", index - 3, seen[index], kept[index])};
+      end
+      $display("CASE book (j) error event at offsets from the clock restart, seen by a read and kept after a clear:%s", pattern);
+      check(ordered && seen_step > 0 && kept_step > 0,
+            "book (j): STATUS read and clear do not each split the event offsets into one before and one after");
+      check(kept_step == seen_step,
+            $sformatf("book (j): the read misses events from offset %0d on, the clearing write keeps them from offset %0d on",
+                      seen_step - 3, kept_step - 3));
+    end
+  endtask
+
   initial begin
     rst_n         = 1'b0;
     ring_rst_n    = 1'b0;
@@ -1892,6 +2428,7 @@ module malmesbury_oc_tb;
       "random":       run_random();
       "config":       run_config();
       "fp_error":     run_fp_error();
+      "book":         run_book();
       default: begin
         check(1'b0, {"unknown test ", test_name});
         end_fail("bad test name");

@@ -22,12 +22,18 @@ module oc_fp_pipe
 
   // Return slots by cycle
   logic        slot_valid [8];
+  logic        slot_lost  [8];
   logic [9:0]  slot_reg   [8];
   data_t       slot_data  [8];
 
-  // Error injection and reset noise, set by the test sequence
+  // Error injection and reset noise, set by the test sequence. A lost
+  // result leaves fpw_valid low in its cycle, and a shift moves the next
+  // result that many cycles off its due cycle.
   logic [9:0]  corrupt_mask;
   int          corrupt_count;
+  int          lose_count;
+  int          shift_next;
+  int          errors;
   int          extra_at;
   logic [9:0]  extra_reg;
   int          reset_noise;
@@ -37,11 +43,15 @@ module oc_fp_pipe
   initial begin
     for (int i = 0; i < 8; i++) begin
       slot_valid[i] = 1'b0;
+      slot_lost[i]  = 1'b0;
       slot_reg[i]   = '0;
       slot_data[i]  = '0;
     end
     corrupt_mask  = '0;
     corrupt_count = 0;
+    lose_count    = 0;
+    shift_next    = 0;
+    errors        = 0;
     extra_at      = -1;
     extra_reg     = '0;
     reset_noise   = 0;
@@ -55,9 +65,19 @@ module oc_fp_pipe
   // Take dispatches
   always @(negedge clk) begin
     if (fpd_valid === 1'b1 && !core_sure_reset) begin
-      slot_valid[(cycle + FP_LATENCY) % 8] = 1'b1;
-      slot_reg[(cycle + FP_LATENCY) % 8]   = {fpd_ctl[3:0], fpd_ctl[9:4]};
-      slot_data[(cycle + FP_LATENCY) % 8]  = fp_result(fpd_a, fpd_b, fpd_c);
+      int slot;
+      slot = (cycle + FP_LATENCY + shift_next) % 8;
+      if (slot_valid[slot]) begin
+        $display("ERROR [%0d] FP model: shifted result meets another in cycle %0d", cycle,
+                 cycle + FP_LATENCY + shift_next);
+        errors++;
+      end
+      shift_next       = 0;
+      slot_valid[slot] = 1'b1;
+      slot_lost[slot]  = lose_count > 0;
+      slot_reg[slot]   = {fpd_ctl[3:0], fpd_ctl[9:4]};
+      slot_data[slot]  = fp_result(fpd_a, fpd_b, fpd_c);
+      if (lose_count > 0) lose_count--;
       in_flight++;
     end
   end
@@ -65,7 +85,14 @@ module oc_fp_pipe
   // Return results; the address and data lines carry noise when idle
   always @(posedge clk) begin
     #(DRIVE_EARLY);
-    if (slot_valid[cycle % 8]) begin
+    if (slot_valid[cycle % 8] && slot_lost[cycle % 8]) begin
+      fpw_valid = 1'b0;
+      fpw_reg   = 10'($urandom());
+      fpw_data  = random_data();
+      slot_valid[cycle % 8] = 1'b0;
+      slot_lost[cycle % 8]  = 1'b0;
+      in_flight--;
+    end else if (slot_valid[cycle % 8]) begin
       fpw_valid = 1'b1;
       fpw_reg   = slot_reg[cycle % 8];
       fpw_data  = slot_data[cycle % 8];

@@ -49,9 +49,10 @@ module oc_issue_model
   // Scoreboard of results not yet transferred
   logic pending [RF_SIZE];
 
-  // Directed operations, issued in order
+  // Directed operations, issued in order, each not before its cycle
   op_t  directed_op     [DIRECTED];
   int   directed_issued [DIRECTED];
+  int   directed_from   [DIRECTED];
   int   directed_head;
   int   directed_tail;
 
@@ -87,7 +88,10 @@ module oc_issue_model
     gen_cap        = 64;
     gen_background = 0;
     for (int i = 0; i < RF_SIZE; i++) pending[i] = 1'b0;
-    for (int i = 0; i < DIRECTED; i++) directed_issued[i] = -1;
+    for (int i = 0; i < DIRECTED; i++) begin
+      directed_issued[i] = -1;
+      directed_from[i]   = 0;
+    end
     directed_head  = 0;
     directed_tail  = 0;
     offer          = '0;
@@ -119,11 +123,16 @@ module oc_issue_model
   endfunction
 
   function automatic int enqueue(op_t op, output op_t queued);
+    return enqueue_from(op, 0, queued);
+  endfunction
+
+  function automatic int enqueue_from(op_t op, int from, output op_t queued);
     int index;
     index = directed_tail;
     queued = with_tag(op);
     directed_op[index % DIRECTED]     = queued;
     directed_issued[index % DIRECTED] = -1;
+    directed_from[index % DIRECTED]   = from;
     directed_tail++;
     return index;
   endfunction
@@ -313,7 +322,7 @@ module oc_issue_model
       op_t candidate;
       if (directed_head != directed_tail) begin
         candidate = directed_op[directed_head % DIRECTED];
-        if (allowed(candidate)) begin
+        if (cycle >= directed_from[directed_head % DIRECTED] && allowed(candidate)) begin
           offer          = candidate;
           offering       = 1'b1;
           offer_directed = directed_head;

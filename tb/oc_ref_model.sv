@@ -41,7 +41,7 @@ module oc_ref_model
 );
 
   localparam int SLOTS       = 32;
-  localparam int RESERVE     = 8;
+  localparam int DUE_SLOTS   = 16;
   localparam int FORGET      = 96;
   localparam int QUIET       = 64;
   localparam int CAPACITY    = ISSUE_STAGE + COLLECTORS;
@@ -64,9 +64,9 @@ module oc_ref_model
   logic  op_known_b [SLOTS];
   logic  op_known_c [SLOTS];
 
-  // FP reservations of each bank, oldest first
-  logic [9:0] reserved [4][RESERVE];
-  int         reserved_count [4];
+  // FP results due, by the cycle of their fpw_valid
+  logic       due_valid [DUE_SLOTS];
+  logic [9:0] due_reg   [DUE_SLOTS];
 
   // Output history
   logic         armed;
@@ -96,6 +96,9 @@ module oc_ref_model
 
   // Results and counts read by the test sequence
   logic  fp_error_expected;
+  int    returns_not_due;
+  int    returns_missing;
+  int    returns_misnamed;
   int    watchdog_cycles;
   int    errors;
   int    fp_dispatches;
@@ -134,9 +137,9 @@ module oc_ref_model
       op_known_b[i] = 1'b0;
       op_known_c[i] = 1'b0;
     end
-    for (int bank = 0; bank < 4; bank++) begin
-      reserved_count[bank] = 0;
-      for (int i = 0; i < RESERVE; i++) reserved[bank][i] = '0;
+    for (int i = 0; i < DUE_SLOTS; i++) begin
+      due_valid[i] = 1'b0;
+      due_reg[i]   = '0;
     end
     for (int i = 0; i < 3; i++) begin
       l1_valid_history[i] = 1'b0;
@@ -162,6 +165,9 @@ module oc_ref_model
     issue_ready_rose   = 1'b0;
     sfw_ready_rose     = 1'b0;
     fp_error_expected  = 1'b0;
+    returns_not_due    = 0;
+    returns_missing    = 0;
+    returns_misnamed   = 0;
     watchdog_cycles    = 4000;
     errors             = 0;
     fp_dispatches      = 0;
@@ -242,7 +248,7 @@ module oc_ref_model
     if (core_reset_start) begin
       armed = 1'b1;
       for (int i = 0; i < SLOTS; i++) op_valid[i] = 1'b0;
-      for (int bank = 0; bank < 4; bank++) reserved_count[bank] = 0;
+      for (int i = 0; i < DUE_SLOTS; i++) due_valid[i] = 1'b0;
       for (int i = 0; i < RF_SIZE; i++) begin
         writer[i] = 1'b0;
         if (rf_written[i] >= cycle - FORGET) rf_known[i] = 1'b0;
@@ -267,23 +273,39 @@ module oc_ref_model
         fail($sformatf("output high during core reset: issue_ready %b sfw_ready %b fpd_valid %b sfd_valid %b l1_out_valid %b",
                        issue_ready, sfw_ready, fpd_valid, sfd_valid, l1_out_valid));
 
-      // Writeback transfers
-      if (!sure && fpw_valid === 1'b1) begin
-        logic [1:0] bank;
-        bank = bank_of_addr(fpw_reg);
-        fp_writebacks++;
-        if (int'(fpw_reg) == trace_reg) $display("TRACE [cycle %0d] fpw %h...", cycle, fpw_data[63:0]);
-        if (reserved_count[bank] == 0) begin
-          fp_error_expected = 1'b1;
-        end else begin
-          if (reserved[bank][0] != fpw_reg) fp_error_expected = 1'b1;
-          for (int i = 0; i < RESERVE - 1; i++) reserved[bank][i] = reserved[bank][i + 1];
-          reserved_count[bank]--;
-          rf[fpw_reg]         = fpw_data;
-          rf_known[fpw_reg]   = 1'b1;
-          rf_written[fpw_reg] = cycle;
+      // FP returns against the book. A result that is not due in the bank
+      // that fpw_reg names is dropped, and a due result that does not arrive
+      // in its bank writes nothing.
+      if (!sure) begin
+        logic       due;
+        logic [9:0] due_address;
+        logic       taken;
+        due         = due_valid[cycle % DUE_SLOTS];
+        due_address = due_reg[cycle % DUE_SLOTS];
+        due_valid[cycle % DUE_SLOTS] = 1'b0;
+        taken = 1'b0;
+        if (fpw_valid === 1'b1) begin
+          fp_writebacks++;
+          if (int'(fpw_reg) == trace_reg) $display("TRACE [cycle %0d] fpw %h...", cycle, fpw_data[63:0]);
+          if (due && bank_of_addr(fpw_reg) == bank_of_addr(due_address)) begin
+            taken = 1'b1;
+            if (fpw_reg != due_address) begin
+              fp_error_expected = 1'b1;
+              returns_misnamed++;
+            end
+            rf[fpw_reg]         = fpw_data;
+            rf_known[fpw_reg]   = 1'b1;
+            rf_written[fpw_reg] = cycle;
+          end else begin
+            fp_error_expected = 1'b1;
+            returns_not_due++;
+          end
+          writer[fpw_reg] = 1'b0;
         end
-        writer[fpw_reg] = 1'b0;
+        if (due && !taken) begin
+          fp_error_expected = 1'b1;
+          returns_missing++;
+        end
       end
       if (!sure && sfw_valid === 1'b1 && sfw_ready === 1'b1) begin
         sfu_writebacks++;
@@ -306,7 +328,6 @@ module oc_ref_model
           fail($sformatf("FP dispatch with control %h matches no operation in flight", fpd_ctl));
         end else begin
           op_t op;
-          logic [1:0] bank;
           op = op_word[slot];
           check_latency(slot, op.a_valid | op.b_valid | op.c_valid);
           check_operand("FP", "A", slot, op.a_valid, op_known_a[slot], op_a[slot], fpd_a, {op.warp, op.src_a});
@@ -315,12 +336,12 @@ module oc_ref_model
           last_fp_latency = cycle - op_issued[slot];
           last_fp_cycle   = cycle;
           op_valid[slot]  = 1'b0;
-          bank = bank_of(op.warp, op.dest);
-          if (reserved_count[bank] >= RESERVE) begin
-            fail($sformatf("more than %0d FP results outstanding in bank %0d", RESERVE, bank));
-          end else begin
-            reserved[bank][reserved_count[bank]] = {op.warp, op.dest};
-            reserved_count[bank]++;
+          if (!sure) begin
+            if (due_valid[(cycle + FP_LATENCY) % DUE_SLOTS])
+              fail($sformatf("FP dispatch of op %h: a result is already due in cycle %0d",
+                             op, cycle + FP_LATENCY));
+            due_valid[(cycle + FP_LATENCY) % DUE_SLOTS] = 1'b1;
+            due_reg[(cycle + FP_LATENCY) % DUE_SLOTS]   = {op.warp, op.dest};
           end
         end
         fp_dispatches++;
