@@ -27,7 +27,7 @@ The main parameters are listed below.
 Parameter           Value            Note
 =================== ================ =============================================
 ``COLLECTORS``      5                accepted range 2 to 5
-Size                63,400 cells     synthesized at five collectors (run 04)
+Size                65,000 cells     synthesized at five collectors (79b2b3e)
 Core clock          1.475 GHz        677.9 ps
 Ring clock          200 MHz          5.0 ns, asynchronous to the core clock
 Shift clock         100 MHz          both clocks, in shift mode
@@ -55,7 +55,7 @@ Module                 Function
                        bank select, the dispatch crossbar and output registers
 ``oc_bank_arbiter``    one read or one write a bank and cycle, conflict events
 ``oc_wb_queue``        entry tags and states, one allocator a bank
-``oc_wb_ports``        FP port register and SFU skid buffer
+``oc_wb_ports``        FP port register, SFU skid buffer, book of due FP returns
 ``oc_issue``           issue buffer, free-collector choice, source compare
 ``oc_dispatch``        oldest ready collector for each unit
 ``oc_bank``            eight ``oc_sram`` wrappers
@@ -149,8 +149,11 @@ starting utilization from the first synthesized netlist:
 with A_macros = 32 x 16.72 x 42.0 = 22,472 um2. The first estimate of
 11,100 um2 of cells gave about 357 x 162 um.
 
-The RTL is frozen at commit 2ac69ef. Its synthesized netlist has 10,288 um2
-of cells, so the outline is fixed as listed below.
+The RTL was frozen at commit 2ac69ef, whose synthesized netlist had
+10,288 um2 of cells, and the outline was fixed from it as listed below. The
+book of due FP returns (section 3) was taken after that freeze, because the
+bench's single-bank destination rate missed the requirements' peak rate.
+The RTL is now frozen at commit 79b2b3e, and the outline stays as fixed.
 
 ===================== ================================================ ===========
 Figure                Value                                            Area
@@ -278,6 +281,54 @@ channel mouths. An earlier macro clock helps both this hold and the bank
 read, and costs the address path, so the macro clock arrival is set from the
 placed paths. Port paths start or end at a register next to the port.
 
+7.1 Headroom for the capture compare
+------------------------------------
+
+The late change adds a 4-bit age compare to the load of every slot. A
+slot's load is registered: the grant, the tag compare and the capture
+decision in ``oc_collector`` end at the ``slot_load`` register in each slice
+and at the collector's ``waiting`` and ``loading`` registers, and
+``slot_load`` enables the slot's clock gates in the next cycle, when the
+bank read arrives. The change compares ages in that bank-bus cycle, from
+registers, and gates the slot clock-gate enable with the result (section
+10), so the compare lands on the gate enables and beside the bank read,
+which must both keep the headroom derived below. The capture decision in
+the grant cycle gets no cell in series and is reported only.
+
+The headroom is the delay of the compare in series with the capture
+decision, as when the compared age comes with the granted entry. The
+fastest form tried is an XOR2 for each bit, a NOR2 for each pair of bits and
+an AND3 that joins the two pairs with the present enable. Each stage is
+timed at the median slew and load of the capture logic in the routed design
+of run 06 (24.5 ps and 1.58 fF, over the stages of the worst path to each
+``slot_load`` copy). The AND3 drives the present buffer of the capture net,
+so that net (median 21.4 fF, 63.6 ps at the D pins) and the setup of the
+``slot_load`` flip-flop stay as they are. Driving the net itself, the AND3
+would take 143 ps. Delays are read from the SS Liberty tables with the 5%
+late derate, in LVT because that flavour has no share limit.
+
+The table gives the stages.
+
+==================== ============ =========== ======= ========
+Stage                Cell         Input slew  Load    Delay
+==================== ============ =========== ======= ========
+bit compare          XOR2x1 (L)   24.5 ps     1.58 fF 34.0 ps
+pair of bits         NOR2x1 (L)   27.0 ps     1.58 fF 18.5 ps
+enable               AND3x1 (L)   24.7 ps     1.58 fF 35.7 ps
+``slot_load`` setup  SDFHx1 (R)   63.6 ps     D pin   0
+total                                                 88.2 ps
+==================== ============ =========== ======= ========
+
+The bank read and the gate enables must therefore keep 90 ps of setup slack
+at SS. The same form takes 71.5 ps in SLVT and 119.3 ps in RVT, and the
+four-level forms (XNOR2, NAND2, NOR2 and AND2, or XNOR2, AND4 and AND2) take
+104.2 and 99.9 ps in LVT. The final stage of the flow reports the slack of
+the bank read, of the capture decision and of the slot clock gate enables,
+and ``make check-read-path`` fails when the bank read or the gate enables
+are below the headroom. In the routed design of run 06 the bank read has
+92.8 ps, the gate enables 165.2 ps and the capture decision 18.4 ps, which
+is why the compare is not placed in series with the capture decision.
+
 8 Power
 =======
 
@@ -298,7 +349,8 @@ array.
 The testbench checks every port in every cycle against a transaction-level
 reference model. Its workload run measures the FMA rate with four collectors
 and gives the activity for power, and other runs cover two collectors,
-latency, peak rate, mixed traffic with backpressure, the ring, resets and the
-hazards of the design review. Two Murphi models check the writeback ordering
-(*malmesbury_oc protocol models*). The block is flat, so no timing across a
+latency, peak rate, mixed traffic with backpressure, the ring, resets, the
+hazards of the design review and the due-return cases of its third section.
+Two Murphi models check the writeback ordering (*malmesbury_oc protocol
+models*). The block is flat, so no timing across a
 hierarchy is needed.
