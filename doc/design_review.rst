@@ -212,3 +212,54 @@ documents before the RTL was changed.
      - low
      - A write clears, and an event of the same cycle is kept.
      - Bench book case (j).
+
+4 Review of the write age
+=========================
+
+The write age, the late change of the specification (section 10) and the
+interface document (section 11), was read against the requirements alone, by
+a reader with no part in it, who worked cycle tables for the wrap of the
+counts, writes of one register from both ports in either order, writes
+granted back to back, readers allocated in the grant or bus cycle of an
+older write, the write waits at their largest, core and ring resets in
+mid-flight, the error returns of the FP port and the timing of the compare.
+No case was found in which two writes of one register on their way share an
+age or a slot loads an older write. The findings below were fixed in the
+documents before the RTL was patched. Case (a) is the main case of the
+change, a queued write that is captured stale without the compare and is not
+with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - The slice gate given for a true slot load output was an AND2x2 of the slot load and the block signal, which loads on a blocked cycle and never otherwise.
+     - medium
+     - Where the true output is used, the block signal is inverted in the slice before the AND2x2, and the delays are restated.
+     - Bench age cases (a) and (b), a plain read, on the ECO netlist with all 512 bits checked.
+   * - A2
+     - The fallback compare one cycle earlier, against the candidate age, used the previous operation's expected age for a slot allocated in the grant cycle of its only write, so the slot waited for ever.
+     - medium
+     - The fallback is dropped, and the compare stays in the bank-bus cycle.
+     - Bench age case (c), a reader allocated in the grant cycle of its only write, with a different age left in the slot.
+   * - A3
+     - It was not said whether a slot still waits for the dispatch rule in its load cycle and after a blocked load, which changes the order of a reader and a younger writer at the FP port.
+     - medium
+     - A slot waits until the end of the bank-bus cycle in which it loads, and a blocked load does not end the wait. The outcome table gives the writer's ``fpd_valid`` cycle.
+     - Bench age cases (d), reader and younger writer with a late grant, and (e), the same after a blocked load.
+   * - A4
+     - A slot that loaded its write took a second write of its register granted in its load cycle (a result under another register), and no compare blocked it.
+     - low
+     - The capture decision takes the waiting bit of the next cycle, so a slot that loads in a cycle takes no further write.
+     - Bench age case (f), an FP result that arrives under the register of the previous one.
+   * - A5
+     - After a result under another register, the FP port register and the skid buffer both held a write of the reader's register, and the rule for the newest write did not choose between them.
+     - low
+     - The skid buffer's write is the newest, because it takes its entry after the port register's.
+     - Bench age case (g), a reader issued on the SFU transfer with such a result in the next cycle.

@@ -494,3 +494,106 @@ Ports                                     Clock          Mode   Budget
 ``sfd_ready``                             ``clk``        both   340 ps
 ``sfw_ready``                             ``clk``        both   270 ps
 ========================================= ============== ====== ========
+
+11 Write age (ECO revision)
+===========================
+
+The ECO revision gives every write on its way to a bank a 4-bit age, and
+every collector slot that waits on a write the age of the write that it must
+load. A slot loads a write from its bank bus only when both the register and
+the age are the ones it waits for, so it never loads an older write of its
+register. Sections 1 to 10 hold in the ECO revision except where this section
+replaces them.
+
+11.1 Age of a write
+-------------------
+
+Each bank keeps two 3-bit counts, modulo 8, of the FP results and of the SFU
+results that it has taken since the core reset. A write's age is {port,
+count}. Bit 3 is 0 for an FP result and 1 for an SFU result, and bits 2:0 are
+the count of its port in its bank when the bank takes the write. That count
+then advances by one. The age of a write in each place is listed below.
+
+==================== ==========================================================
+Place                Age
+==================== ==========================================================
+FP port register     {0, FP count of the bank that ``fpw_reg`` names}, taken in this cycle with its entry
+SFU skid buffer      {1, SFU count of its bank}, taken in the cycle in which the result leaves the buffer
+queue entry          the age that its write took
+bank bus             the age of the write granted in the previous cycle
+==================== ==========================================================
+
+A bank's SFU count advances only when the result in the skid buffer takes an
+entry there, so an SFU result keeps one age for its whole wait. A result that
+its bank does not take (section 4.2) takes no count.
+
+Two writes of one register on their way at the same time, in the places of
+section 5.2 or in their bank-bus cycle, never have the same age. Writes from
+different ports differ in bit 3. Of two writes of one port and bank, the later
+has a count 1 or 2 ahead of the earlier for as long as the earlier is on its
+way, at every ``WR_THRESHOLD``, ``WR_WAIT``, ``SFU_WAIT`` and ``READ_WAIT``
+setting.
+
+11.2 Source compare and capture
+-------------------------------
+
+In cycle 1 each used source is compared with the writes of section 5.2 as in
+the base rules. The outcome table of section 5.2 is replaced by the one below.
+
+===================== ==========================================================
+Matching writes       Outcome
+===================== ==========================================================
+none                  the register is read from its bank
+one or more           the slot takes the age of the newest matching write, waits, and loads the write of that register and age from the bank bus
+===================== ==========================================================
+
+The newest matching write is the one in the skid buffer when it matches,
+then the one in the FP port register, and otherwise the matching entry that
+comes later in its bank's allocation order. A write of a register in the FP
+port register or the skid buffer is newer than every entry of that register,
+by the issue rule (section 5.1) and the skid-buffer rule of section 5.5. The
+two hold writes of one register at the same time only after an FP result
+that arrives under another register (section 4.2). The skid buffer's write
+is then the newer, because it takes its entry after the port register's.
+
+An operation is never held in the issue register because of matching writes.
+An older write of the slot's register can be on the bank bus before the one
+that the slot waits for. The slot does not load it and goes on waiting, so
+that it still loads a write of its register granted in that same cycle. It
+never reads its bank for that source. The write that it waits for is loaded
+with the latency of section 4.2.
+
+A slot waits from its allocation until the end of the bank-bus cycle in which
+it loads, and a blocked load does not end the wait. This is the wait for
+which the dispatch rule of section 5.5 holds a younger writer, and without a
+blocked load it ends in the same cycle as in sections 1 to 10. A write of the
+slot's register that is granted in the cycle in which the slot loads is not
+loaded, so the slot keeps the write that it loaded until it dispatches.
+
+11.3 Outcomes
+-------------
+
+The first two rows below replace the rows of section 6 for two writes of R on
+their way at allocation and for an older reader and a younger writer of R,
+and the others are added to that table. The last two arise only after an FP
+result that arrives under another register (section 4.2).
+
+=========================================== =====================================================
+Case                                        Outcome
+=========================================== =====================================================
+two writes of R on their way at allocation  the reader is allocated, and its slot loads the newer write only
+older reader and younger writer of R        with the awaited write granted in cycle g, the writer can be chosen from g+2, so its ``fpd_valid`` is high in g+3 at the earliest, or g+4 when the reader goes to the FP pipe, as in sections 1 to 10, and never while the reader waits after a blocked load
+older write of R on the bus, newer awaited  the slot does not load it and goes on waiting
+older and newer of R granted back to back   the slot loads the newer in the cycle after its grant
+write of R granted in the slot's load cycle the slot does not load it and keeps the write that it loaded
+FP port register and skid buffer hold R     the slot takes the skid buffer's age and loads that write
+=========================================== =====================================================
+
+11.4 Reset
+----------
+
+A core reset sets both counts of every bank to 0, together with the queue and
+collector state of section 9.1. No write and no waiting slot outlasts the
+reset, so an age given before it is never compared after it. A ring reset
+leaves the counts unchanged. The minimum reset lengths of section 9.3 are
+unchanged.

@@ -354,3 +354,299 @@ hazards of the design review and the due-return cases of its third section.
 Two Murphi models check the writeback ordering (*malmesbury_oc protocol
 models*). The block is flat, so no timing across a
 hierarchy is needed.
+
+10 Write age (ECO revision)
+===========================
+
+The write age is a late change, taken as an ECO on the routed database of
+the frozen design with the outline, pins, macro placement and power grid
+unchanged. The frozen RTL stays as it is, so that the frozen design can still
+be rebuilt, and the change is applied to a copy. Its rules are in the
+interface document (section 11). This section gives where the ages are kept,
+why two writes of one register never share one, the decisions taken and the
+cost. It holds for the queues with the book of due FP returns, in which an
+entry is free, holds a write or is in its bank-bus cycle.
+
+10.1 Age source
+---------------
+
+The queue of each bank (``oc_wb_queue``) keeps a 3-bit FP count
+(``fp_count``) and a 3-bit SFU count (``sfu_count``), and stores the age
+{port, count} beside the tag of the entry that a write takes
+(``entry_age``). The FP count is read in the cycle in which the result is in
+the FP port register, which is the cycle in which it takes its entry. The SFU
+count is read while the result is in the skid buffer, and it cannot change
+before that result takes its entry, because no other SFU result of the bank
+can leave the buffer ahead of it. Every write therefore has its age from its
+first cycle in the block, which is the first cycle in which a reader can be
+compared with it (interface, section 4.2). The ages of the FP port register
+and the skid buffer are selected from the counts by their registered bank
+selects, and need no registers of their own.
+
+The other sources considered fail as listed below.
+
+========================== ==================================================
+Count kept                 Failure
+========================== ==================================================
+one for the block          at 1.5 writes a cycle it comes round within 11 cycles, and a write can wait longer than that in an entry
+one a bank, at the ports   about 21 FP results of a bank can pass an SFU result in the skid buffer (``SFU_WAIT`` of 15, then ``FP_LATENCY`` + 2 cycles for the book to empty), so its age comes round while it waits
+one a bank, at the entry   a result in the skid buffer has no age yet when a reader that depends on it is allocated
+one a register             4,096 flip-flops for 1,024 registers
+========================== ==================================================
+
+The separate SFU count lets an SFU result keep one age while FP results pass
+it, and bit 3 keeps the ages of the two counts apart.
+
+10.2 Allocation and capture
+---------------------------
+
+Each collector slot (``oc_collector``) gains two 4-bit registers. The
+expected age (``expected_age``) is loaded at allocation with the age of the
+newest matching write (interface, section 11.2), which the issue stage
+(``oc_issue``) selects from the port, skid and entry ages with the match
+signals of its source compare and each bank's allocation-order bit. The skid
+buffer's age takes priority over the port register's, and both over the
+entries'. The bus age (``bus_age``) is loaded in every cycle with the age of
+the candidate write of the slot's bank (at allocation, the bank of the new
+source), which is the write that the bank carries on its bus in the next
+cycle if it grants one. Both registers are therefore loaded before the cycle
+in which they are compared.
+
+A capture is decided in the grant cycle by register tag, as in the base
+design, and sets the slot load register in each of the eight slices. The age
+compare is made at capture, in the bank-bus cycle. The slot's expected age is
+compared with its bus age, and the result is joined with the slot's waiting
+bit into one block signal:
+
+.. code-block:: text
+
+   block        = waiting and (expected age != bus age)
+   enable       = slot load and not block
+   waiting next = waiting and not enable
+   capture      = waiting next and (granted write tag == slot tag)
+
+The block signal of each slot runs from its collector to the slot's clock
+gates in the eight slices, where one gate joins it to the load enable. A slot
+that reads its bank is not waiting, so a read load is never blocked. The path
+from the macro through the bank bus and the bank select to the slot data
+registers gains no cell, and the compare runs beside the macro access, from
+registers loaded at the same clock edge. The compare is therefore not in
+series with the tag compare of the capture decision, as section 7.1 assumes
+for its headroom, where the path to the slot load registers has 18.4 ps. It
+ends at the slot clock gate enables, which have 165.2 ps (section 10.7), and
+at the waiting input of the capture decision.
+
+The waiting bit is cleared by a load that is not blocked, and no longer by
+the capture decision in the grant cycle. The ``loaded`` and ``ready`` states
+of the collector take the same condition, and so does the wait for which
+dispatch holds a younger writer, since dispatch reads a slot as waiting until
+it is loaded (interface, section 11.2). A slot whose load was blocked is
+therefore still waiting in that bus cycle, and takes a write of its register
+that is granted in that same cycle.
+
+The capture decision takes the waiting bit of the next cycle, not the
+present one, so a slot that loads in this cycle takes no further write. A
+write of its register granted in its load cycle, which only a result under
+another register can give, would otherwise set the slot load again and be
+loaded in the next cycle, when the slot no longer waits and nothing blocks
+it. That term is formed from registers and the compare, and joins the
+decision where the waiting bit did. It arrives long before the granted tag,
+so the tag compare gains no cell in series.
+
+A blocked slot never reads its bank for that source. When an older write of
+its register is on the bus, the write that carries the expected age is still
+in an entry or in the skid buffer, because writes of one register reach the
+bus in allocation order and the expected one is the newest. A read granted
+before that write would return the old value, and the first cycle in which a
+read would be safe is the bus cycle of that write, in which the slot loads
+it anyway. Reads remain only for sources with no matching write at
+allocation. Such a read is granted in the cycle after allocation at the
+earliest, after any write that was then in its bus cycle.
+
+The compare is not moved one cycle earlier, against the candidate age. A
+slot allocated in the grant cycle of its write would then be compared with
+the expected age of its previous operation, so it could wait for ever or load
+an older write.
+
+10.3 Uniqueness and wrap
+------------------------
+
+A capture needs the register to match first, so ages are compared only
+between writes of one register. Two such writes on their way together never
+share an age. Writes from different ports differ in bit 3. Writes of one
+port and bank take their counts in allocation order and reach the bus in
+that order, so while an earlier write is on its way, every later write of
+its port and bank that holds a count is on its way too.
+
+A write holds its count from the FP port register or skid buffer until the
+end of its bank-bus cycle. Of one port and bank, the two entries hold at most
+two such writes, counting one in its bank-bus cycle, whose entry can be taken
+again in that cycle, and the FP port register or the skid buffer holds at
+most one more. While the earlier write is on its way, at most two later
+writes of its port and bank hold counts. The second later FP result finds
+both entries holding data, so the bank grants the earlier write, its oldest,
+in the cycle before that result arrives (interface, section 5.3). The second
+later SFU result stays in the skid buffer until the earlier write's entry is
+free. The count of a later write is therefore 1 or 2 ahead of the earlier
+one while the earlier is on its way. The count wraps from 7 to 0, and a
+distance of 1 or 2 modulo 8 is never 0, so at least five of the eight values
+of a count are unused at any time.
+
+The argument counts places, not cycles. The largest ``WR_WAIT`` and
+``SFU_WAIT`` (15) and any ``READ_WAIT`` lengthen the time a write is on its
+way, but a later write of its port and bank still needs a place that only
+the earlier write's grant frees. While an SFU result waits in the skid
+buffer, about 21 FP results of its bank can pass it and the FP count wraps,
+but their ages differ from it in bit 3, and none of them writes its register
+(interface, section 5.5).
+
+10.4 Reset
+----------
+
+The two counts of each bank are reset with the queue state, by the
+synchronized core reset. The age registers of entries and slots are data
+registers without reset, as the tags are. An entry age is read only with its
+entry's write, and a slot's ages only through the block signal, which is 0
+while the slot is not waiting, so an unknown age after power-up never
+reaches a control output.
+
+A core reset in mid-flight discards every queued write and every collector,
+so no age from before it is compared after it, and the first write of each
+port and bank takes count 0. A result of an FP operation dispatched before
+the reset is not due in the emptied book, so it is dropped with
+``fp_return_error`` and takes no count. The ring reset leaves the counts
+unchanged.
+
+10.5 Issue-side hold
+--------------------
+
+The hold of the interface document, section 5.2, kept an operation in the
+issue register while two or more writes of one of its sources were on their
+way. The ECO revision takes it out, for the reasons below.
+
+- With the age compare it is no longer needed. Kept, it would leave the
+  compare with nothing to do in any legal sequence, and the blocked load
+  could be reached only by forcing.
+- It stops the whole issue stage behind one operation for as long as the
+  older write waits, which the write waits allow to be 15 cycles or more.
+- Taking the two-match term out of the allocation condition shortens the
+  allocation path, and the newest-match select that replaces it feeds only
+  the new expected-age registers.
+
+The newest-match select costs about 30 cells more than taking the age of a
+single match, so the ECO stays small. The pipeline model of the writeback
+ordering is extended with write ages and runs without the hold in the ECO
+revision. It finds no error, and with the compare taken out it loads a
+stale write (*Writeback ordering models*, ECO revision, section 6.2).
+
+10.6 Directed test
+------------------
+
+The directed case below is one in which a queued write would be captured
+stale without the compare. It uses bank 0 with ``WR_THRESHOLD`` 3,
+``WR_WAIT`` 15 and reads of bank 0 from other warps in every cycle, so a
+write is granted only after waiting 15 cycles.
+
+1. An FP operation writes R8 of warp 0. Its result W1 takes an entry of
+   bank 0 and waits there.
+2. An SFU operation writing R8 issues in the cycle of W1's ``fpw_valid``,
+   and its result W2 is taken while W1 still waits.
+3. A reader of R8 issues in the cycle of W2's transfer, followed by an
+   operation with no source.
+
+In the reader's issue-register cycle W1 is in an entry and W2 in the skid
+buffer. The reader is allocated at once with W2's age, W1's bus cycle leaves
+its slot unloaded, and it dispatches W2's value. The operation behind it is
+allocated when a collector is free, without waiting for W1. A second run
+writes W2 from the FP pipe, so that it is in the FP port register at the
+reader's compare, and a third stops the reads once W2 has its entry, so that
+W1 and W2 are granted back to back. With the block signal forced to 0 in the
+testbench the reader dispatches W1's value and the data check fails, which
+shows that the case rests on the compare.
+
+On the base design the case passes, but only because of the issue-side hold.
+The capture in ``oc_collector`` takes the first write of the register that
+the bank bus carries, with no other check, and only the two-match term of
+the allocation condition in ``oc_issue`` keeps the reader in the issue
+register until W1 is written. With that term forced to 0 the base RTL
+captures W1, as the variant without the hold of the writeback ordering
+models does (*Writeback ordering models*, section 6.2). The base testbench
+runs the case as hazard cases R4 and (b).
+
+10.7 Cost and timing
+--------------------
+
+The registers added at five collectors are listed below. All are scan
+flip-flops (SDFHx1) and join the nearest scan chains.
+
+================== ===================================================== ==================
+Unit               Registers added                                       Flip-flops
+================== ===================================================== ==================
+``oc_wb_queue``    2 entry ages of 4 bits, FP and SFU counts of 3 bits   14 a bank, 56
+``oc_collector``   expected age and bus age of 4 bits, for 3 slots       24 a collector, 120
+``oc_issue``       none                                                  0
+``oc_wb_ports``    none                                                  0
+``oc_slice``       none                                                  0
+total                                                                    176
+================== ===================================================== ==================
+
+The logic added is about 720 cells. The queues take about 100 (count
+increments, entry age inputs and the candidate age), the issue stage about 90
+(port and skid ages and the newest-match select), the collectors about 375
+(bus-age select, compare and state for 15 slots), the block signals about 30
+buffers, and the slices one gate at each of the 120 slot load enables, with
+an inverter beside it where the gate is an AND2x2. With
+the registers that is about 900 cells and 140 um2, 1.4% of the 63,377 cells
+of the frozen netlist and 0.25% of the core, so the routed utilization rises
+from 63.9% to about 64.1%. All but the slice gates are placed beside the queue
+tags and collector state near the centre of the band, between x = 155 and
+195 um.
+
+The cells in the bus cycle of each slot are listed below, with delays read
+as in section 7.1 (SS, LVT, 5% late derate, 24.5 ps input slew and 1.58 fF
+unless stated).
+
+============ ============= ================================================= =========
+Cell         Count         Function                                          Delay
+============ ============= ================================================= =========
+XNOR2x1      4 a slot      bit compare of expected age and bus age           29.9 ps
+NAND2x1      2 a slot      pair of bits equal, inverted                      23.7 ps
+OA21x2       1 a slot      block, the waiting bit with either pair unequal   33.5 ps
+BUFx10       1 to 2 a slot block signal to the eight slices, 35 fF           49.2 ps
+NOR2x1       1 a slice     load enable from the inverted slot load and block 19.8 ps
+INVx1        1 a slice     block inverted, where the true slot load is used  14.2 ps
+AND2x2       1 a slice     load enable from the true slot load and INVx1     30.4 ps
+============ ============= ================================================= =========
+
+The compare keeps the three levels of a plain 4-bit equality, because the
+waiting bit enters its last stage. In each slice the NOR2x1 takes the place
+of the inverter that now follows the inverted output of the slot load
+register, so the gate adds about 2 ps to the present enable path (35.1 ps
+against 33.3 ps at its 126 ps input slew). Where the true output is used,
+the block signal must be inverted first, because an AND2x2 of the slot load
+and the block signal itself would load only on a blocked cycle. The INVx1 is
+timed at the 39.1 ps slew of the block signal and sits on the age path only,
+and the AND2x2 adds 30.4 ps to that copy's enable path.
+
+The slack of the paths into the slots, from static timing of the routed
+database of the frozen design at SS, and the estimate for the ECO revision
+are given below. The
+bank read rests on the macro's typical-only timing view.
+
+============================================= =========== ===============================
+Path                                          Frozen      ECO revision, estimate
+============================================= =========== ===============================
+macro to slot data register (bank read)       +92.8 ps    +92.8 ps, no cell added
+slot load register to slot clock gate enable  +165.2 ps   about +163 ps, +135 ps at AND2x2
+age registers to slot clock gate enable       none        about +150 ps, +130 ps at AND2x2
+queue tag to slot load register (grant cycle) +18.4 ps    +18.4 ps, no cell added in it
+age registers to slot load register           none        not estimated, reported with it
+============================================= =========== ===============================
+
+The age path is launched at 284.5 ps and arrives at about 607 ps against
+758.0 ps required at the clock gate (clock-to-output 64.7 ps, compare
+87.1 ps, block signal 64 ps with wire, gate 20 ps and the present buffer to
+the two gate copies 86.9 ps). Through the INVx1 and the AND2x2 (26.5 ps from
+the inverted input) it arrives at about 628 ps. Both enable paths keep more
+than the 90 ps of section 7.1. The figures of the ECO revision are estimates until the patched
+database is timed.
