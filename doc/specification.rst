@@ -332,16 +332,89 @@ is why the compare is not placed in series with the capture decision.
 8 Power
 =======
 
-The grid uses the M1 and M2 followpins and straps on M8 (horizontal) and M9
-(vertical). Rails and the macros' M4 pins run horizontally, so they are
-joined by via stacks to the M9 straps, which cross them, and M8 joins only
-M9. A stack from M8 onto a parallel rail would leave bars that block the
-vertical tracks over the macro rows.
+Static IR drop is held to 3% of each rail at SS (18.9 mV at 0.63 V), at the
+power of the workload window of the four-collector workload run.
 
-Static IR drop is held to 3% of each rail at SS (18.9 mV at 0.63 V). The
-macros take 32 x 1.5 mW = 48 mW, 76 mA at 0.63 V. Sign-off feeds each rail
-at points on its M9 straps on a 50 um grid, which stand in for the bump
-array.
+8.1 Grid
+--------
+
+The grid is built from the M1 and M2 followpins, lines on M8 and straps on
+M9. The M9 straps run north-south, 2.0 um wide at a 6.0 um pitch for each
+net, which is the widest strap and the closest wide-metal spacing (1.0 um)
+that the rules allow. Rails and the macros' M4 supply bars run east-west, so
+they join the straps that cross them by via stacks, two cuts wide from a
+rail and up to six from a macro bar. The stacks are kept narrow because each
+one crosses the signal layers.
+
+Every M8 line lies over an east-west supply line of its own net: over each
+rail in the logic band (0.20 um wide, one a row) and over each macro bar in
+the macro rows (0.314 um wide, one every 0.384 um). A line over a line of its
+own net covers no stack of the other net, and it touches the M8 landing of
+every stack on the line beneath it, so M8 carries current east-west over the
+whole core without stacks of its own. In the macro rows V8 arrays also join
+the lines to the straps in the channels.
+
+8.2 Currents and feed
+---------------------
+
+The table below gives the power at the workload window by group, as the
+sign-off power check reports it, and the current that each rail carries.
+
+====================== ========== ================
+Group                  Power      Current per rail
+====================== ========== ================
+Macros, 32 x 5.67 mW   181.3 mW   288 mA
+Clock network          7.5 mW     12 mA
+Sequential cells       15.1 mW    24 mA
+Combinational cells    26.5 mW    42 mA
+Total                  230.4 mW   366 mA
+====================== ========== ================
+
+Each macro takes its Liberty power, 4.17 mW at the workload (3.98 mW of it
+internal power of the clock pin), and the 1.5 mW of the requirements on top,
+so the macros carry four fifths of the current. Cell leakage is 0.94 mW, so a
+change of threshold voltage by slack would move the current by under half
+a percent.
+
+Sign-off feeds each rail at its bump array, one bump per rail on a 50 um
+grid, 21 bumps and 17.4 mA per bump on average. Each bump is modelled by one
+feed point on the nearest M9 strap of its net, at the bump's centre. A bump
+lands on a pad, about 20 um across at this pitch, which joins every strap of
+its net beneath it, three or four of them. The single point leaves the pad
+out and so errs high. With a feed point on each strap under a 20 um pad the
+drop is 9.7 mV on VDD and 7.9 mV on VSS.
+
+8.3 Drop budget
+---------------
+
+The current of a bump spreads north-south on the M9 straps and east-west on
+the M8 lines, which act together as one sheet of sqrt(R8 x R9) ohm per
+square. From a feed of radius a the drop at distance r is about
+I x R / (2 pi) x ln(r / a). The straps give each net 1.20 ohm per square and
+the lines 1.08 (band) and 0.98 (macro rows), so the sheet has 1.11 ohm per
+square and a bump of 17.4 mA loses 3.1 mV for each factor of e in distance.
+From a 2 um feed point to the north edge, 36 um beyond the last bump row,
+that is 11.0 mV. The grid without M8 over the band and with 1.6 um straps on
+a 10.8 um pitch had about 3 ohm per square and lost 30 mV over the same
+distance, which is why both layers are filled this far.
+
+The drop is budgeted along the two worst paths, to a macro supply pin and to
+a cell rail in the band, as the table below gives, with the single feed
+point of section 8.2. A measured part is the fall in the worst drop of
+either rail when that part's resistance is taken out, feed side first, in
+the sign-off analysis of the routed design. The worst drops themselves are
+15.0 mV (VDD, at a macro pin) and 12.9 mV (VSS, in the band).
+
+=========================== ========= ======== ========= ========
+Part                        Macro pin Measured Band cell Measured
+=========================== ========= ======== ========= ========
+M9 feed and north-south     10.0 mV   9.7 mV   8.0 mV    7.7 mV
+M8 east-west                3.0 mV    2.7 mV   2.5 mV    2.1 mV
+Via stacks                  2.0 mV    1.7 mV   3.5 mV    3.0 mV
+Macro bars or rails         1.5 mV    1.2 mV   2.0 mV    1.6 mV
+Sum                         16.5 mV   15.3 mV  16.0 mV   14.4 mV
+Margin to 18.9 mV           2.4 mV             2.9 mV
+=========================== ========= ======== ========= ========
 
 9 Verification
 ==============

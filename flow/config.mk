@@ -54,10 +54,10 @@ export IO_CONSTRAINTS       = $(FLOW_SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL  = $(FLOW_SCRIPTS)/macro_place.tcl
 export TAPCELL_TCL          = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(FLOW_SCRIPTS)/pdn.tcl
-export PDN_STRAP_WIDTH     ?= 1.6
-export PDN_STRAP_PITCH     ?= 10.8
-export PDN_RAIL_COLUMNS    ?= 4
-export PDN_MACRO_COLUMNS   ?= 12
+export PDN_STRAP_WIDTH     ?= 2.0
+export PDN_STRAP_PITCH     ?= 6.0
+export PDN_RAIL_COLUMNS    ?= 2
+export PDN_MACRO_COLUMNS   ?= 6
 
 # ------------------------------------------------------------------------------
 # Routing layers

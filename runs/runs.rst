@@ -25,6 +25,8 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 06  6517c07     signoff  63,213     +8.7      0          +4.9     0        0        36,161 (64%)
 07  39b5e7d     final    63,377     +3.7      0          +4.9     0        0        36,219 (64%)
 08  a159603     final    63,377     +5.6      0          +5.3     0        0        see run 06 record
+09  8ec28dd+    final    64,999     -6.1      -25        +4.9     0        0        36,394 (64%)
+10  8ec28dd+    final    64,999     -1.3      -3         +6.0     0        0        36,268 (64%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -39,3 +41,6 @@ The records below explain the runs that decided something.
   routing and GDS (fourteen trial builds).
 - ``06-first-signoff.rst``: the first whole sign-off run; run 07 is the
   grid trial that it records (2.0 um straps at 7.2 um, IR 14.6%).
+- ``09-grid-lines.rst``: run 08's drop broken down, M8 lines over every
+  rail and macro bar and 2.0 um straps at 6.0 um (run 10, IR 2.38%); run 09
+  is run 08's grid on the same uncommitted RTL (``+``).
