@@ -69,9 +69,9 @@
       "+test=resets",
       "+test=hazards",
       "+test=random +seed=1",
-      "+test=config",
-      "+test=fp_error",
-      "+test=random +seed=2"
+      "+test=config,fp_error",
+      "+test=random +seed=2",
+      "+test=book"
     ],
     "timescale": "1ns/1ps"
   },

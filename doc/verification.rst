@@ -209,9 +209,11 @@ Chains           Clock        Length     Pattern at output
 =================================
 
 The testbench and its reference model are described in the interface
-document's terms in the run list (``tests/bench_runs.txt``). Sign-off runs
-them in Verilator, with coverage and mutants, and the results at commit
-17c2ccd are listed below.
+document's terms in the run list (``tests/bench_runs.txt``). A run may name
+several tests separated by commas (``+test=config,fp_error``), which run in
+turn, because sign-off takes at most twelve runs. Sign-off runs them in
+Verilator, with coverage and mutants, and the results at commit 17c2ccd are
+listed below.
 
 =============== ================================================================
 Check           Result

@@ -2410,30 +2410,48 @@ module malmesbury_oc_tb;
   endtask
 
   initial begin
+    string test_list[$];
+    string part;
+
     rst_n         = 1'b0;
     ring_rst_n    = 1'b0;
     #0.001;
     traffic_defaults();
     $display("bench: test %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period);
     power_up();
-    case (test_name)
-      "workload":     run_workload(0);
-      "workload_two": run_workload(1);
-      "latency":      run_latency();
-      "peak":         run_peak();
-      "mixed":        run_mixed();
-      "ring":         run_ring();
-      "resets":       run_resets();
-      "hazards":      run_hazards();
-      "random":       run_random();
-      "config":       run_config();
-      "fp_error":     run_fp_error();
-      "book":         run_book();
-      default: begin
-        check(1'b0, {"unknown test ", test_name});
-        end_fail("bad test name");
+    // A run may name several tests, separated by commas, run in turn.
+    test_list = {};
+    part      = "";
+    foreach (test_name[i]) begin
+      if (test_name[i] == ",") begin
+        test_list.push_back(part);
+        part = "";
+      end else begin
+        part = {part, test_name[i]};
       end
-    endcase
+    end
+    test_list.push_back(part);
+
+    foreach (test_list[i]) begin
+      case (test_list[i])
+        "workload":     run_workload(0);
+        "workload_two": run_workload(1);
+        "latency":      run_latency();
+        "peak":         run_peak();
+        "mixed":        run_mixed();
+        "ring":         run_ring();
+        "resets":       run_resets();
+        "hazards":      run_hazards();
+        "random":       run_random();
+        "config":       run_config();
+        "fp_error":     run_fp_error();
+        "book":         run_book();
+        default: begin
+          check(1'b0, {"unknown test ", test_list[i]});
+          end_fail("bad test name");
+        end
+      endcase
+    end
     finish_run();
   end
 
