@@ -29,11 +29,12 @@ PLACE_DIR   := $(BUILD)/place
 CTS_DIR     := $(BUILD)/cts
 GRT_DIR     := $(BUILD)/grt
 ROUTE_DIR   := $(BUILD)/route
+FIX_DIR     := $(BUILD)/fix
 FINAL_DIR   := $(BUILD)/final
 
 SDC_PATH    := $(abspath $(SDC_FILE))
 
-.PHONY: all synth floorplan place cts grt route final picture picture-routed check \
+.PHONY: all synth floorplan place cts grt route fix final picture picture-routed check \
   check-floorplan check-floorplan-bad check-route check-route-bad check-read-path \
   check-read-path-bad slvt clean ci signoff tools-check
 all: final
@@ -179,6 +180,7 @@ CTS_SETTINGS = ORFS CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
   CTS_WIRE_LAYER MACRO_CLOCK_PIN MACRO_CLOCK_BUFFER MACRO_CLOCK_LATE MACRO_CLOCK_TOLERANCE \
   MACRO_CLOCK_ROUNDS MACRO_CLOCK_REACH \
   CLOCK_GATE_CELLS CLOCK_GATE_OUTPUT CLOCK_GATE_SINKS SETUP_SLACK_MARGIN \
+  CLOCK_GATE_FLAVOUR CLOCK_GATE_CLOCK CLOCK_GATE_ENABLE CLOCK_GATE_ENABLE_MARGIN CLOCK_GATE_DRIVER \
   CTS_HOLD_MARGIN SCAN_ENABLE_PORT TNS_END_PERCENT OR_SEED
 
 cts: place
@@ -239,15 +241,37 @@ run-route:
 	cat $(ROUTE_DIR)/drc.txt
 
 # ------------------------------------------------------------------------------
+# Fix: flavour swaps and timing repair on the routed design
+# ------------------------------------------------------------------------------
+FIX_INPUTS   = $(STAMPS)/route $(addprefix flow/scripts/,route_fix.tcl grt_setup.tcl)
+FIX_SETTINGS = ORFS FIX_FLAVOUR FIX_READ_PATH_SLACK FIX_SETUP_SLACK FIX_HOLD_SLACK FIX_SWAP_ROUNDS \
+  FIX_SWAP_PATHS FILL_LIST GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  MIN_CLK_ROUTING_LAYER ROUTE_HOLD_MARGIN OR_SEED
+
+fix: route
+	@$(call run_stage,$(FIX_INPUTS),$(sort $(FIX_SETTINGS)))
+
+run-fix:
+	rm -rf $(FIX_DIR) && mkdir -p $(FIX_DIR)
+	rm -f $(RESULTS)/5_route.* $(RESULTS)/6_*
+	cp $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/5_route.sdc $(RESULTS)/
+	FIX_DIR=$(FIX_DIR) $(ORFS) FILL_CELLS='$(FILL_LIST)' RUN_LOG_NAME_STEM=5_4_fix \
+	  run RUN_SCRIPT=$(abspath flow/scripts/route_fix.tcl) > $(FIX_DIR)/fix.log 2>&1 \
+	  || { tail -30 $(FIX_DIR)/fix.log; exit 1; }
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(FIX_DIR)/
+	rm -f $(FIX_DIR)/fix.spef
+	cat $(FIX_DIR)/fix.txt
+
+# ------------------------------------------------------------------------------
 # Final: grid analysis, DEF, netlist, GDS and sign-off views
 # ------------------------------------------------------------------------------
-FINAL_INPUTS   = $(STAMPS)/route \
+FINAL_INPUTS   = $(STAMPS)/fix \
   $(addprefix flow/scripts/,final_prepare.tcl report_stage.tcl report_read_path.tcl) \
   scripts/check_floorplan.py scripts/power_sources.py
 FINAL_SETTINGS = ORFS PRE_FINAL_REPORT_TCL GRID_LAYER_RESISTANCE USE_FILL GDS_ALLOW_EMPTY \
   PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
-final: route
+final: fix
 	@$(call run_stage,$(FINAL_INPUTS),$(sort $(FINAL_SETTINGS)))
 
 # Slack of the bank read and slot capture paths on the extracted design.
@@ -260,7 +284,7 @@ read_path_report = READ_PATH_DB=$(1)/6_final.odb READ_PATH_SPEF=$(1)/$(DESIGN_NA
 run-final:
 	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
 	rm -f $(RESULTS)/6_*
-	cp $(ROUTE_DIR)/5_route.odb $(ROUTE_DIR)/5_route.sdc $(RESULTS)/
+	cp $(FIX_DIR)/5_route.odb $(FIX_DIR)/5_route.sdc $(RESULTS)/
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds

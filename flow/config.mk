@@ -107,6 +107,16 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL           = $(FLOW_SCRIPTS)/cts_prepare.tcl
 export POST_CTS_TCL          = $(FLOW_SCRIPTS)/cts_repair.tcl
 
+# Clock gates are LVT, for the enable setup. A gate whose enable has less
+# than CLOCK_GATE_ENABLE_MARGIN ps of setup slack after the tree is moved
+# behind the first buffer of its subtree and becomes CLOCK_GATE_DRIVER
+# (cts_repair.tcl).
+export CLOCK_GATE_FLAVOUR    = L
+export CLOCK_GATE_CLOCK      = CLK
+export CLOCK_GATE_ENABLE     = ENA
+export CLOCK_GATE_ENABLE_MARGIN = 20
+export CLOCK_GATE_DRIVER     = ICGx5_ASAP7_75t_L
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
@@ -126,6 +136,23 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # wires. The make file passes this list on the command line, because the
 # platform appends decap cells of every flavour to FILL_CELLS.
 FILL_LIST                    = $(foreach vt,L R SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+
+# ------------------------------------------------------------------------------
+# Fix after routing
+# ------------------------------------------------------------------------------
+# RVT cells on paths to the slot data registers and slot clock gate enables
+# with less than FIX_READ_PATH_SLACK ps at SS, and on any path with less than
+# FIX_SETUP_SLACK, take their FIX_FLAVOUR twin, which has the same footprint.
+# The read path target is the specification's headroom of 90 ps and 10 ps
+# of margin against sign-off's own extraction. Repair and a detailed route
+# of the touched nets follow only where setup or hold still lacks its
+# margin (route_fix.tcl).
+export FIX_FLAVOUR           = L
+export FIX_READ_PATH_SLACK   = 100
+export FIX_SETUP_SLACK       = 6
+export FIX_HOLD_SLACK        = 3
+export FIX_SWAP_ROUNDS       = 4
+export FIX_SWAP_PATHS        = 5000
 
 # ------------------------------------------------------------------------------
 # Final report and GDS

@@ -97,3 +97,28 @@ foreach inst [$block getInsts] {
 global_connect
 detailed_placement
 puts "cts: $copies clock gate copies added"
+
+# ------------------------------------------------------------------------------
+# Clock gate flavour
+# ------------------------------------------------------------------------------
+# Every clock gate and copy takes the CLOCK_GATE_FLAVOUR twin of its cell
+# before the tree is built. An LVT gate needs about 15 ps less enable setup
+# than an RVT one at SS, which port enables such as sfd_ready lack, and the
+# tree is balanced on the faster gate.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { ![string match $::env(CLOCK_GATE_CELLS) $master_name] } {
+    continue
+  }
+  regsub {_[A-Z]+$} $master_name "_$::env(CLOCK_GATE_FLAVOUR)" twin_name
+  set twin [[ord::get_db] findMaster $twin_name]
+  if { $twin == "NULL" } {
+    utl::error FLW 952 "no cell $twin_name for [$inst getName]"
+  }
+  if { $twin_name ne $master_name } {
+    $inst swapMaster $twin
+    incr swapped
+  }
+}
+puts "cts: $swapped clock gates set to $::env(CLOCK_GATE_FLAVOUR)"

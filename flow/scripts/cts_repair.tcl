@@ -270,6 +270,65 @@ foreach entry $macro_buffers {
 }
 
 # ------------------------------------------------------------------------------
+# Clock gates with short enables
+# ------------------------------------------------------------------------------
+# The tree builder clocks a gate early by the depth of the subtree below
+# it, so an enable from a port (sfd_ready) misses the gate's setup. A gate
+# whose enable has less than CLOCK_GATE_ENABLE_MARGIN ps of setup slack at
+# SS, and whose output drives one buffer, trades places with that buffer:
+# the buffer's delay then comes before the gate, which is clocked that much
+# later, and the registers keep about their arrival. The gate becomes
+# CLOCK_GATE_DRIVER to drive the buffer's load.
+set gate_driver [[ord::get_db] findMaster $::env(CLOCK_GATE_DRIVER)]
+set reordered 0
+foreach inst [$block getInsts] {
+  if { ![string match $::env(CLOCK_GATE_CELLS) [[$inst getMaster] getName]] } {
+    continue
+  }
+  set name [$inst getName]
+  set slack [get_property [get_pins $name/$::env(CLOCK_GATE_ENABLE)] slack_max]
+  if { $slack >= $::env(CLOCK_GATE_ENABLE_MARGIN) } {
+    continue
+  }
+  set clock_input [$inst findITerm $::env(CLOCK_GATE_CLOCK)]
+  set output [$inst findITerm $::env(CLOCK_GATE_OUTPUT)]
+  set gated [$output getNet]
+  set loads {}
+  foreach iterm [$gated getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 } {
+    continue
+  }
+  set buffer [[lindex $loads 0] getInst]
+  if { ![string match BUF* [[$buffer getMaster] getName]] } {
+    continue
+  }
+  set feed [$clock_input getNet]
+  set leaf [cell_net $buffer 1]
+  set buffer_input [$buffer findITerm A]
+  set buffer_output [$buffer findITerm Y]
+  $buffer_input disconnect
+  $buffer_output disconnect
+  $clock_input disconnect
+  $output disconnect
+  $buffer_input connect $feed
+  $buffer_output connect $gated
+  $clock_input connect $gated
+  $output connect $leaf
+  $inst swapMaster $gate_driver
+  incr reordered
+  puts [format "cts: %s behind %s, enable slack %.1f ps" $name [$buffer getName] $slack]
+}
+if { $reordered > 0 } {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts "cts: $reordered clock gates placed behind their buffer"
+
+# ------------------------------------------------------------------------------
 # Scan enable tree
 # ------------------------------------------------------------------------------
 # The functional constraints hold the scan enable at 0, and the timer then
