@@ -143,3 +143,44 @@ equiv-routed-bad:
 	$(call equiv_run,routed_bad)
 	@test "$$(cat $(EQUIV_DIR)/routed_bad/exit_code)" = 1 || { echo "equiv-routed-bad: not rejected"; exit 1; }
 	@echo "equiv-routed-bad: rejected as expected"
+
+# ------------------------------------------------------------------------------
+# ECO netlist against the patched RTL
+# ------------------------------------------------------------------------------
+# The ECO build's synthesized netlist is proved against its patched copy of
+# the RTL, and its routed netlist against that synthesized netlist, with
+# registers paired by name and each clock gate with its copies standing for
+# the enable of its flip-flops. The synthesized netlist has no scan, so
+# scan_en is held at 0 and scan_out is left out of both. The checks work
+# below the ECO build folder.
+.PHONY: equiv-eco equiv-eco-layout
+
+EQUIV_ECO_JOB = \
+  'input_paths: ["in/synth.v", "in/final.v"]' \
+  'verilog_design1_top: "$(DESIGN_NAME)"' \
+  'verilog_design2_top: "$(DESIGN_NAME)"' \
+  'liberty_files: [$(subst " ","$(EQUIV_COMMA) ",$(patsubst %,"%",$(EQUIV_LIB_FILES)))]' \
+  'registers: paired' \
+  'clock_gates: as_enables' \
+  'cloned_gates: allow' \
+  'clock: ["clk", "ring_clk"]' \
+  'control_rule: off' \
+  'constants: {scan_en: 0}' \
+  'threads: $(CHECK_THREADS)' \
+  'budget_wall_s: $(EQUIV_ROUTED_WALL_S)' \
+  'report_json: "report.json"' \
+  'log_file: "eqcheck.log"'
+
+equiv-eco:
+	@test -f $(ECO_BUILD)/final/6_final.odb || { echo "equiv-eco: no ECO database in $(ECO_BUILD)/final"; exit 1; }
+	$(ECO_MAKE) equiv-synth equiv-eco-layout CHECK_DIR=$(ECO_BUILD)/checks
+
+equiv-eco-layout:
+	$(MAKE) --no-print-directory layout-netlist CHECK_STAGE=final
+	rm -rf $(EQUIV_DIR)/eco && mkdir -p $(EQUIV_DIR)/eco/in
+	python3 scripts/drop_port.py $(NETLIST) $(EQUIV_DIR)/eco/in/synth.v --top $(DESIGN_NAME) --port scan_out
+	python3 scripts/drop_port.py $(CHECK_ROOT)/netlists/final.v $(EQUIV_DIR)/eco/in/final.v \
+	  --top $(DESIGN_NAME) --port scan_out
+	printf '%s\n' $(EQUIV_ECO_JOB) > $(EQUIV_DIR)/eco/job.yaml
+	$(call equiv_run,eco)
+	@test "$$(cat $(EQUIV_DIR)/eco/exit_code)" = 0
