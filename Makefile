@@ -14,6 +14,7 @@ include tools/tools.mk
 include tools/sim.mk
 include tools/check.mk
 include tools/equiv.mk
+include tools/eco.mk
 
 FLOW_HOME   ?= /opt/orfs/flow
 PLATFORM    := asap7
@@ -497,6 +498,153 @@ handoff-check-bad: handoff-pins
 	  grep -qF -- "$$fault" $(HANDOFF_BAD)/check.txt \
 	    || { echo "handoff-check-bad: missing fault '$$fault'"; exit 1; }; done
 	@echo "handoff-check-bad: rejected as expected"
+
+# ------------------------------------------------------------------------------
+# ECO: a late change on the closed database
+# ------------------------------------------------------------------------------
+# The frozen RTL and scripts stay as they are. The change stands as patches
+# in eco/, applied to a copy of rtl/ in the ECO build folder, and the copy is
+# synthesized with the block's own script and settings. The ECO stage copies
+# the fan-in cones of the changed and new registers and clock gates
+# (ECO_REGISTERS) from that netlist into the routed database of the base
+# build's final stage, and routes them. Outline, pins, macros and grid stay.
+ECO_BUILD_DIR  ?= build/$(DESIGN_NAME)-eco
+ECO_BASE_DIR   ?= $(BUILD_DIR)
+ECO_SOURCE     ?= .
+ECO_PATCHES    ?= $(sort $(wildcard eco/*.patch))
+ECO_REGISTERS  ?= eco/changed_registers.txt
+
+ECO_BUILD      := $(abspath $(ECO_BUILD_DIR))
+ECO_BASE       := $(abspath $(ECO_BASE_DIR))
+ECO_DIR         = $(BUILD)/eco
+ECO_LIB_FILES   = $(strip $(SLOW_CELLS)) $(LIB_DIR)/$(MACRO_NAME).lib
+ECO_SOLVER     ?= z3 -in
+
+# The ECO build's own stages run in a make of their own on that folder. Its
+# scan chains stand in final/scan_chains.txt (SCAN_CHAIN_FILE for scan-shift).
+ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) FILE_LIST=$(ECO_BUILD)/rtl/files.f \
+  ECO_BUILD_DIR=$(ECO_BUILD) ECO_BASE_DIR=$(ECO_BASE)
+
+.PHONY: eco eco-rtl eco-synth eco-layout eco-final check-eco-def check-eco-def-bad
+
+eco: eco-synth
+	@$(ECO_MAKE) eco-final
+	@cat $(ECO_BUILD)/final/eco.txt
+
+# Patched copies of rtl/, design.json and every other folder or file that a
+# patch touches, with the RTL file list and the design description pointing
+# into the copy. Sign-off reads the patched design from there.
+ECO_FOLDERS = $(sort rtl design.json $(foreach patch,$(ECO_PATCHES), \
+  $(shell sed -n 's,^+++ b/\([^/]*\)\(/.*\)\?$$,\1,p' $(patch))))
+
+eco-rtl:
+	@test -n "$(ECO_PATCHES)" || { echo "eco-rtl: no patch in eco/"; exit 1; }
+	mkdir -p $(ECO_BUILD)
+	for folder in $(ECO_FOLDERS); do \
+	  rm -rf $(ECO_BUILD)/$$folder && cp -r $(ECO_SOURCE)/$$folder $(ECO_BUILD)/$$folder || exit 1; done
+	for patch in $(abspath $(ECO_PATCHES)); do \
+	  patch -d $(ECO_BUILD) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch -r - < $$patch \
+	    || { echo "eco-rtl: $$patch does not apply"; exit 1; }; done
+	sed -i 's,^\(+incdir+\)\?rtl/,\1$(ECO_BUILD)/rtl/,' $(ECO_BUILD)/rtl/files.f
+	sed -i 's,"\(rtl\|tb\)/,"$(ECO_BUILD_DIR)/\1/,' $(ECO_BUILD)/design.json
+
+eco-synth: eco-rtl
+	@$(ECO_MAKE) synth
+
+# Edits, placement, scan, clock, repair and routing of the change
+ECO_LAYOUT_INPUTS   = $(STAMPS)/synth $(NETLIST) $(ECO_BASE)/stamps/final \
+  $(abspath $(ECO_REGISTERS)) scripts/eco_patch.py scripts/write_netlist.tcl \
+  $(addprefix flow/scripts/,eco.tcl eco_procs.tcl grt_setup.tcl)
+ECO_LAYOUT_SETTINGS = ORFS ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS \
+  ECO_CELL_PREFIX ECO_TAP_CELL ECO_REPAIR_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_ROUNDS \
+  ECO_ROUTE_ROUNDS SETUP_SLACK_MARGIN SCAN_ENABLE_PORT CLOCK_GATE_CELLS CLOCK_GATE_OUTPUT OR_SEED
+
+eco-layout: synth
+	@test "$(BUILD)" = "$(ECO_BUILD)" || { echo "eco-layout: runs in the ECO build only (make eco)"; exit 1; }
+	@for file in $(ECO_BASE)/final/6_final.odb $(ECO_BASE)/final/$(DESIGN_NAME).spef \
+	    $(ECO_BASE)/place/scan_chains.txt $(ECO_BASE)/stamps/final $(abspath $(ECO_REGISTERS)); do \
+	  test -f $$file || { echo "eco: no $$file"; exit 1; }; done
+	@$(call run_stage,$(ECO_LAYOUT_INPUTS),$(sort $(ECO_LAYOUT_SETTINGS)),$(ECO_DIR))
+
+run-eco-layout:
+	rm -rf $(ECO_DIR) && mkdir -p $(ECO_DIR)
+	NETLIST_DB=$(ECO_BASE)/final/6_final.odb NETLIST_FILE=$(ECO_DIR)/routed.v \
+	  $(PNR_CMD) scripts/write_netlist.tcl > $(ECO_DIR)/routed_netlist.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/routed_netlist.log; exit 1; }
+	python3 scripts/eco_patch.py --patched $(NETLIST) --routed $(ECO_DIR)/routed.v \
+	  --registers $(abspath $(ECO_REGISTERS)) --liberty $(ECO_LIB_FILES) --prefix $(ECO_CELL_PREFIX) \
+	  --solver '$(ECO_SOLVER)' --edits $(ECO_DIR)/edits.tcl > $(ECO_DIR)/patch.txt \
+	  || { cat $(ECO_DIR)/patch.txt; exit 1; }
+	cat $(ECO_DIR)/patch.txt
+	ECO_DB=$(ECO_BASE)/final/6_final.odb ECO_SPEF=$(ECO_BASE)/final/$(DESIGN_NAME).spef \
+	  ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_CHAINS=$(ECO_BASE)/place/scan_chains.txt ECO_DIR=$(ECO_DIR) \
+	  ECO_FILL_CELLS='$(FILL_LIST)' ECO_DONT_USE='$(DONT_USE_LIST)' \
+	  ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' \
+	  $(ORFS) LOG_DIR=$(ECO_DIR) RUN_LOG_NAME_STEM=eco_run \
+	  run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 \
+	  || { tail -40 $(ECO_DIR)/eco.log; exit 1; }
+	cat $(ECO_DIR)/eco.txt
+
+# Final views of the changed database, as the base's final stage writes them
+ECO_FINAL_INPUTS   = $(STAMPS)/eco-layout \
+  $(addprefix flow/scripts/,final_prepare.tcl report_stage.tcl report_read_path.tcl) \
+  scripts/check_floorplan.py scripts/power_sources.py
+ECO_FINAL_SETTINGS = ORFS PRE_FINAL_REPORT_TCL GRID_LAYER_RESISTANCE USE_FILL GDS_ALLOW_EMPTY \
+  PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
+
+eco-final: eco-layout
+	@test "$(BUILD)" = "$(ECO_BUILD)" || { echo "eco-final: runs in the ECO build only (make eco)"; exit 1; }
+	@$(call run_stage,$(ECO_FINAL_INPUTS),$(sort $(ECO_FINAL_SETTINGS)),$(FINAL_DIR))
+
+run-eco-final:
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR) $(RESULTS)
+	rm -f $(RESULTS)/6_*
+	cp $(ECO_DIR)/6_1_fill.odb $(ECO_DIR)/6_1_fill.sdc $(RESULTS)/
+	cp $(ECO_DIR)/6_1_fill.sdc $(RESULTS)/6_final.sdc
+	$(ORFS) do-6_report do-gds
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
+	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/$(DESIGN_NAME).v
+	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/$(DESIGN_NAME).sdc
+	cp $(RESULTS)/6_final.odb $(ORFS_DIR)/logs/6_report.log $(FINAL_DIR)/
+	cp $(ECO_DIR)/eco.txt $(ECO_DIR)/scan_chains.txt $(FINAL_DIR)/
+	$(call stage_report,6_final.odb,$(FINAL_DIR),extraction)
+	$(call read_path_report,$(FINAL_DIR),$(FINAL_DIR))
+	python3 scripts/check_floorplan.py --config flow/config.mk $(FINAL_DIR)/$(DESIGN_NAME).def \
+	  | tee $(FINAL_DIR)/check_floorplan.txt
+	python3 scripts/power_sources.py $(FINAL_DIR)/$(DESIGN_NAME).def --layer M9 --pitch 50 \
+	  -o $(FINAL_DIR)/power_sources.toml
+	cat $(FINAL_DIR)/timing.txt $(FINAL_DIR)/read_path.txt
+
+# Pins, macros and grid of the ECO's DEF against the base's. check-eco-def-bad
+# passes only if the comparison rejects a copy of the base DEF altered by
+# the case, and names every fault that the case expects.
+ECO_BASE_DEF  = $(ECO_BASE)/final/$(DESIGN_NAME).def
+ECO_DEF       = $(ECO_BUILD)/final/$(DESIGN_NAME).def
+ECO_DEF_CASE  = tests/cases/def_bad.sed
+ECO_CHECK_DIR = $(ECO_BUILD)/check
+
+check-eco-def:
+	@test -f $(ECO_BASE_DEF) -a -f $(ECO_DEF) \
+	  || { echo "check-eco-def: no $(ECO_BASE_DEF) or $(ECO_DEF)"; exit 1; }
+	mkdir -p $(ECO_CHECK_DIR)
+	python3 scripts/compare_def.py $(ECO_BASE_DEF) $(ECO_DEF) --macro $(MACRO_NAME) \
+	  > $(ECO_CHECK_DIR)/compare_def.txt; status=$$?; cat $(ECO_CHECK_DIR)/compare_def.txt; exit $$status
+
+check-eco-def-bad:
+	@test -f $(ECO_BASE_DEF) || { echo "check-eco-def-bad: no $(ECO_BASE_DEF)"; exit 1; }
+	mkdir -p $(ECO_CHECK_DIR)
+	sed -f $(ECO_DEF_CASE) $(ECO_BASE_DEF) > $(ECO_CHECK_DIR)/def_bad.def
+	@! cmp -s $(ECO_BASE_DEF) $(ECO_CHECK_DIR)/def_bad.def \
+	  || { echo "check-eco-def-bad: $(ECO_DEF_CASE) changed nothing"; exit 1; }
+	if python3 scripts/compare_def.py $(ECO_BASE_DEF) $(ECO_CHECK_DIR)/def_bad.def \
+	    --macro $(MACRO_NAME) > $(ECO_CHECK_DIR)/compare_def_bad.txt; then \
+	  cat $(ECO_CHECK_DIR)/compare_def_bad.txt; echo "check-eco-def-bad: the altered DEF passed"; exit 1; fi
+	cat $(ECO_CHECK_DIR)/compare_def_bad.txt
+	grep -o 'expect: .*' $(ECO_DEF_CASE) | cut -d' ' -f2- | while read -r fault; do \
+	  grep -qF -- "$$fault" $(ECO_CHECK_DIR)/compare_def_bad.txt \
+	    || { echo "check-eco-def-bad: missing fault '$$fault'"; exit 1; }; done
+	@echo "check-eco-def-bad: rejected as expected"
 
 # ------------------------------------------------------------------------------
 # Checks and pictures

@@ -441,3 +441,80 @@ route        14
 final        48
 total        191
 ===========  ==========
+
+13. ECO
+=======
+
+A late change is taken on the routed database of the frozen design, so that
+outline, pins, macro placement and grid stay as they are. The frozen RTL and
+scripts are left unchanged and still rebuild that database. The change
+stands as patches in ``eco/``, and the registers and clock gates whose input
+logic it changes are listed by name pattern in
+``eco/changed_registers.txt`` (``*`` and ``?`` are wildcards, brackets are
+literal). The targets below run in the ECO build folder
+(``build/malmesbury_oc-eco`` unless ``ECO_BUILD_DIR`` is given), on the
+final stage of the base build (``ECO_BASE_DIR``).
+
+==================  ================================================================
+Target              Work
+==================  ================================================================
+eco-rtl             copies of ``rtl/`` and of each folder that a patch touches, with
+                    every patch of ``eco/`` applied (no fuzz)
+eco-synth           synthesis of the copy, with the block's own script and settings
+eco                 edits, placement, scan, clock, repair and routing (stage
+                    ``eco-layout``, folder ``eco/``), then the final views (stage
+                    ``eco-final``, folder ``final/``)
+check-eco-def       pins, macros and supply shapes of the ECO's DEF against the base's
+check-eco-def-bad   the comparison rejecting the faults of ``tests/cases/def_bad.sed``
+equiv-eco           the ECO's routed netlist against the patched RTL
+==================  ================================================================
+
+No tool computes a functional patch, so ``scripts/eco_patch.py`` takes the
+fan-in cones of the listed registers and clock gates, and of every register
+that the patched netlist adds, from the synthesized netlist of the patched
+RTL. A cone ends at registers, macros and ports, which are found in the
+routed design by name. Gate and net names of two syntheses do not match, and
+a small change of the RTL can map much of the unchanged logic to other
+gates. A cone therefore also ends at a net that computes the same function
+as an output of a routed gate, or its complement (an inverter is added).
+Nets of up to 22 leaves are compared over every value of their leaves, and
+larger ones, paired by simulation, are proved by an SMT solver
+(``ECO_SOLVER``, ``z3 -in``). The script fails on any leaf, pin, port or
+register that it cannot find in the routed design, on a pattern that
+matches nothing, on a removed register, on a new clock gate, and on a new
+register that feeds logic outside the cones. It writes the edits as a Tcl
+script of database commands.
+
+``flow/scripts/eco.tcl`` runs on a copy of the final database, with the
+final stage's extraction for the nets that the edits leave alone, and
+proceeds as listed below.
+
+1. Fillers are removed and an incremental global route is opened.
+2. The cone cells are created under the prefix ``eco_``, and a changed
+   clock gate's enable is reconnected on the gate and on every copy that the
+   tree step made of it. Each net of the closed design that gains loads
+   feeds them through a tap buffer of its own, placed at the driver, so
+   that its old paths keep their load. The gates that the change leaves without loads are swept.
+3. New cells are placed at the mean of their anchors (the loads of a net
+   that they drive and the driver of a net that they read), and legalized
+   with every other cell locked.
+4. A new register is a scan flop (``DFFHQNx<n>`` becomes ``SDFHx<n>``). It
+   joins the leaf net of its clock, or of its clock gate or a copy of it,
+   whose driver stands nearest, and enters a chain of its clock after the
+   nearest flop that is neither a synchronizer stage nor followed by one.
+   No chain grows beyond the longest chain of its clock plus its share of
+   the new flops. The new chain list is written to ``final/scan_chains.txt``.
+5. Repair fixes slew, setup and hold with no cell of the closed layout
+   moved and no margin kept at ends that meet hold, and a hold end that it
+   leaves gets a delay cell at its pin. Cells that repair made or resized
+   are legalized, each net whose pins changed or moved loses its wires, and
+   the incremental global route and the detailed route follow. Up to
+   ``ECO_REPAIR_ROUNDS`` rounds run, each on the extraction of the last.
+6. Fillers are placed again, and the database and constraints are written
+   as ``6_1_fill.odb`` and ``6_1_fill.sdc``, from which the ECO's final
+   stage writes the views of section 10 and the reports of section 11.
+
+The ECO stage fails on any router violation. It writes its own figures to
+``final/eco.txt``: cells added (registers, taps and hold cells among them),
+removed, moved and resized, nets rerouted, router violations, and the worst
+setup slack at SS and hold slack at FF before and after.

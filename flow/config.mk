@@ -160,3 +160,24 @@ export FIX_SWAP_PATHS        = 5000
 # Resistance per um of the grid's top layers, in kohm.
 export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_prepare.tcl
 export GRID_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+# Cells copied from the patched netlist take the prefix, since gate names of
+# two syntheses clash. New loads of a net of the closed design hang on a tap
+# buffer (ECO_TAP_CELL) at its driver. Repair runs up to ECO_REPAIR_ROUNDS
+# rounds, each on the extracted route of the round before. Hold repair
+# keeps no margin, because a margin would
+# pad every end of the closed design that has less in hand. Hold ends that
+# repair leaves (RSZ-0064) get a cell of ECO_HOLD_CELL at their pins, for up
+# to ECO_HOLD_ROUNDS rounds. A detailed route that stops on pins without
+# access (DRT-1231) is run again with those nets' wires destroyed, up to
+# ECO_ROUTE_ROUNDS times.
+export ECO_CELL_PREFIX       = eco_
+export ECO_HOLD_MARGIN       = 0
+export ECO_TAP_CELL          = BUFx2_ASAP7_75t_L
+export ECO_REPAIR_ROUNDS     = 4
+export ECO_HOLD_CELL         = BUFx2_ASAP7_75t_L
+export ECO_HOLD_ROUNDS       = 3
+export ECO_ROUTE_ROUNDS      = 3

@@ -1,0 +1,197 @@
+# ==============================================================================
+# eco.tcl : functional change on the closed routed database
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(PLATFORM_TCL)
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(FLOW_SCRIPTS)/eco_procs.tcl
+
+set eco_dir $::env(ECO_DIR)
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------------------------
+# Constraints and parasitics of the closed design
+# ------------------------------------------------------------------------------
+# Nets that the edits make get placement estimates. The others keep the
+# extracted values of the closed design, so that repair sees the paths
+# that the change touched and leaves the rest as signed off.
+set_dont_use $::env(ECO_DONT_USE)
+set ::clock_tree_built 1
+source $::env(FLOW_SDC_FILE)
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+
+set ::env(ECO_PARASITICS) $::env(ECO_SPEF)
+proc eco_parasitics { } {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_PARASITICS)
+  }
+}
+
+proc eco_slack { label } {
+  set text [format "%-16s setup slow %8.1f ps   hold fast %8.1f ps" $label \
+    [worst_slack -max -corner slow] [worst_slack -min -corner fast]]
+  puts "eco: $text"
+  return $text
+}
+
+eco_parasitics
+set slack_before [eco_slack "closed design"]
+set before [eco_snapshot]
+set filler_count 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isFiller] } {
+    incr filler_count
+  }
+}
+
+# ------------------------------------------------------------------------------
+# Edits
+# ------------------------------------------------------------------------------
+remove_fillers
+source $::env(FLOW_SCRIPTS)/grt_setup.tcl
+global_route -start_incremental
+
+source $::env(ECO_EDITS)
+set swept [eco_sweep]
+puts "eco: [llength $::eco_cells] cells added, [llength $::eco_registers] of them registers, $swept swept"
+
+# ------------------------------------------------------------------------------
+# Placement, clock and scan
+# ------------------------------------------------------------------------------
+eco_place_cells $::eco_cells 6
+eco_clock_registers
+set chains [eco_stitch [eco_read_chains $::env(ECO_CHAINS)]]
+eco_write_chains $eco_dir/scan_chains.txt $chains
+global_connect
+eco_legalize $::eco_cells
+
+# ------------------------------------------------------------------------------
+# Repair and route
+# ------------------------------------------------------------------------------
+# The closed design has no violation, so repair works on the paths that the
+# change made. Hold ends that it leaves (RSZ-0064) get a delay cell at the
+# pin. The first round repairs on estimates of the new wires, and each
+# further round, up to ECO_REPAIR_ROUNDS, on the extracted route of the one
+# before, while setup or hold still fails.
+proc eco_repair { } {
+  repair_design
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
+
+  set inserted 0
+  for { set round 0 } { $round < $::env(ECO_HOLD_ROUNDS) } { incr round } {
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -corner fast -group_path_count 200 \
+        -slack_max 0.0] {
+      set pin [get_full_name [get_property $path endpoint]]
+      if { [llength [get_pins -quiet $pin]] > 0 } {
+        lappend pins $pin
+      }
+    }
+    if { [llength $pins] == 0 } {
+      break
+    }
+    foreach pin [lsort -unique $pins] {
+      set name "${::env(ECO_CELL_PREFIX)}hold_[incr ::eco_hold_cells]"
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $pin] \
+        -buffer_name $name -net_name "${name}_net"
+      incr inserted
+    }
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(ECO_PARASITICS)
+    }
+  }
+  return $inserted
+}
+
+proc eco_extract { eco_dir } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_dir/eco.spef
+  set ::env(ECO_PARASITICS) $eco_dir/eco.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $eco_dir/eco.spef
+  }
+}
+
+set ::eco_hold_cells 0
+set rerouted 0
+set violations 0
+define_process_corner -ext_model_index 0 X
+for { set round 1 } { $round <= $::env(ECO_REPAIR_ROUNDS) } { incr round } {
+  if { $round > 1 } {
+    if { [worst_slack -max -corner slow] >= 0 && [worst_slack -min -corner fast] >= 0 } {
+      break
+    }
+    set round_start [eco_snapshot]
+    global_route -start_incremental
+  } else {
+    set round_start $before
+    eco_parasitics
+    eco_slack "after edits"
+  }
+  eco_repair
+  eco_slack "round $round repair"
+
+  # Cells that repair made or resized move; the rest stay locked.
+  set movable {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [[$inst getMaster] isFiller] } {
+      continue
+    }
+    if { ![dict exists [lindex $round_start 0] $name] } {
+      lappend movable $inst
+    } elseif { [lindex [dict get [lindex $round_start 0] $name] 0] ne [[$inst getMaster] getName] } {
+      lappend movable $inst
+    }
+  }
+  eco_legalize $movable
+
+  # Each net whose pins changed or moved loses its wires and is routed again.
+  set changes [eco_changes $round_start]
+  foreach name [dict get $changes nets] {
+    set net [$block findNet $name]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  incr rerouted [llength [dict get $changes nets]]
+  global_route -end_incremental
+  puts "eco: round $round routes [llength [dict get $changes nets]] nets"
+
+  set violations [eco_route $eco_dir/eco_drc_$round.rpt]
+  if { $violations > 0 } {
+    write_db $eco_dir/eco_failed.odb
+    utl::error FLW 976 "ECO: detailed route left $violations violations ($eco_dir/eco_drc_$round.rpt)"
+  }
+  eco_extract $eco_dir
+  set slack_after [eco_slack "round $round route"]
+}
+
+# ------------------------------------------------------------------------------
+# Fill and results
+# ------------------------------------------------------------------------------
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+write_db $eco_dir/6_1_fill.odb
+write_sdc $eco_dir/6_1_fill.sdc
+
+set changes [eco_changes $before]
+set report [open $eco_dir/eco.txt w]
+puts $report "cells added        [dict get $changes added] ([llength $::eco_registers] registers, [dict size $::eco_taps] taps, $::eco_hold_cells hold cells)"
+puts $report "cells removed      [dict get $changes removed] ($swept swept after the edits)"
+puts $report "cells moved        [dict get $changes moved]"
+puts $report "cells resized      [dict get $changes resized]"
+puts $report "nets rerouted      $rerouted over all rounds ([dict get $changes new_nets] new)"
+puts $report "router violations  $violations"
+puts $report "fillers            $filler_count before"
+puts $report "slack $slack_before"
+puts $report "slack $slack_after"
+close $report

@@ -1,0 +1,1119 @@
+#!/usr/bin/env python3
+# ==============================================================================
+# eco_patch.py : edit script that copies changed cones into a layout
+# ==============================================================================
+"""Compare the synthesized netlist of the patched RTL with the netlist of
+the routed database, collect the fan-in cones of the changed and new
+registers and clock gates, and write the layout edits that copy them in.
+
+The cones end at registers, macros and ports, which are found in the routed
+design by instance or port name. Gate and net names of two syntheses do not
+match, so every gate of a cone is copied under a new name, and the gates
+that the copies leave without loads are swept in the layout session."""
+
+import argparse
+import gzip
+import random
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+
+class PatchError(Exception):
+    pass
+
+
+# ------------------------------------------------------------------------------
+# Liberty: pin directions, registers and clock gates
+# ------------------------------------------------------------------------------
+LIBERTY_TOKEN = re.compile(
+    r'(?P<group>\b(?:cell|pin|bus)\s*\(\s*"?(?P<name>[^")\s]+)"?\s*\)\s*\{)'
+    r'|(?P<open>\{)|(?P<close>\})'
+    r'|(?P<direction>\bdirection\s*:\s*"?(?P<dir>\w+))'
+    r'|(?P<function>\bfunction\s*:\s*"(?P<expression>[^"]*)")'
+    r'|(?P<clock>\bclock\s*:\s*"?true)'
+    r'|(?P<icg>\bclock_gating_integrated_cell\s*:)'
+    r'|(?P<seq>\b(?:ff|latch|ff_bank|latch_bank)\s*\()'
+    r'|(?P<comment>/\*.*?\*/)', re.S)
+
+
+class Cell:
+    def __init__(self, name):
+        self.name = name
+        self.pins = {}
+        self.functions = {}
+        self.clock_pins = set()
+        self.sequential = False
+        self.clock_gate = False
+
+
+def read_liberty(paths):
+    cells = {}
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            text = handle.read()
+        stack = []
+        for match in LIBERTY_TOKEN.finditer(text):
+            if match.group("group"):
+                kind = match.group("group").split("(")[0].strip()
+                name = match.group("name")
+                if kind == "cell":
+                    cells[name] = Cell(name)
+                stack.append((kind, name))
+            elif match.group("open"):
+                stack.append(("", ""))
+            elif match.group("close"):
+                if stack:
+                    stack.pop()
+            else:
+                cell_name = next((name for kind, name in stack if kind == "cell"), None)
+                if cell_name is None:
+                    continue
+                cell = cells[cell_name]
+                pin_name = next((name for kind, name in reversed(stack) if kind in ("pin", "bus")), None)
+                if match.group("direction") and pin_name:
+                    base = pin_name.split("[")[0]
+                    cell.pins.setdefault(base, match.group("dir"))
+                elif match.group("function") and pin_name:
+                    cell.functions[pin_name] = match.group("expression")
+                elif match.group("clock") and pin_name:
+                    cell.clock_pins.add(pin_name.split("[")[0])
+                elif match.group("icg"):
+                    cell.clock_gate = True
+                elif match.group("seq"):
+                    cell.sequential = True
+    return cells
+
+
+# ------------------------------------------------------------------------------
+# Structural Verilog
+# ------------------------------------------------------------------------------
+VERILOG_TOKEN = re.compile(
+    r"\s+|//[^\n]*|/\*.*?\*/"
+    r"|(?P<escaped>\\\S+)"
+    r"|(?P<constant>\d*'[bBhHdD][0-9a-fA-FxXzZ_]+)"
+    r"|(?P<number>\d+)"
+    r"|(?P<word>[A-Za-z_][A-Za-z0-9_$]*)"
+    r"|(?P<punct>[()\[\]{},;.:=#])", re.S)
+
+
+def tokens(text):
+    for match in VERILOG_TOKEN.finditer(text):
+        kind = match.lastgroup
+        if kind is None:
+            continue
+        value = match.group(kind)
+        if kind == "escaped":
+            value = value[1:]
+            kind = "word"
+        yield kind, value
+
+
+class Netlist:
+    """One flat module: instances with their pin nets, ports and drivers."""
+
+    def __init__(self, path, cells):
+        self.path = path
+        self.cells = cells
+        self.instances = {}
+        self.ports = {}
+        self.widths = {}
+        self.alias = {}
+        self.parse(path)
+        self.index()
+
+    def canonical(self, net):
+        while net in self.alias:
+            net = self.alias[net]
+        return net
+
+    def parse(self, path):
+        with open(path) as handle:
+            stream = list(tokens(handle.read()))
+        position = 0
+
+        def peek(offset=0):
+            index = position + offset
+            return stream[index] if index < len(stream) else (None, None)
+
+        def take(expected=None):
+            nonlocal position
+            kind, value = stream[position]
+            if expected is not None and value != expected:
+                raise PatchError(f"{path}: expected '{expected}', found '{value}'")
+            position += 1
+            return value
+
+        def net_expression():
+            """One net, a bit of a bus, a whole bus or a concatenation, as bits MSB first."""
+            kind, value = peek()
+            if value == "{":
+                take("{")
+                bits = []
+                while True:
+                    bits.extend(net_expression())
+                    if peek()[1] == ",":
+                        take(",")
+                        continue
+                    take("}")
+                    return bits
+            if kind == "constant":
+                take()
+                return [value]
+            name = take()
+            if peek()[1] == "[":
+                take("[")
+                high = int(take())
+                low = high
+                if peek()[1] == ":":
+                    take(":")
+                    low = int(take())
+                take("]")
+                step = -1 if high >= low else 1
+                return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+            if name in self.widths:
+                high, low = self.widths[name]
+                step = -1 if high >= low else 1
+                return [f"{name}[{bit}]" for bit in range(high, low + step, step)]
+            return [name]
+
+        while position < len(stream):
+            kind, value = peek()
+            if value in ("module", "endmodule"):
+                take()
+                if value == "module":
+                    take()
+                    while take() != ";":
+                        pass
+                continue
+            if value in ("input", "output", "inout", "wire"):
+                take()
+                width = None
+                if peek()[1] == "[":
+                    take("[")
+                    high = int(take())
+                    take(":")
+                    low = int(take())
+                    take("]")
+                    width = (high, low)
+                while True:
+                    name = take()
+                    if width:
+                        self.widths[name] = width
+                    if value != "wire":
+                        bits = ([f"{name}[{bit}]" for bit in range(min(width), max(width) + 1)]
+                                if width else [name])
+                        for bit in bits:
+                            self.ports[bit] = value
+                    if take() == ";":
+                        break
+                continue
+            if value == "assign":
+                take()
+                left = net_expression()
+                take("=")
+                right = net_expression()
+                take(";")
+                if len(left) != len(right):
+                    raise PatchError(f"{path}: assign of unequal widths")
+                for target, source in zip(left, right):
+                    if target != source:
+                        self.alias[target] = source
+                continue
+            master = take()
+            if peek()[1] == "#":
+                raise PatchError(f"{path}: parameterized instance of {master}")
+            name = take()
+            take("(")
+            pins = {}
+            while peek()[1] != ")":
+                take(".")
+                pin = take()
+                take("(")
+                bits = net_expression() if peek()[1] != ")" else []
+                take(")")
+                if len(bits) == 1:
+                    pins[pin] = bits[0]
+                else:
+                    for index, bit in enumerate(bits):
+                        pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+                if peek()[1] == ",":
+                    take(",")
+            take(")")
+            take(";")
+            self.instances[name] = (master, pins)
+
+    def direction(self, master, pin):
+        cell = self.cells.get(master)
+        if cell is None:
+            raise PatchError(f"{self.path}: no Liberty cell {master}")
+        base = pin.split("[")[0]
+        if base not in cell.pins:
+            raise PatchError(f"{self.path}: cell {master} has no pin {pin}")
+        return cell.pins[base]
+
+    def index(self):
+        self.driver = {}
+        self.loads = defaultdict(list)
+        for port, direction in self.ports.items():
+            if direction == "input":
+                self.driver[self.canonical(port)] = ("port", port)
+            else:
+                self.loads[self.canonical(port)].append(("port", port))
+        for name, (master, pins) in self.instances.items():
+            if master not in self.cells:
+                if pins:
+                    raise PatchError(f"{self.path}: no Liberty cell {master} for {name}")
+                continue
+            for pin, net in list(pins.items()):
+                net = self.canonical(net)
+                pins[pin] = net
+                if self.direction(master, pin) == "output":
+                    if net in self.driver:
+                        raise PatchError(f"{self.path}: net {net} has two drivers")
+                    self.driver[net] = (name, pin)
+                else:
+                    self.loads[net].append((name, pin))
+
+    def kind(self, name):
+        cell = self.cells.get(self.instances[name][0])
+        if cell is None:
+            return "physical"
+        if cell.clock_gate:
+            return "gate"
+        if cell.sequential:
+            return "register"
+        return "logic"
+
+    def named(self, kind):
+        return {name for name in self.instances if self.kind(name) == kind}
+
+
+# ------------------------------------------------------------------------------
+# Logic shared with the routed design
+# ------------------------------------------------------------------------------
+# A net of the patched netlist whose gate structure down to registers, macros
+# and ports equals that of a routed net computes the same function, so the
+# cone ends there. Buffers count as wire, since repair added them, and sizes
+# and thresholds of a function count as one, since repair changed them.
+BUFFER_FUNCTIONS = re.compile(r"(BUF|HB\d)\Z")
+SYMMETRIC_FUNCTIONS = re.compile(r"(AND|OR|NAND|NOR|XOR|XNOR|MAJ|MAJI|FA)\d*\Z")
+TWO_LEVEL_FUNCTIONS = re.compile(r"(AO|OA|AOI|OAI)\d+\Z")
+
+
+def function_of(master):
+    match = re.match(r"(.+?)x(?:p\d|\d)", master)
+    return match.group(1) if match else master
+
+
+class Signatures:
+    """Structural hash of every net, with buffers seen through."""
+
+    def __init__(self, netlist, macros, new_registers=()):
+        self.netlist = netlist
+        self.macros = macros
+        self.new_registers = set(new_registers)
+        self.keys = {}
+        self.memo = {}
+
+    def intern(self, key):
+        return self.keys.setdefault(key, len(self.keys))
+
+    def of(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        netlist = self.netlist
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            driver = netlist.driver.get(current)
+            if driver is None:
+                self.memo[current] = self.intern(("open", current))
+                stack.pop()
+                continue
+            name, pin = driver
+            if name == "port":
+                self.memo[current] = self.intern(("port", pin))
+                stack.pop()
+                continue
+            master, pins = netlist.instances[name]
+            kind = netlist.kind(name)
+            if kind != "logic" or master in self.macros:
+                tag = "new" if name in self.new_registers else "output"
+                self.memo[current] = self.intern((tag, name, pin))
+                stack.pop()
+                continue
+            inputs = [(input_pin, input_net) for input_pin, input_net in pins.items()
+                      if netlist.direction(master, input_pin) != "output"]
+            missing = [input_net for _, input_net in inputs if input_net not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            function = function_of(master)
+            if BUFFER_FUNCTIONS.match(function) and len(inputs) == 1:
+                self.memo[current] = self.memo[inputs[0][1]]
+            else:
+                signature = [(input_pin, self.memo[input_net]) for input_pin, input_net in inputs]
+                if SYMMETRIC_FUNCTIONS.match(function):
+                    signature = sorted(value for _, value in signature)
+                elif TWO_LEVEL_FUNCTIONS.match(function):
+                    # Pins A1, A2 form one term, B1, B2 the next, and terms of
+                    # a two-level gate are interchangeable.
+                    terms = defaultdict(list)
+                    for input_pin, value in signature:
+                        terms[input_pin.rstrip("0123456789")].append(value)
+                    signature = sorted((len(values), tuple(sorted(values))) for values in terms.values())
+                else:
+                    signature = sorted(signature)
+                self.memo[current] = self.intern(("gate", function, pin, tuple(signature)))
+            stack.pop()
+        return self.memo[net]
+
+
+# ------------------------------------------------------------------------------
+# Logic of equal function
+# ------------------------------------------------------------------------------
+# Two syntheses of nearly the same RTL can map one function to other gates.
+# Nets are first paired by simulation over random leaf values and by their
+# leaves, and a pair is taken only when both functions agree on every value
+# of their leaves, which is tried for up to EXACT_LEAVES leaves.
+EXACT_LEAVES = 22
+RANDOM_BITS = 256
+
+
+def compile_function(text):
+    """Liberty function of one output as Python code over bit vectors."""
+    items = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!'*&+|^()01]", text)
+    position = 0
+
+    def peek():
+        return items[position] if position < len(items) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return items[position - 1]
+
+    def factor():
+        item = take()
+        if item == "!":
+            result = f"(mask & ~{factor()})"
+        elif item == "(":
+            result = expression()
+            take()
+        elif item == "0":
+            result = "0"
+        elif item == "1":
+            result = "mask"
+        else:
+            result = f"value[{item!r}]"
+        while peek() == "'":
+            take()
+            result = f"(mask & ~{result})"
+        return result
+
+    def term():
+        result = factor()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            result = f"({result} & {factor()})"
+        return result
+
+    def expression():
+        result = term()
+        while peek() in ("+", "|", "^"):
+            operator = "|" if take() in ("+", "|") else "^"
+            result = f"({result} {operator} {term()})"
+        return result
+
+    code = expression()
+    if position != len(items):
+        raise PatchError(f"Liberty function '{text}' not understood")
+    return eval(f"lambda value, mask: {code}")
+
+
+def smt_function(text):
+    """Liberty function of one output as an SMT-LIB term over its pin names."""
+    items = re.findall(r"[A-Za-z_][A-Za-z0-9_]*|[!'*&+|^()01]", text)
+    position = 0
+
+    def peek():
+        return items[position] if position < len(items) else None
+
+    def take():
+        nonlocal position
+        position += 1
+        return items[position - 1]
+
+    def factor():
+        item = take()
+        if item == "!":
+            result = f"(not {factor()})"
+        elif item == "(":
+            result = expression()
+            take()
+        elif item in ("0", "1"):
+            result = "false" if item == "0" else "true"
+        else:
+            result = "{" + item + "}"
+        while peek() == "'":
+            take()
+            result = f"(not {result})"
+        return result
+
+    def term():
+        result = factor()
+        while peek() is not None and peek() not in ("+", "|", "^", ")"):
+            if peek() in ("*", "&"):
+                take()
+            result = f"(and {result} {factor()})"
+        return result
+
+    def expression():
+        result = term()
+        while peek() in ("+", "|", "^"):
+            operator = "or" if take() in ("+", "|") else "xor"
+            result = f"({operator} {result} {term()})"
+        return result
+
+    return expression()
+
+
+class Functions:
+    """Bit-parallel evaluation of a netlist's nets over values of its leaves."""
+
+    def __init__(self, netlist, macros, new_registers=()):
+        self.netlist = netlist
+        self.macros = macros
+        self.new_registers = set(new_registers)
+        self.compiled = {}
+        self.random = {}
+        self.support = {}
+
+    def leaf(self, net):
+        """Leaf name of a net, or None where a gate drives it."""
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return ("open", self.netlist.path, net)
+        name, pin = driver
+        if name == "port":
+            return ("port", pin)
+        master = self.netlist.instances[name][0]
+        if self.netlist.kind(name) != "logic" or master in self.macros:
+            if name in self.new_registers:
+                return ("new", name, pin)
+            return ("output", name, pin)
+        return None
+
+    def gate(self, name, pin):
+        master = self.netlist.instances[name][0]
+        key = (master, pin)
+        if key not in self.compiled:
+            text = self.netlist.cells[master].functions.get(pin)
+            self.compiled[key] = compile_function(text) if text else None
+        return self.compiled[key]
+
+    def leaf_bits(self, leaf):
+        if leaf not in self.random:
+            generator = random.Random(repr(leaf))
+            self.random[leaf] = generator.getrandbits(RANDOM_BITS)
+        return self.random[leaf]
+
+    def evaluate(self, net, leaf_value, mask, memo):
+        """Value of a net, with leaf_value giving each leaf's bits."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                memo[current] = leaf_value(leaf)
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            master, pins = self.netlist.instances[name]
+            function = self.gate(name, pin)
+            if function is None:
+                memo[current] = leaf_value(("output", name, pin))
+                stack.pop()
+                continue
+            inputs = {input_pin: input_net for input_pin, input_net in pins.items()
+                      if self.netlist.direction(master, input_pin) != "output"}
+            missing = [input_net for input_net in inputs.values() if input_net not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            memo[current] = function({input_pin: memo[input_net] for input_pin, input_net
+                                      in inputs.items()}, mask)
+            stack.pop()
+        return memo[net]
+
+    def smt(self, net, side, defined, lines):
+        """Defines a net and its cone for the solver; returns the net's symbol."""
+        def leaf_of(current):
+            leaf = self.leaf(current)
+            if leaf is None:
+                driver_name, pin = self.netlist.driver[current]
+                if self.gate(driver_name, pin) is None:
+                    leaf = ("output", driver_name, pin)
+            return leaf
+
+        def symbol(current):
+            leaf = leaf_of(current)
+            if leaf is not None:
+                return "|" + repr(leaf).replace("|", "/") + "|"
+            return f"|{side}:{current.replace('|', '/')}|"
+
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            name = symbol(current)
+            if name in defined:
+                stack.pop()
+                continue
+            if leaf_of(current) is not None:
+                lines.append(f"(declare-const {name} Bool)")
+                defined.add(name)
+                stack.pop()
+                continue
+            driver_name, pin = self.netlist.driver[current]
+            master, pins = self.netlist.instances[driver_name]
+            inputs = {input_pin: input_net for input_pin, input_net in pins.items()
+                      if self.netlist.direction(master, input_pin) != "output"}
+            missing = [input_net for input_net in inputs.values() if symbol(input_net) not in defined]
+            if missing:
+                stack.extend(missing)
+                continue
+            term = smt_function(self.netlist.cells[master].functions[pin])
+            for input_pin, input_net in inputs.items():
+                term = term.replace("{" + input_pin + "}", symbol(input_net))
+            lines.append(f"(define-fun {name} () Bool {term})")
+            defined.add(name)
+            stack.pop()
+        return symbol(net)
+
+    def leaves_of(self, net):
+        """Leaves of a net, or None beyond EXACT_LEAVES."""
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.support:
+                stack.pop()
+                continue
+            leaf = self.leaf(current)
+            if leaf is not None:
+                self.support[current] = frozenset([leaf])
+                stack.pop()
+                continue
+            name, pin = self.netlist.driver[current]
+            master, pins = self.netlist.instances[name]
+            if self.gate(name, pin) is None:
+                self.support[current] = frozenset([("output", name, pin)])
+                stack.pop()
+                continue
+            inputs = [input_net for input_pin, input_net in pins.items()
+                      if self.netlist.direction(master, input_pin) != "output"]
+            missing = [input_net for input_net in inputs if input_net not in self.support]
+            if missing:
+                stack.extend(missing)
+                continue
+            union = set()
+            for input_net in inputs:
+                if self.support[input_net] is None:
+                    union = None
+                    break
+                union |= self.support[input_net]
+                if len(union) > EXACT_LEAVES:
+                    union = None
+                    break
+            self.support[current] = None if union is None else frozenset(union)
+            stack.pop()
+        return self.support[net]
+
+
+def exhaustive_patterns(leaves):
+    """One bit vector a leaf, which together run through every value."""
+    count = len(leaves)
+    size = 1 << count
+    patterns = {}
+    for index, leaf in enumerate(sorted(leaves)):
+        if index < 3:
+            byte = (0xAA, 0xCC, 0xF0)[index]
+            block = bytes([byte]) * max(1, size // 8)
+        else:
+            half = bytes(1 << (index - 3))
+            block = (half + b"\xff" * len(half)) * (size // (2 << index))
+        patterns[leaf] = int.from_bytes(block, "little") & ((1 << size) - 1)
+    return patterns, (1 << size) - 1
+
+
+class Matcher:
+    """Finds a routed gate output for a patched net of equal function."""
+
+    def __init__(self, patched, routed, macros, new_registers):
+        self.patched = Functions(patched, macros, new_registers)
+        self.routed = Functions(routed, macros)
+        self.routed.random = self.patched.random
+        mask = (1 << RANDOM_BITS) - 1
+        memo = {}
+        self.index = {}
+        self.large = {}
+        self.solved = {}
+        for name, (master, pins) in routed.instances.items():
+            if routed.kind(name) != "logic" or master in macros:
+                continue
+            if BUFFER_FUNCTIONS.match(function_of(master)):
+                continue
+            for pin, net in pins.items():
+                if routed.direction(master, pin) != "output" or self.routed.gate(name, pin) is None:
+                    continue
+                leaves = self.routed.leaves_of(net)
+                value = self.routed.evaluate(net, self.routed.leaf_bits, mask, memo)
+                if leaves is None:
+                    if 8 <= bin(value).count("1") <= RANDOM_BITS - 8:
+                        self.large.setdefault(value, []).append((name, pin, net))
+                    continue
+                self.index.setdefault((value, leaves), (name, pin, net))
+        self.patched_memo = {}
+        self.proved = 0
+
+    def prove(self, nets, solver):
+        """Nets of many leaves, paired by simulation and proved by the solver."""
+        mask = (1 << RANDOM_BITS) - 1
+        pairs = []
+        for net in nets:
+            if self.patched.leaf(net) is not None or self.patched.leaves_of(net) is not None:
+                continue
+            value = self.patched.evaluate(net, self.patched.leaf_bits, mask, self.patched_memo)
+            for inverted, key in ((False, value), (True, mask & ~value)):
+                for candidate in self.large.get(key, [])[:4]:
+                    pairs.append((net, inverted, candidate))
+        if not pairs:
+            return 0
+        lines = ["(set-option :produce-models false)"]
+        defined = set()
+        queries = []
+        for net, inverted, candidate in pairs:
+            left = self.patched.smt(net, "p", defined, lines)
+            right = self.routed.smt(candidate[2], "r", defined, lines)
+            if inverted:
+                right = f"(not {right})"
+            lines.append("(push 1)")
+            lines.append(f"(assert (not (= {left} {right})))")
+            lines.append("(check-sat)")
+            lines.append("(pop 1)")
+            queries.append((net, inverted, candidate))
+        try:
+            result = subprocess.run(solver, input="\n".join(lines) + "\n", capture_output=True,
+                                    text=True, timeout=1800)
+        except (OSError, subprocess.TimeoutExpired) as error:
+            raise PatchError(f"solver {' '.join(solver)}: {error}")
+        answers = result.stdout.split()
+        if len(answers) != len(queries) or any(a not in ("sat", "unsat", "unknown") for a in answers):
+            raise PatchError(f"solver {' '.join(solver)} gave no answer to every query: "
+                             f"{result.stderr.strip()[:300]}")
+        for (net, inverted, candidate), answer in zip(queries, answers):
+            if answer == "unsat" and net not in self.solved:
+                self.solved[net] = (("inverted", "output") if inverted else ("output",)) + candidate[:2]
+        return len(queries)
+
+    def find(self, net):
+        if net in self.solved:
+            self.proved += 1
+            return self.solved[net]
+        leaves = self.patched.leaves_of(net)
+        if leaves is None or self.patched.leaf(net) is not None:
+            return None
+        mask = (1 << RANDOM_BITS) - 1
+        value = self.patched.evaluate(net, self.patched.leaf_bits, mask, self.patched_memo)
+        patterns, full = exhaustive_patterns(leaves)
+        lookup = patterns.__getitem__
+        exact = None
+
+        # A single leaf, itself or inverted
+        if len(leaves) == 1:
+            leaf = next(iter(leaves))
+            known = leaf[0] == "port" or (leaf[0] == "output"
+                                            and leaf[1] in self.routed.netlist.instances)
+            if known:
+                exact = self.patched.evaluate(net, lookup, full, {})
+                if exact == patterns[leaf]:
+                    return leaf
+                if exact == full & ~patterns[leaf]:
+                    return ("inverted",) + leaf
+
+        # A routed gate output of the same function, or of its complement
+        for inverted, key in ((False, value), (True, mask & ~value)):
+            candidate = self.index.get((key, leaves))
+            if candidate is None:
+                continue
+            if exact is None:
+                exact = self.patched.evaluate(net, lookup, full, {})
+            found = self.routed.evaluate(candidate[2], lookup, full, {})
+            if exact == (full & ~found if inverted else found):
+                self.proved += 1
+                return ("inverted", "output") + candidate[:2] if inverted \
+                    else ("output",) + candidate[:2]
+        return None
+
+
+def routed_sources(routed, macros):
+    """Signature of each routed gate output, with the gate and pin that drive it."""
+    signatures = Signatures(routed, macros)
+    sources = {}
+    for name, (master, pins) in routed.instances.items():
+        if routed.kind(name) != "logic" or master in macros:
+            continue
+        if BUFFER_FUNCTIONS.match(function_of(master)):
+            continue
+        for pin, net in pins.items():
+            if routed.direction(master, pin) == "output":
+                sources.setdefault(signatures.of(net), (name, pin))
+    return signatures, sources
+
+
+# ------------------------------------------------------------------------------
+# Cones
+# ------------------------------------------------------------------------------
+def glob_pattern(text):
+    """A name pattern in which * and ? are wildcards and brackets are literal."""
+    parts = []
+    for char in text:
+        parts.append(".*" if char == "*" else "." if char == "?" else re.escape(char))
+    return re.compile("".join(parts) + r"\Z")
+
+
+def read_patterns(path):
+    patterns = []
+    with open(path) as handle:
+        for line in handle:
+            line = line.split("#", 1)[0].strip()
+            if line:
+                patterns.append(line)
+    if not patterns:
+        raise PatchError(f"{path}: no register or clock gate pattern")
+    return patterns
+
+
+def root_pins(netlist, name, enable_pin):
+    master, pins = netlist.instances[name]
+    if netlist.kind(name) == "gate":
+        if enable_pin not in pins:
+            raise PatchError(f"clock gate {name} has no pin {enable_pin}")
+        return [enable_pin]
+    cell = netlist.cells[master]
+    data = [pin for pin in pins if netlist.direction(master, pin) == "input"
+            and pin.split("[")[0] not in cell.clock_pins]
+    if not data:
+        raise PatchError(f"register {name} has no data pin")
+    return data
+
+
+def collect(patched, routed, patterns, macros, enable_pin, reuse, solver):
+    patched_registers = patched.named("register")
+    patched_gates = patched.named("gate")
+    routed_registers = routed.named("register")
+    routed_gates = routed.named("gate")
+
+    removed = sorted(routed_registers - patched_registers)
+    if removed:
+        raise PatchError(f"{len(removed)} registers of the routed design are not in the patched "
+                         f"netlist, first {removed[0]}")
+    new_gates = sorted(patched_gates - routed_gates)
+    if new_gates:
+        raise PatchError(f"{len(new_gates)} clock gates are new, first {new_gates[0]}; "
+                         "new clock gates are not supported")
+    for name in patched_registers & routed_registers:
+        if name in routed_gates:
+            raise PatchError(f"{name} is a register in one netlist and a clock gate in the other")
+
+    new_registers = sorted(patched_registers - routed_registers)
+    changed = set()
+    for text in patterns:
+        pattern = glob_pattern(text)
+        matched = {name for name in patched_registers | patched_gates if pattern.match(name)}
+        if not matched:
+            raise PatchError(f"pattern '{text}' matches no register or clock gate")
+        changed |= matched
+
+    roots = []
+    for name in sorted(changed | set(new_registers)):
+        for pin in root_pins(patched, name, enable_pin):
+            roots.append((name, pin))
+
+    shared = None
+    if reuse:
+        routed_signatures, sources = routed_sources(routed, macros)
+        shared = Signatures(patched, macros, new_registers)
+        shared.keys = routed_signatures.keys
+        matcher = Matcher(patched, routed, macros, new_registers)
+        whole = set()
+        pending = [patched.instances[name][1][pin] for name, pin in roots]
+        while pending:
+            net = pending.pop()
+            if net in whole:
+                continue
+            whole.add(net)
+            driver = patched.driver.get(net)
+            if driver is None or driver[0] == "port" or patched.kind(driver[0]) != "logic" \
+                    or patched.instances[driver[0]][0] in macros:
+                continue
+            master, pins = patched.instances[driver[0]]
+            pending.extend(input_net for input_pin, input_net in pins.items()
+                           if patched.direction(master, input_pin) != "output")
+        if solver:
+            matcher.prove(sorted(whole), solver)
+
+    cone = set()
+    leaves = {}
+    pending = [patched.instances[name][1][pin] for name, pin in roots]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net in ("1'b0", "1'b1"):
+            raise PatchError(f"a cone reads the constant {net}; tie cells are expected")
+        if shared is not None:
+            source = sources.get(shared.of(net))
+            if source is not None:
+                leaves[net] = ("output", source[0], source[1])
+                continue
+            source = matcher.find(net)
+            if source is not None:
+                leaves[net] = source
+                continue
+        driver = patched.driver.get(net)
+        if driver is None:
+            raise PatchError(f"net {net} of the patched netlist has no driver")
+        name, pin = driver
+        if name == "port":
+            if pin not in routed.ports or routed.ports[pin] != "input":
+                raise PatchError(f"input port {pin} is not in the routed design")
+            leaves[net] = ("port", pin)
+            continue
+        master = patched.instances[name][0]
+        kind = patched.kind(name)
+        if kind == "gate":
+            raise PatchError(f"clock gate output {name}/{pin} reaches a data cone")
+        if kind == "register" or master in macros:
+            if name in new_registers:
+                leaves[net] = ("new", name, pin)
+                continue
+            if name not in routed.instances:
+                raise PatchError(f"cone leaf {name} is not in the routed design")
+            routed_master = routed.instances[name][0]
+            routed_cell = routed.cells.get(routed_master)
+            if routed_cell is None or pin.split("[")[0] not in routed_cell.pins:
+                raise PatchError(f"cone leaf {name} has no pin {pin} in the routed design "
+                                 f"({routed_master})")
+            if routed.direction(routed_master, pin) != "output":
+                raise PatchError(f"pin {name}/{pin} is no output in the routed design")
+            leaves[net] = ("output", name, pin)
+            continue
+        cone.add(name)
+        instance_pins = patched.instances[name][1]
+        for input_pin, input_net in instance_pins.items():
+            if patched.direction(master, input_pin) != "output":
+                pending.append(input_net)
+
+    # A new register must only feed the cones, or a register that reads it
+    # is missing from the list.
+    root_set = set(roots)
+    for name in new_registers:
+        for pin, net in patched.instances[name][1].items():
+            if patched.direction(patched.instances[name][0], pin) != "output":
+                continue
+            for load in patched.loads.get(net, []):
+                if load[0] == "port":
+                    raise PatchError(f"new register {name} drives port {load[1]}")
+                if load[0] not in cone and load not in root_set:
+                    raise PatchError(f"new register {name} feeds {load[0]}/{load[1]}, "
+                                     "outside the changed cones; list its register")
+    return roots, cone, leaves, new_registers, changed
+
+
+# ------------------------------------------------------------------------------
+# Edit script
+# ------------------------------------------------------------------------------
+def tcl_word(text):
+    if re.search(r"[{}\\\s]", text):
+        raise PatchError(f"name '{text}' cannot be written as a Tcl word")
+    return "{" + text + "}"
+
+
+def scan_master(master, rules):
+    for pattern, replacement in rules:
+        if re.fullmatch(pattern, master):
+            return re.sub(pattern, replacement, master)
+    raise PatchError(f"no scan flop for {master}")
+
+
+def write_edits(path, patched, routed, roots, cone, leaves, new_registers, prefix, scan_rules,
+                inverter):
+    clash = [name for name in routed.instances if name.startswith(prefix)]
+    if clash:
+        raise PatchError(f"routed design already has cells named {prefix}*, first {clash[0]}")
+
+    # Nets: the cones' own nets and the outputs of new registers are new.
+    net_ids = {}
+    inverters = []
+    lines = ["# cone nets"]
+
+    def leaf_ref(leaf):
+        if leaf[0] == "port":
+            return f"[eco_port {tcl_word(leaf[1])}]"
+        return f"[eco_output {tcl_word(leaf[1])} {tcl_word(leaf[2])}]"
+
+    def net_ref(net):
+        if net in net_ids:
+            return f"$cone_net({net_ids[net]})"
+        leaf = leaves.get(net)
+        if leaf is None:
+            driver = patched.driver[net]
+            if driver[0] not in cone:
+                raise PatchError(f"net {net} is neither in a cone nor a leaf")
+        elif leaf[0] == "port":
+            return f"[eco_port {tcl_word(leaf[1])}]"
+        elif leaf[0] == "output":
+            return f"[eco_output {tcl_word(leaf[1])} {tcl_word(leaf[2])}]"
+        elif leaf[0] == "inverted":
+            source = leaf_ref(leaf[1:])
+            net_ids[net] = len(net_ids)
+            name = f"{prefix}inverter_{len(inverters)}"
+            inverters.append(name)
+            lines.append(f"set cone_net({net_ids[net]}) [eco_net {tcl_word(name + '_net')}]")
+            lines.append(f"eco_cell {tcl_word(name)} {inverter}")
+            lines.append(f"eco_connect {tcl_word(name)} A {source}")
+            lines.append(f"eco_connect {tcl_word(name)} Y $cone_net({net_ids[net]})")
+            return f"$cone_net({net_ids[net]})"
+        net_ids[net] = len(net_ids)
+        lines.append(f"set cone_net({net_ids[net]}) [eco_net {tcl_word(prefix + net)}]")
+        return f"$cone_net({net_ids[net]})"
+
+    root_set = set(roots)
+    for name in sorted(cone):
+        for pin, net in patched.instances[name][1].items():
+            if patched.direction(patched.instances[name][0], pin) == "output":
+                if any(load[0] in cone or load in root_set for load in patched.loads.get(net, [])):
+                    net_ref(net)
+    for name in new_registers:
+        for pin, net in patched.instances[name][1].items():
+            if patched.direction(patched.instances[name][0], pin) == "output":
+                net_ref(net)
+
+    lines.append("")
+    lines.append("# cone cells")
+    for name in sorted(cone):
+        master, pins = patched.instances[name]
+        lines.append(f"eco_cell {tcl_word(prefix + name)} {master}")
+        for pin, net in sorted(pins.items()):
+            output = patched.direction(master, pin) == "output"
+            if output and net not in net_ids:
+                continue
+            lines.append(f"eco_connect {tcl_word(prefix + name)} {pin} {net_ref(net)}")
+
+    lines.append("")
+    lines.append("# new registers")
+    for name in new_registers:
+        master, pins = patched.instances[name]
+        clock_pins = patched.cells[master].clock_pins
+        clock = None
+        for pin, net in pins.items():
+            if pin in clock_pins:
+                driver = patched.driver.get(net)
+                if driver is None:
+                    raise PatchError(f"clock of new register {name} has no driver")
+                if driver[0] == "port":
+                    clock = f"port {tcl_word(driver[1])}"
+                elif patched.kind(driver[0]) == "gate":
+                    clock = f"gate {tcl_word(driver[0])}"
+                else:
+                    raise PatchError(f"new register {name} is clocked by {driver[0]}, "
+                                     "neither a port nor a clock gate")
+        if clock is None:
+            raise PatchError(f"new register {name} has no clock pin")
+        lines.append(f"eco_register {tcl_word(name)} {scan_master(master, scan_rules)} {{{clock}}}")
+        for pin, net in sorted(pins.items()):
+            if pin in clock_pins:
+                continue
+            if patched.direction(master, pin) == "output" or (name, pin) not in roots:
+                lines.append(f"eco_connect {tcl_word(name)} {pin} {net_ref(net)}")
+
+    lines.append("")
+    lines.append("# changed registers and clock gates")
+    for name, pin in roots:
+        if name in new_registers:
+            lines.append(f"eco_connect {tcl_word(name)} {pin} {net_ref(patched.instances[name][1][pin])}")
+        elif patched.kind(name) == "gate":
+            lines.append(f"eco_reconnect_gate {tcl_word(name)} {pin} "
+                         f"{net_ref(patched.instances[name][1][pin])}")
+        else:
+            lines.append(f"eco_reconnect {tcl_word(name)} {pin} "
+                         f"{net_ref(patched.instances[name][1][pin])}")
+
+    with open(path, "w") as handle:
+        handle.write("# Generated by scripts/eco_patch.py from the patched netlist.\n\n")
+        handle.write("\n".join(lines) + "\n")
+    return len(net_ids), len(inverters)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--routed", required=True, help="netlist written from the routed database")
+    parser.add_argument("--registers", required=True,
+                        help="patterns of changed registers and clock gates, one a line")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell")
+    parser.add_argument("--macro", action="append", default=["fakeram_256x64"],
+                        help="macro master, whose outputs end a cone")
+    parser.add_argument("--enable-pin", default="ENA", help="enable pin of the clock gates")
+    parser.add_argument("--scan-flop", action="append", default=[],
+                        metavar="PATTERN=REPLACEMENT",
+                        help="regular expression from a flop to its scan flop")
+    parser.add_argument("--prefix", default="eco_", help="prefix of copied cells and nets")
+    parser.add_argument("--inverter", default="INVx1_ASAP7_75t_R",
+                        help="inverter for a leaf that the cone reads inverted")
+    parser.add_argument("--solver", default="z3 -in",
+                        help="SMT-LIB solver command that proves pairs of many leaves; empty for none")
+    parser.add_argument("--copy-all", action="store_true",
+                        help="copy whole cones, without ending them at routed logic of equal structure")
+    parser.add_argument("--edits", required=True, help="Tcl edit script to write")
+    args = parser.parse_args()
+
+    scan_rules = [tuple(rule.split("=", 1)) for rule in args.scan_flop] \
+        or [(r"DFFHQNx(\d+)_ASAP7_75t_(\w+)", r"SDFHx\1_ASAP7_75t_\2")]
+    try:
+        cells = read_liberty(args.liberty)
+        patched = Netlist(args.patched, cells)
+        routed = Netlist(args.routed, cells)
+        patterns = read_patterns(args.registers)
+        roots, cone, leaves, new_registers, changed = collect(
+            patched, routed, patterns, set(args.macro), args.enable_pin, not args.copy_all,
+            args.solver.split() if args.solver else None)
+        nets, inverters = write_edits(args.edits, patched, routed, roots, cone, leaves,
+                                      new_registers, args.prefix, scan_rules, args.inverter)
+    except (PatchError, OSError) as error:
+        sys.exit(f"eco_patch: {error}")
+
+    gates = sum(1 for name in changed if patched.kind(name) == "gate")
+    print(f"eco_patch: {len(changed) - gates} changed registers, {gates} changed clock gates, "
+          f"{len(new_registers)} new registers")
+    print(f"eco_patch: {len(cone)} cone cells and {inverters} inverters copied, {nets} new nets, "
+          f"{sum(1 for leaf in leaves.values() if leaf[0] == 'output')} leaves on registers, "
+          f"macros and shared logic, "
+          f"{sum(1 for leaf in leaves.values() if leaf[0] == 'port')} port leaves")
+    print(f"eco_patch: edits in {args.edits}")
+
+
+if __name__ == "__main__":
+    main()
