@@ -525,7 +525,7 @@ ECO_SOLVER     ?= z3 -in
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) FILE_LIST=$(ECO_BUILD)/rtl/files.f \
   ECO_BUILD_DIR=$(ECO_BUILD) ECO_BASE_DIR=$(ECO_BASE)
 
-.PHONY: eco eco-rtl eco-synth eco-layout eco-final check-eco-def check-eco-def-bad
+.PHONY: eco eco-rtl eco-synth eco-registers eco-layout eco-final check-eco-def check-eco-def-bad
 
 eco: eco-synth
 	@$(ECO_MAKE) eco-final
@@ -551,13 +551,24 @@ eco-rtl:
 eco-synth: eco-rtl
 	@$(ECO_MAKE) synth
 
+# Registers and clock gates whose input logic differs between the base's
+# synthesis and the patched one, as patterns for eco/changed_registers.txt.
+# Most of them need the solver, so this takes about a quarter of an hour.
+eco-registers: eco-synth
+	@test -f $(ECO_BASE)/synth/$(DESIGN_NAME).v || { echo "eco-registers: no $(ECO_BASE)/synth/$(DESIGN_NAME).v"; exit 1; }
+	python3 scripts/eco_patch.py --patched $(ECO_BUILD)/synth/$(DESIGN_NAME).v \
+	  --base $(ECO_BASE)/synth/$(DESIGN_NAME).v --liberty $(ECO_LIB_FILES) --solver '$(ECO_SOLVER)' \
+	  --list-changed $(ECO_BUILD)/changed_registers.txt
+	grep -v '^#' $(ECO_BUILD)/changed_registers.txt
+
 # Edits, placement, scan, clock, repair and routing of the change
 ECO_LAYOUT_INPUTS   = $(STAMPS)/synth $(NETLIST) $(ECO_BASE)/stamps/final \
   $(abspath $(ECO_REGISTERS)) scripts/eco_patch.py scripts/write_netlist.tcl \
   $(addprefix flow/scripts/,eco.tcl eco_procs.tcl grt_setup.tcl)
 ECO_LAYOUT_SETTINGS = ORFS ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS \
   ECO_CELL_PREFIX ECO_TAP_CELL ECO_REPAIR_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_ROUNDS \
-  ECO_ROUTE_ROUNDS SETUP_SLACK_MARGIN SCAN_ENABLE_PORT CLOCK_GATE_CELLS CLOCK_GATE_OUTPUT OR_SEED
+  ECO_ROUTE_ROUNDS ECO_SETUP_MARGIN ECO_REGISTER_CELL ECO_LOGIC_VT ECO_TREE_REACH ECO_TREE_ROOT_CELL ECO_TREE_LEAF_CELL ECO_MAX_WIRE_LENGTH \
+  SETUP_SLACK_MARGIN SCAN_ENABLE_PORT CLOCK_GATE_CELLS CLOCK_GATE_OUTPUT OR_SEED
 
 eco-layout: synth
 	@test "$(BUILD)" = "$(ECO_BUILD)" || { echo "eco-layout: runs in the ECO build only (make eco)"; exit 1; }
@@ -731,17 +742,30 @@ picture-routed: final
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off run on a build from this checkout, then the project's
-# own checks. Every step runs, and the target fails if any of them failed.
+# The whole sign-off run of the closed design and of its ECO, each on a build
+# from this checkout, then the project's own checks of both and the hand-off
+# views of the ECO. Every step runs, and the target fails if any of them
+# failed. SIGNOFF_ARGS is --release once runs/signoff.csv holds both
+# designs' figures; a run with --record writes them.
+SIGNOFF_ARGS  ?= --release
+SIGNOFF_CORES ?= 10
+ECO_CHECKS     = BUILD_DIR=$(ECO_BUILD_DIR) SCAN_CHAIN_FILE=$(ECO_BUILD)/final/scan_chains.txt
+
 signoff: final
-	mkdir -p $(BUILD)/signoff-checks
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j 10 || status=1; \
-	for check in check-floorplan check-route slvt xcheck; do \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	for check in check-floorplan check-route check-read-path slvt xcheck equiv-routed; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory equiv CHECK_STAGE=place || status=1; \
-	$(MAKE) --no-print-directory equiv-routed || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/$(DESIGN_NAME)-eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
+	for check in check-eco-def equiv-eco; do \
+	  $(MAKE) --no-print-directory $$check || status=1; done; \
+	$(MAKE) --no-print-directory $(ECO_CHECKS) check-read-path || status=1; \
+	$(MAKE) --no-print-directory $(ECO_CHECKS) scan-shift CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory handoff-check HANDOFF_SOURCE=$(ECO_BUILD)/final \
+	  HANDOFF_DIR=$(ECO_BUILD)/handoff || status=1; \
 	exit $$status
 
 clean:

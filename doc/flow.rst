@@ -30,6 +30,8 @@ grt          ``grt/``        global route, repair on the routes               ``
                                                                               overflow
 route        ``route/``      detailed route, filler cells                     ``5_route.odb``, violations,
                                                                               wire length
+fix          ``fix/``        flavour swaps on the read path and the slowest   ``5_route.odb``, ``fix.txt``
+                             paths, repair and route of touched nets
 final        ``final/``      grid analysis, DEF, netlist, GDS, extraction     sign-off files, timing,
                                                                               checks, feed points
 picture      ``place/``      image of the placed DEF                          ``doc/images/placed.png``
@@ -194,26 +196,29 @@ the band.
 6. Power grid
 =============
 
-The grid uses the M1 and M2 rails of the cell rows and straps on M8 and M9.
-The table lists the layers.
+The grid uses the M1 and M2 rails of the cell rows, lines on M8 and straps
+on M9. The table lists the layers, and the specification (section 8)
+derives them from the currents.
 
-=====  ===========  ======  ===========  ==================================
+=====  ===========  ======  ===========  ==========================================
 Layer  Direction    Width   Pitch        Joins
-=====  ===========  ======  ===========  ==================================
+=====  ===========  ======  ===========  ==========================================
 M1     east-west    0.018   row          M2
 M2     east-west    0.018   row          M9, by stacks two cuts wide
-M8     east-west    1.6     10.8 (pair)  M9; over the macro rows only
-M9     north-south  1.6     10.8 (pair)  block supply pins
-=====  ===========  ======  ===========  ==================================
+M8     east-west    0.20    row          the rail of its own net beneath it
+M8     east-west    0.314   0.384        the macro bar of its own net beneath it
+M9     north-south  2.0     6.0 (pair)   block supply pins
+=====  ===========  ======  ===========  ==========================================
 
 The rails and the macros' M4 supply bars run east-west, so they reach the
-M9 straps that cross them through via stacks. M8 joins M9 alone: a stack
-from M8 onto a parallel rail or macro bar would lay bars across the vertical
-tracks. M8 runs over the macro rows only, because over the band an M8 strap
-covers the rails of the other net and cuts their stacks to M9. All stacks
-use a cut pitch of 0.114 um, which keeps the V6 and V8 spacing rules. The
-straps and the rails are built in two passes of the grid generator, since
-with M8 in the rails' grid it stops on rails that no M8 strap joins.
+M9 straps that cross them through via stacks, two cuts wide from a rail and
+up to six from a macro bar (``PDN_RAIL_COLUMNS``, ``PDN_MACRO_COLUMNS``).
+Each M8 line lies over a line of its own net, so it covers no stack of the
+other net and touches the M8 landing of every stack beneath it. The grid
+generator puts no stack through an M8 shape, so the stacks are built
+first, the band lines are drawn by script, and the generator runs with
+``-skip_trim``, which otherwise cut the macro-row lines short. All stacks
+use a cut pitch of 0.114 um, which keeps the V6 and V8 spacing rules.
 
 7. Scan
 =======
@@ -264,6 +269,16 @@ With the copies the earliest gate is clocked 98 ps before the last
 register instead of 195 ps, and the worst enable path at the tree went
 from -46.8 ps to -36.0 ps. Copies of 16 registers were worse (-37.5 ps),
 because the enables then drive twice the load.
+
+Every gate and copy takes its LVT twin before the tree is built, which
+cuts the enable setup at SS from about 65 to 50 ps. After the tree, a gate
+whose enable has less than ``CLOCK_GATE_ENABLE_MARGIN`` (20 ps) of setup
+slack and whose output drives one buffer is moved behind that buffer, and
+becomes ``ICGx5`` to drive the buffer's old load. The buffer's delay then
+comes before the gate, so the enable gets that much more time while the
+registers keep their arrival. This closed the SFU dispatch gates, whose
+enables come from ``sfd_ready`` through an all-SLVT path (-6.1 ps before,
++34 ps after, run 11).
 
 8.2 Macro clocks
 ----------------
@@ -349,6 +364,29 @@ Detailed routing runs with a fixed seed. ASAP7 has no antenna rules, so
 antenna repair is left out. Filler cells of the three flavours then fill
 the rows. Decap cells are not used, since cells placed after routing can
 break spacing to the wires.
+
+9.1 Fix after routing
+---------------------
+
+``flow/scripts/route_fix.tcl`` extracts the routed design, reads the
+constraints as the stage reports do, and then takes three steps.
+
+1. RVT cells on paths to the slot data registers and slot clock-gate
+   enables with less than ``FIX_READ_PATH_SLACK`` (100 ps) at SS take their
+   LVT twin, which has the same footprint, so no wire moves. This keeps the
+   specification's 90 ps of headroom (section 7.1) with 10 ps against
+   sign-off's own extraction.
+2. RVT cells on any path with less than ``FIX_SETUP_SLACK`` (6 ps) take
+   their LVT twin in the same way.
+3. Only if setup is still under its margin or hold under
+   ``FIX_HOLD_SLACK`` (3 ps), fillers are removed, repair runs in an
+   incremental global route, the nets whose cells moved or changed lose
+   their wires, and the detailed router routes them again. The stage fails
+   on any router violation.
+
+In run 11 the first step swapped 699 cells (read path from 65.9 to 100.5
+ps), the second 5, and hold repair then rerouted 3,649 nets with no
+violation.
 
 10. Final views
 ===============
@@ -461,6 +499,8 @@ Target              Work
 eco-rtl             copies of ``rtl/`` and of each folder that a patch touches, with
                     every patch of ``eco/`` applied (no fuzz)
 eco-synth           synthesis of the copy, with the block's own script and settings
+eco-registers       registers and clock gates whose input logic the patch changes, found
+                    by comparing both syntheses, as patterns for the register list
 eco                 edits, placement, scan, clock, repair and routing (stage
                     ``eco-layout``, folder ``eco/``), then the final views (stage
                     ``eco-final``, folder ``final/``)
@@ -483,7 +523,17 @@ larger ones, paired by simulation, are proved by an SMT solver
 register that it cannot find in the routed design, on a pattern that
 matches nothing, on a removed register, on a new clock gate, and on a new
 register that feeds logic outside the cones. It writes the edits as a Tcl
-script of database commands.
+script of database commands. A register that the patched synthesis names
+after another flop type (``slot_bank[0]$_DFF_P_`` for ``$_DFFE_PP_``) is
+paired by the rest of its name and renamed in the layout, so that the
+equivalence check pairs it too.
+
+The register list is derived, not written by hand. ``make eco-registers``
+compares the data or enable pin of every register and clock gate of the
+base synthesis with the patched one, over registers, macros and ports as
+free inputs: by structure first, then by simulation, and what stays open
+over every input value or by the solver. A comparison that the solver
+leaves open counts as a change.
 
 ``flow/scripts/eco.tcl`` runs on a copy of the final database, with the
 final stage's extraction for the nets that the edits leave alone, and
@@ -495,17 +545,24 @@ proceeds as listed below.
    tree step made of it. Each net of the closed design that gains loads
    feeds them through a tap buffer of its own, placed at the driver, so
    that its old paths keep their load. The gates that the change leaves without loads are swept.
-3. New cells are placed at the mean of their anchors (the loads of a net
-   that they drive and the driver of a net that they read), and legalized
-   with every other cell locked.
+3. New registers take ``ECO_REGISTER_CELL``, because repair may not size
+   flip-flops, and new logic takes the threshold ``ECO_LOGIC_VT``. New cells
+   are placed at the mean of their anchors (the loads of a net that they
+   drive and the driver of a net that they read). A cell that drives only
+   pins of the closed design, such as the gate in front of a slot clock
+   gate, stands at those pins. A new net with loads more than
+   ``ECO_TREE_REACH`` from its driver gets a root buffer at the driver and
+   a leaf buffer at each group of far loads along x. The new cells are
+   legalized with every other cell locked.
 4. A new register is a scan flop (``DFFHQNx<n>`` becomes ``SDFHx<n>``). It
    joins the leaf net of its clock, or of its clock gate or a copy of it,
    whose driver stands nearest, and enters a chain of its clock after the
    nearest flop that is neither a synchronizer stage nor followed by one.
    No chain grows beyond the longest chain of its clock plus its share of
    the new flops. The new chain list is written to ``final/scan_chains.txt``.
-5. Repair fixes slew, setup and hold with no cell of the closed layout
-   moved and no margin kept at ends that meet hold, and a hold end that it
+5. Repair fixes slew, setup (to ``ECO_SETUP_MARGIN``) and hold with no
+   cell of the closed layout moved and no margin kept at ends that meet
+   hold, and a hold end that it
    leaves gets a delay cell at its pin. Cells that repair made or resized
    are legalized, each net whose pins changed or moved loses its wires, and
    the incremental global route and the detailed route follow. Up to

@@ -41,6 +41,9 @@ step floorplan make check-floorplan
 # Router violations and slack of the routed design
 step route make check-route
 
+# Slack that the late change needs on the bank read and the gate enables
+step read-path make check-read-path
+
 # Equivalence: the synthesized and placed netlists against the RTL, the
 # routed netlist against the placed one, and the routed netlist against the
 # synthesized one by sign-off
