@@ -27,6 +27,7 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 08  a159603     final    63,377     +5.6      0          +5.3     0        0        see run 06 record
 09  8ec28dd+    final    64,999     -6.1      -25        +4.9     0        0        36,394 (64%)
 10  8ec28dd+    final    64,999     -1.3      -3         +6.0     0        0        36,268 (64%)
+11  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -44,3 +45,6 @@ The records below explain the runs that decided something.
 - ``09-grid-lines.rst``: run 08's drop broken down, M8 lines over every
   rail and macro bar and 2.0 um straps at 6.0 um (run 10, IR 2.38%); run 09
   is run 08's grid on the same uncommitted RTL (``+``).
+- ``11-book-and-closure.rst``: the due-return book (single-bank rate 0.286
+  to 1.000), the clock-gate move and the fix stage (setup +8.9 ps, bank
+  read 104.0 ps).
