@@ -33,8 +33,8 @@ Blocked layers        M1 to M9 over the whole die
 ===================== ==========================================================
 
 The layout figures in these notes were measured on the routed database of
-run 05 (commit a715991, ``build/malmesbury_oc/final``). They will be
-refreshed from the release run.
+run 11 (RTL 79b2b3e, flow at commit 1142c9e, ``build/malmesbury_oc/final``),
+the closed design before the late change.
 
 2 Ports by edge
 ===============
@@ -145,24 +145,25 @@ parasitics and the functional constraints as sign-off reads them, one corner
 per session, and with a ``BUFx4`` driving each clock pin. The mean is taken
 over the midpoints of each register's early and late arrival, and the range
 runs from the earliest early arrival to the latest late one, so it holds the
-5% derates. A separate OpenSTA session on the netlist and SPEF gave the same
-mean arrivals at SS within 0.1 ps. The FF figures were not checked that way.
+5% derates. On the layout of run 05 a separate OpenSTA session on the
+netlist and SPEF gave the same mean arrivals at SS within 0.1 ps. The FF
+figures and the figures of run 11 were not checked that way.
 
 =========================== ========= ====================== ======================
 Port group                  Registers SS mean (range), ps    FF mean (range), ps
 =========================== ========= ====================== ======================
-every ``clk`` register                258.9                  155.4
-issue                       111       263.4 (236.3 to 296.0) 159.4 (143.1 to 178.8)
-FP dispatch                 1,569     256.0 (227.1 to 293.7) 153.7 (136.1 to 174.1)
-SFU dispatch                554       258.3 (227.5 to 300.4) 155.3 (137.5 to 176.8)
-FP writeback                527       259.8 (229.3 to 295.0) 155.7 (138.0 to 174.2)
-SFU writeback               532       258.1 (229.6 to 286.2) 156.0 (139.6 to 174.2)
-load return in              545       260.6 (230.0 to 298.9) 156.4 (137.4 to 178.9)
-load return out             545       258.5 (226.8 to 300.5) 155.1 (136.7 to 176.6)
-scan chains 0 to 14         30        261.2 (236.7 to 286.3) 157.5 (143.6 to 173.8)
-every ``ring_clk`` register           99.7                   61.0
-ring                        46        99.7 (91.6 to 107.8)   60.9 (56.0 to 65.9)
-scan chain 15               2         100.0 (92.3 to 107.7)  61.3 (56.7 to 65.9)
+every ``clk`` register                278.0                  167.9
+issue                       111       266.8 (243.5 to 290.8) 164.2 (148.4 to 178.3)
+FP dispatch                 1,569     285.6 (239.0 to 331.9) 171.8 (141.6 to 202.0)
+SFU dispatch                554       289.1 (240.8 to 332.3) 173.6 (146.7 to 203.1)
+FP writeback                527       284.6 (239.8 to 323.8) 172.2 (146.2 to 197.7)
+SFU writeback               532       288.7 (239.4 to 325.6) 174.1 (145.6 to 199.0)
+load return in              545       282.8 (250.7 to 323.7) 171.9 (150.3 to 199.8)
+load return out             545       282.4 (242.2 to 317.0) 171.6 (145.1 to 195.6)
+scan chains 0 to 14         30        289.2 (258.0 to 328.7) 175.3 (155.8 to 198.7)
+every ``ring_clk`` register           100.6                  61.3
+ring                        46        100.5 (92.6 to 108.6)  61.3 (56.3 to 66.4)
+scan chain 15               2         101.0 (93.5 to 108.5)  61.8 (57.3 to 66.3)
 =========================== ========= ====================== ======================
 
 Every budget of section 2.1 counts from the mean arrival of all registers of
@@ -244,16 +245,17 @@ are its pins.
 ======= ======== ====== ============ ========= ============ ============================
 Pin     Use      Layer  Straps       Width     Pitch        Extent
 ======= ======== ====== ============ ========= ============ ============================
-``VDD`` power    M9     32, vertical 1.6 um    10.8 um      x 7.68 to 344.08 um,
-                                                            y 1.08 to 161.19 um
-``VSS`` ground   M9     33, vertical 1.6 um    10.8 um      x 2.28 to 349.48 um,
-                                                            y 1.08 to 161.19 um
+``VDD`` power    M9     58, vertical 2.0 um    6.0 um       x 5.08 to 349.08 um,
+                                                            y 1.07 to 161.20 um
+``VSS`` ground   M9     59, vertical 2.0 um    6.0 um       x 2.08 to 352.08 um,
+                                                            y 1.07 to 161.20 um
 ======= ======== ====== ============ ========= ============ ============================
 
-``VDD`` and ``VSS`` straps alternate 5.4 um apart. Below them the grid
-consists of M8 straps over the macro rows and the M1 and M2 rails of the
-cell rows, joined to M9 by via stacks. The netlist with supply pins (section
-9) connects both nets to every cell and macro.
+``VDD`` and ``VSS`` straps alternate 3.0 um apart. Below them the grid
+consists of M8 lines over every rail and every macro supply bar of their own
+net, and the M1 and M2 rails of the cell rows, joined to M9 by via stacks.
+The netlist with supply pins (section 9) connects both nets to every cell
+and macro.
 
 6.2 Feed and share of the IR drop
 ---------------------------------
@@ -282,8 +284,8 @@ The block is one node of the SM's register ring, on ``ring_clk`` (200 MHz),
 with its ring pins on the east edge. A byte enters on ``ring_in_valid`` and
 ``ring_in_data`` and is forwarded on ``ring_out_valid`` and
 ``ring_out_data`` one ``ring_clk`` cycle later, unless it belongs to a
-request that this node takes. The chip joins ``ring_out`` of each node to ``ring_in`` of the
-next, within the 2.0 ns budgets of section 2.1 at each end. Frames, node
+request that this node takes. The chip joins ``ring_out`` of each node to
+``ring_in`` of the next, within the 2.0 ns budgets of section 2.1 at each end. Frames, node
 behaviour and the register map are given in the interface document
 (sections 7 and 8).
 
@@ -365,5 +367,6 @@ helper for the mean clock arrival, and they time the block alone.
 ==================
 
 The sign-off status of the block, with its open items and their figures, is
-given in the README. Until the release run, the views come from a database
-that is not signed off.
+given in the README. The closed design of run 11 passed the whole sign-off
+run of record 12; the late change (section 9's ECO build) is not yet
+signed off, so views built from it are not either.
