@@ -176,8 +176,20 @@ export GRID_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
 # ECO_ROUTE_ROUNDS times.
 export ECO_CELL_PREFIX       = eco_
 export ECO_HOLD_MARGIN       = 0
+export ECO_SETUP_MARGIN      = 15
 export ECO_TAP_CELL          = BUFx2_ASAP7_75t_L
 export ECO_REPAIR_ROUNDS     = 4
 export ECO_HOLD_CELL         = BUFx2_ASAP7_75t_L
 export ECO_HOLD_ROUNDS       = 3
 export ECO_ROUTE_ROUNDS      = 3
+
+# New registers are sized here, since repair may not touch flip-flops, and
+# new logic starts in LVT. A new net with loads more than ECO_TREE_REACH um
+# from its driver (the block signal of a slot, read in all eight slices)
+# gets a root buffer at the driver and a leaf buffer at each group of loads.
+export ECO_REGISTER_CELL     = SDFHx2_ASAP7_75t_L
+export ECO_LOGIC_VT          = L
+export ECO_TREE_REACH        = 30
+export ECO_TREE_ROOT_CELL    = BUFx6f_ASAP7_75t_L
+export ECO_TREE_LEAF_CELL    = BUFx4_ASAP7_75t_L
+

@@ -277,6 +277,12 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
 
+    def rename(self, names):
+        """Renames instances (old name to new) and indexes the netlist again."""
+        if names:
+            self.instances = {names.get(name, name): value for name, value in self.instances.items()}
+            self.index()
+
     def kind(self, name):
         cell = self.cells.get(self.instances[name][0])
         if cell is None:
@@ -803,6 +809,145 @@ def read_patterns(path):
     return patterns
 
 
+# Synthesis names a register after its RTL name and the flop type that it
+# inferred (slot_bank[3]$_DFFE_PP_). A change of the enable logic can change
+# the type, so registers are paired by the name without that suffix.
+REGISTER_SUFFIX = re.compile(r"\$_\w+_\Z")
+
+
+def align_register_names(base, patched):
+    """Gives a register of base the patched netlist's name where only the
+    flop type in it differs; returns the renames."""
+    patched_registers = patched.named("register")
+    base_registers = base.named("register")
+    stems = defaultdict(list)
+    for name in base_registers - patched_registers:
+        stems[REGISTER_SUFFIX.sub("", name)].append(name)
+    renames = {}
+    for name in sorted(patched_registers - base_registers):
+        candidates = stems.get(REGISTER_SUFFIX.sub("", name), [])
+        if len(candidates) == 1:
+            renames[candidates[0]] = name
+    base.rename(renames)
+    return renames
+
+
+# ------------------------------------------------------------------------------
+# Registers whose input logic changed
+# ------------------------------------------------------------------------------
+# Each register and clock gate of both netlists is compared at its data or
+# enable pin, over its registers, macros and ports as free leaves: first by
+# structure, then by simulation over random leaf values, and what these
+# leave open over every value of up to EXACT_LEAVES leaves or by the solver.
+# A comparison that the solver leaves open counts as a change.
+SOLVER_TIMEOUT_MS = 60000
+
+
+def changed_roots(base, patched, macros, enable_pin, solver):
+    new_registers = patched.named("register") - base.named("register")
+    names = sorted((patched.named("register") | patched.named("gate"))
+                   & (base.named("register") | base.named("gate")))
+    base_signatures = Signatures(base, macros)
+    patched_signatures = Signatures(patched, macros, new_registers)
+    patched_signatures.keys = base_signatures.keys
+    base_functions = Functions(base, macros)
+    patched_functions = Functions(patched, macros, new_registers)
+    base_functions.random = patched_functions.random
+    mask = (1 << RANDOM_BITS) - 1
+    base_memo = {}
+    patched_memo = {}
+
+    changed = {}
+    open_pairs = []
+    for name in names:
+        for pin in root_pins(patched, name, enable_pin):
+            new_net = patched.instances[name][1][pin]
+            old_net = base.instances[name][1].get(pin)
+            if old_net is None:
+                changed[name] = "pin"
+                continue
+            if patched_signatures.of(new_net) == base_signatures.of(old_net):
+                continue
+            new_value = patched_functions.evaluate(new_net, patched_functions.leaf_bits, mask,
+                                                   patched_memo)
+            old_value = base_functions.evaluate(old_net, base_functions.leaf_bits, mask, base_memo)
+            if new_value != old_value:
+                changed[name] = "simulation"
+                continue
+            new_leaves = patched_functions.leaves_of(new_net)
+            old_leaves = base_functions.leaves_of(old_net)
+            if new_leaves is not None and old_leaves is not None \
+                    and len(new_leaves | old_leaves) <= EXACT_LEAVES:
+                patterns, full = exhaustive_patterns(new_leaves | old_leaves)
+                if patched_functions.evaluate(new_net, patterns.__getitem__, full, {}) \
+                        != base_functions.evaluate(old_net, patterns.__getitem__, full, {}):
+                    changed[name] = "every value"
+                continue
+            open_pairs.append((name, new_net, old_net))
+
+    if open_pairs:
+        if not solver:
+            for name, _, _ in open_pairs:
+                changed.setdefault(name, "no solver")
+        else:
+            lines = ["(set-option :produce-models false)", f"(set-option :timeout {SOLVER_TIMEOUT_MS})"]
+            defined = set()
+            for name, new_net, old_net in open_pairs:
+                left = patched_functions.smt(new_net, "p", defined, lines)
+                right = base_functions.smt(old_net, "b", defined, lines)
+                lines.append("(push 1)")
+                lines.append(f"(assert (not (= {left} {right})))")
+                lines.append("(check-sat)")
+                lines.append("(pop 1)")
+            try:
+                result = subprocess.run(solver, input="\n".join(lines) + "\n", capture_output=True,
+                                        text=True, timeout=3600)
+            except (OSError, subprocess.TimeoutExpired) as error:
+                raise PatchError(f"solver {' '.join(solver)}: {error}")
+            answers = result.stdout.split()
+            if len(answers) != len(open_pairs) or any(a not in ("sat", "unsat", "unknown")
+                                                      for a in answers):
+                raise PatchError(f"solver {' '.join(solver)} gave no answer to every query: "
+                                 f"{result.stderr.strip()[:300]}")
+            for (name, _, _), answer in zip(open_pairs, answers):
+                if answer == "sat":
+                    changed[name] = "solver"
+                elif answer == "unknown":
+                    changed.setdefault(name, "solver undecided")
+    return changed, new_registers, len(names), len(open_pairs)
+
+
+def name_patterns(names, allowed, universe):
+    """Patterns that together match every name of names and nothing outside
+    allowed: a whole module where possible, then a register with its bit
+    and instance indices as wildcards, then the name itself."""
+    groups = defaultdict(set)
+    for name in names:
+        groups[re.sub(r"\[\d+\]", "[*]", REGISTER_SUFFIX.sub("*", name))].add(name)
+    modules = defaultdict(set)
+    for pattern, members in groups.items():
+        modules[pattern.rsplit(".", 1)[0] + ".*" if "." in pattern else pattern].update(members)
+
+    def exact(pattern, members):
+        regex = glob_pattern(pattern)
+        matched = {name for name in universe if regex.match(name)}
+        return members <= matched and matched <= allowed
+
+    patterns = []
+    for module, members in sorted(modules.items()):
+        if exact(module, members):
+            patterns.append(module)
+            continue
+        for pattern, group in sorted(groups.items()):
+            if not group <= members:
+                continue
+            if exact(pattern, group):
+                patterns.append(pattern)
+            else:
+                patterns.extend(sorted(group))
+    return patterns
+
+
 def root_pins(netlist, name, enable_pin):
     master, pins = netlist.instances[name]
     if netlist.kind(name) == "gate":
@@ -959,7 +1104,7 @@ def scan_master(master, rules):
 
 
 def write_edits(path, patched, routed, roots, cone, leaves, new_registers, prefix, scan_rules,
-                inverter):
+                inverter, renames):
     clash = [name for name in routed.instances if name.startswith(prefix)]
     if clash:
         raise PatchError(f"routed design already has cells named {prefix}*, first {clash[0]}")
@@ -1061,18 +1206,26 @@ def write_edits(path, patched, routed, roots, cone, leaves, new_registers, prefi
             lines.append(f"eco_reconnect {tcl_word(name)} {pin} "
                          f"{net_ref(patched.instances[name][1][pin])}")
 
+    # Renames come first, since the edits find those registers by their new names.
+    renamed = ["# renamed registers"]
+    for old, new in sorted(renames.items()):
+        renamed.append(f"eco_rename {tcl_word(old)} {tcl_word(new)}")
     with open(path, "w") as handle:
         handle.write("# Generated by scripts/eco_patch.py from the patched netlist.\n\n")
-        handle.write("\n".join(lines) + "\n")
+        handle.write("\n".join(renamed + [""] + lines) + "\n")
     return len(net_ids), len(inverters)
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
-    parser.add_argument("--routed", required=True, help="netlist written from the routed database")
-    parser.add_argument("--registers", required=True,
+    parser.add_argument("--routed", help="netlist written from the routed database")
+    parser.add_argument("--registers",
                         help="patterns of changed registers and clock gates, one a line")
+    parser.add_argument("--base", help="synthesized netlist of the unpatched RTL, for --list-changed")
+    parser.add_argument("--list-changed", metavar="FILE",
+                        help="write patterns of the registers and clock gates whose input logic "
+                             "differs between --base and --patched, and stop")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of every cell")
     parser.add_argument("--macro", action="append", default=["fakeram_256x64"],
                         help="macro master, whose outputs end a cone")
@@ -1087,27 +1240,59 @@ def main():
                         help="SMT-LIB solver command that proves pairs of many leaves; empty for none")
     parser.add_argument("--copy-all", action="store_true",
                         help="copy whole cones, without ending them at routed logic of equal structure")
-    parser.add_argument("--edits", required=True, help="Tcl edit script to write")
+    parser.add_argument("--edits", help="Tcl edit script to write")
     args = parser.parse_args()
 
+    solver = args.solver.split() if args.solver else None
+    if args.list_changed:
+        if not args.base:
+            parser.error("--list-changed needs --base")
+        try:
+            cells = read_liberty(args.liberty)
+            patched = Netlist(args.patched, cells)
+            base = Netlist(args.base, cells)
+            renames = align_register_names(base, patched)
+            changed, new_registers, compared, solved = changed_roots(
+                base, patched, set(args.macro), args.enable_pin, solver)
+            universe = patched.named("register") | patched.named("gate")
+            patterns = name_patterns(set(changed), set(changed) | new_registers, universe)
+            with open(args.list_changed, "w") as handle:
+                for name, how in sorted(changed.items()):
+                    handle.write(f"# {how:17} {name}\n")
+                handle.write("\n".join(patterns) + "\n")
+        except (PatchError, OSError) as error:
+            sys.exit(f"eco_patch: {error}")
+        how = defaultdict(int)
+        for reason in changed.values():
+            how[reason] += 1
+        print(f"eco_patch: {compared} registers and clock gates compared, {len(renames)} paired "
+              f"under another flop type, {len(new_registers)} new registers")
+        print(f"eco_patch: {len(changed)} changed ("
+              + ", ".join(f"{count} by {reason}" for reason, count in sorted(how.items()))
+              + f"), {solved} pairs sent to the solver")
+        print(f"eco_patch: {len(patterns)} patterns in {args.list_changed}")
+        return
+
+    if not (args.routed and args.registers and args.edits):
+        parser.error("--routed, --registers and --edits are needed")
     scan_rules = [tuple(rule.split("=", 1)) for rule in args.scan_flop] \
         or [(r"DFFHQNx(\d+)_ASAP7_75t_(\w+)", r"SDFHx\1_ASAP7_75t_\2")]
     try:
         cells = read_liberty(args.liberty)
         patched = Netlist(args.patched, cells)
         routed = Netlist(args.routed, cells)
+        renames = align_register_names(routed, patched)
         patterns = read_patterns(args.registers)
         roots, cone, leaves, new_registers, changed = collect(
-            patched, routed, patterns, set(args.macro), args.enable_pin, not args.copy_all,
-            args.solver.split() if args.solver else None)
+            patched, routed, patterns, set(args.macro), args.enable_pin, not args.copy_all, solver)
         nets, inverters = write_edits(args.edits, patched, routed, roots, cone, leaves,
-                                      new_registers, args.prefix, scan_rules, args.inverter)
+                                      new_registers, args.prefix, scan_rules, args.inverter, renames)
     except (PatchError, OSError) as error:
         sys.exit(f"eco_patch: {error}")
 
     gates = sum(1 for name in changed if patched.kind(name) == "gate")
     print(f"eco_patch: {len(changed) - gates} changed registers, {gates} changed clock gates, "
-          f"{len(new_registers)} new registers")
+          f"{len(new_registers)} new registers, {len(renames)} renamed for a new flop type")
     print(f"eco_patch: {len(cone)} cone cells and {inverters} inverters copied, {nets} new nets, "
           f"{sum(1 for leaf in leaves.values() if leaf[0] == 'output')} leaves on registers, "
           f"macros and shared logic, "

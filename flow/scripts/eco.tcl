@@ -62,7 +62,10 @@ puts "eco: [llength $::eco_cells] cells added, [llength $::eco_registers] of the
 # ------------------------------------------------------------------------------
 # Placement, clock and scan
 # ------------------------------------------------------------------------------
+eco_strengthen
 eco_place_cells $::eco_cells 6
+set ::eco_tree_cells 0
+eco_fanout_trees
 eco_clock_registers
 set chains [eco_stitch [eco_read_chains $::env(ECO_CHAINS)]]
 eco_write_chains $eco_dir/scan_chains.txt $chains
@@ -79,7 +82,7 @@ eco_legalize $::eco_cells
 # before, while setup or hold still fails.
 proc eco_repair { } {
   repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
 
   set inserted 0
@@ -185,7 +188,8 @@ write_sdc $eco_dir/6_1_fill.sdc
 
 set changes [eco_changes $before]
 set report [open $eco_dir/eco.txt w]
-puts $report "cells added        [dict get $changes added] ([llength $::eco_registers] registers, [dict size $::eco_taps] taps, $::eco_hold_cells hold cells)"
+puts $report "cells added        [dict get $changes added] ([llength $::eco_registers] registers, [dict size $::eco_taps] taps, $::eco_tree_cells tree buffers, $::eco_hold_cells hold cells)"
+puts $report "registers renamed  [dict size $::eco_renamed]"
 puts $report "cells removed      [dict get $changes removed] ($swept swept after the edits)"
 puts $report "cells moved        [dict get $changes moved]"
 puts $report "cells resized      [dict get $changes resized]"

@@ -7,6 +7,7 @@ set ::eco_taps [dict create]
 set ::eco_tap_cells [dict create]
 set ::eco_registers {}
 set ::eco_freed_nets {}
+set ::eco_renamed [dict create]
 
 # ------------------------------------------------------------------------------
 # Lookups that fail on a missing object
@@ -181,6 +182,17 @@ proc eco_reconnect_gate { name pin net } {
   }
 }
 
+# A register that synthesis of the patched RTL named after another flop
+# type takes that name, so that equivalence pairs it by name.
+proc eco_rename { old new } {
+  set inst [eco_instance $old]
+  if { [[ord::get_db_block] findInst $new] != "NULL" } {
+    utl::error FLW 977 "ECO: instance $new exists already"
+  }
+  $inst rename $new
+  dict set ::eco_renamed $old $new
+}
+
 proc eco_register { name master clock } {
   set inst [eco_cell $name $master]
   lappend ::eco_registers [list $inst $clock]
@@ -295,6 +307,28 @@ proc eco_anchor { inst iterm } {
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 
+# True for a cell whose output drives only pins of the closed design, such
+# as the gate in front of a slot clock gate. It stands at those pins, and
+# its inputs come to it, so that the pin's own short path stays short.
+proc eco_feeds_closed_design { inst } {
+  set loads 0
+  foreach iterm [eco_signal_iterms $inst] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] == "NULL" } {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other getInst] == $inst } {
+        continue
+      }
+      if { [string match $::env(ECO_CELL_PREFIX)* [[$other getInst] getName]] } {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
 proc eco_place_cells { cells passes } {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
@@ -303,8 +337,12 @@ proc eco_place_cells { cells passes } {
     foreach inst $cells {
       set anchors {}
       set tap [dict exists $::eco_tap_cells $inst]
+      set at_loads [eco_feeds_closed_design $inst]
       foreach iterm [eco_signal_iterms $inst] {
         if { $tap && [$iterm isOutputSignal] } {
+          continue
+        }
+        if { $at_loads && ![$iterm isOutputSignal] } {
           continue
         }
         set anchor [eco_anchor $inst $iterm]
@@ -458,6 +496,147 @@ proc eco_clock_registers { } {
 }
 
 # ------------------------------------------------------------------------------
+# Sizes, thresholds and fanout trees of new cells
+# ------------------------------------------------------------------------------
+# Repair may not size flip-flops (they are dont_use for it), so new
+# registers take ECO_REGISTER_CELL here. New logic takes the low threshold
+# where the cell exists in it, since it sits on paths that the closed design
+# had tuned without it.
+proc eco_strengthen { } {
+  set registers 0
+  set swapped 0
+  foreach entry $::eco_registers {
+    set inst [lindex $entry 0]
+    $inst swapMaster [eco_master $::env(ECO_REGISTER_CELL)]
+    incr registers
+  }
+  set flavour $::env(ECO_LOGIC_VT)
+  foreach inst $::eco_cells {
+    set master [[$inst getMaster] getName]
+    if { [regexp {^(SDF|DFF|ICG)} $master] || [dict exists $::eco_tap_cells $inst] } {
+      continue
+    }
+    if { [regexp {^(.*_ASAP7_75t_)([A-Z]+)$} $master -> stem vt] && $vt ne $flavour } {
+      set other [[ord::get_db] findMaster $stem$flavour]
+      if { $other != "NULL" } {
+        $inst swapMaster $other
+        incr swapped
+      }
+    }
+  }
+  puts "eco: $registers new registers sized to $::env(ECO_REGISTER_CELL), $swapped cells to $flavour"
+}
+
+# A new net whose loads lie far apart (the block signal of a slot, read in
+# every slice) gets one strong buffer at its driver for the far loads, and
+# behind it a buffer at each group of two or more of them. Loads near the
+# driver stay on it. Groups are cut along x, where the slices lie side by
+# side.
+proc eco_fanout_trees { } {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {$::env(ECO_TREE_REACH) * $dbu}]
+  set prefix "$::env(ECO_CELL_PREFIX)tree_"
+  set trees 0
+  set nets {}
+  foreach inst $::eco_cells {
+    foreach iterm [eco_signal_iterms $inst] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  foreach net [lsort -unique $nets] {
+    set driver [eco_driver $net]
+    if { $driver == "NULL" || [$net getSigType] in {POWER GROUND CLOCK} } {
+      continue
+    }
+    lassign [eco_pin_xy $driver] driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      set point [eco_pin_xy $iterm]
+      if { $point eq {} } {
+        continue
+      }
+      lassign $point x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+        lappend far [list $x $y [eco_pin_name $iterm]]
+      }
+    }
+    if { [llength $far] < 2 } {
+      continue
+    }
+
+    set pins {}
+    foreach load $far {
+      lappend pins [eco_sta_pin [lindex $load 2]]
+    }
+    set name "$prefix[incr ::eco_tree_cells]"
+    insert_buffer -buffer_cell $::env(ECO_TREE_ROOT_CELL) -load_pins $pins \
+      -location [list [expr {$driver_x / double($dbu)}] [expr {$driver_y / double($dbu)}]] \
+      -buffer_name $name -net_name "${name}_net"
+
+    set groups {}
+    set group {}
+    set last_x {}
+    foreach load [lsort -real -index 0 $far] {
+      if { $last_x ne {} && [lindex $load 0] - $last_x > $reach } {
+        lappend groups $group
+        set group {}
+      }
+      lappend group $load
+      set last_x [lindex $load 0]
+    }
+    lappend groups $group
+    foreach group $groups {
+      if { [llength $group] < 2 } {
+        continue
+      }
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach load $group {
+        set sum_x [expr {$sum_x + [lindex $load 0]}]
+        set sum_y [expr {$sum_y + [lindex $load 1]}]
+        lappend pins [eco_sta_pin [lindex $load 2]]
+      }
+      set x [expr {$sum_x / [llength $group] / $dbu}]
+      set y [expr {$sum_y / [llength $group] / $dbu}]
+      set name "$prefix[incr ::eco_tree_cells]"
+      insert_buffer -buffer_cell $::env(ECO_TREE_LEAF_CELL) -load_pins $pins \
+        -location [list $x $y] -buffer_name $name -net_name "${name}_net"
+    }
+    incr trees
+  }
+
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { [string match $prefix* [$inst getName]] } {
+      lappend ::eco_cells $inst
+      incr buffers
+    }
+  }
+  puts "eco: $trees fanout trees, $buffers buffers"
+}
+
+proc eco_sta_pin { name } {
+  set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  if { [llength $pin] != 1 } {
+    set pin [get_pins -quiet $name]
+  }
+  if { [llength $pin] != 1 } {
+    utl::error FLW 978 "ECO: no timing pin $name"
+  }
+  return $pin
+}
+
+proc eco_pin_name { iterm } {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 proc eco_read_chains { path } {
@@ -467,7 +646,12 @@ proc eco_read_chains { path } {
     if { [regexp {^chain (\d+) clock (\S+) length (\d+)} $line -> index clock length] } {
       lappend chains [list $index $clock {}]
     } elseif { [string trim $line] ne "" } {
-      lset chains end 2 [concat [lindex $chains end 2] [list [string trim $line]]]
+      set flop [string trim $line]
+      set key [string map {\\ {}} $flop]
+      if { [dict exists $::eco_renamed $key] } {
+        set flop [dict get $::eco_renamed $key]
+      }
+      lset chains end 2 [concat [lindex $chains end 2] [list $flop]]
     }
   }
   close $handle
