@@ -4,7 +4,11 @@ include = ["signoff/malmesbury_oc.limits.toml", "signoff/malmesbury_oc.power.tom
            "signoff/malmesbury_oc.common.toml"]
 name    = "malmesbury_oc-eco"
 design  = "build/malmesbury_oc-eco/design.json"
-patience = 3
+patience = 4
+
+# The clock check's port audit searches from each of the 1,698 input bits
+# over all 40,822 endpoints, twice a mode, single-threaded: about 2.5 hours
+# for the functional mode under load, against 3 hours at patience 3.
 
 # Patched RTL and bench are a copy with eco/*.patch applied (make eco-rtl);
 # the netlist is the patched RTL's synthesis, the layout the ECO stage's.
