@@ -48,3 +48,7 @@ The records below explain the runs that decided something.
 - ``11-book-and-closure.rst``: the due-return book (single-bank rate 0.286
   to 1.000), the clock-gate move and the fix stage (setup +8.9 ps, bank
   read 104.0 ps).
+- ``12-second-signoff.rst``: the whole sign-off run of run 11, SIGNOFF
+  PASS, which wrote ``runs/signoff.csv``.
+- ``13-eco-attempts.rst``: the write-age ECO on the closed database, two
+  attempts that did not route or found no cut.
