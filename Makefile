@@ -513,6 +513,8 @@ ECO_BASE_DIR   ?= $(BUILD_DIR)
 ECO_SOURCE     ?= .
 ECO_PATCHES    ?= $(sort $(wildcard eco/*.patch))
 ECO_REGISTERS  ?= eco/changed_registers.txt
+ECO_REWIRED    ?= eco/rewired_registers.txt
+ECO_POOLS      ?= eco/value_pools.txt
 
 ECO_BUILD      := $(abspath $(ECO_BUILD_DIR))
 ECO_BASE       := $(abspath $(ECO_BASE_DIR))
@@ -563,7 +565,7 @@ eco-registers: eco-synth
 
 # Edits, placement, scan, clock, repair and routing of the change
 ECO_LAYOUT_INPUTS   = $(STAMPS)/synth $(NETLIST) $(ECO_BASE)/stamps/final \
-  $(abspath $(ECO_REGISTERS)) scripts/eco_patch.py scripts/write_netlist.tcl \
+  $(abspath $(ECO_REGISTERS) $(ECO_REWIRED) $(ECO_POOLS)) scripts/eco_patch.py scripts/write_netlist.tcl \
   $(addprefix flow/scripts/,eco.tcl eco_procs.tcl grt_setup.tcl)
 ECO_LAYOUT_SETTINGS = ORFS ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS \
   ECO_CELL_PREFIX ECO_TAP_CELL ECO_REPAIR_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_ROUNDS \
@@ -583,7 +585,8 @@ run-eco-layout:
 	  $(PNR_CMD) scripts/write_netlist.tcl > $(ECO_DIR)/routed_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/routed_netlist.log; exit 1; }
 	python3 scripts/eco_patch.py --patched $(NETLIST) --routed $(ECO_DIR)/routed.v \
-	  --registers $(abspath $(ECO_REGISTERS)) --liberty $(ECO_LIB_FILES) --prefix $(ECO_CELL_PREFIX) \
+	  --registers $(abspath $(ECO_REGISTERS)) --rewired $(abspath $(ECO_REWIRED)) \
+	  --pools $(abspath $(ECO_POOLS)) --liberty $(ECO_LIB_FILES) --prefix $(ECO_CELL_PREFIX) \
 	  --solver '$(ECO_SOLVER)' --edits $(ECO_DIR)/edits.tcl > $(ECO_DIR)/patch.txt \
 	  || { cat $(ECO_DIR)/patch.txt; exit 1; }
 	cat $(ECO_DIR)/patch.txt

@@ -60,7 +60,48 @@ and allocation terms, and the allocation selects are split over repair
 buffer trees. One pin tie was valid in simulation but fixed none of the
 1,011 differing register pins. No layout was run.
 
-3 Next
+3 Rewiring of the shared logic
+------------------------------
+
+The third attempt keeps the placed allocation logic and gives its select
+nets new drivers. ``eco_patch.py --rewired`` searches for routed nets that,
+driven by a net of the patched synthesis instead, put the changed registers
+right. Values are random, except that the tag fields listed in
+``eco/value_pools.txt`` draw from two shared values, so that the hold is
+often active. A candidate must equal its routed net over plain random
+values, or differ from it only where a register behind it differs, and
+must leave every unchanged register as it is. The patched cones of the
+chosen nets are copied and the loads of each routed net are moved to the
+copy (``eco_move_loads``).
+
+.. code-block:: text
+
+   eco_patch: 1011 of 1011 listed register pins differ over pooled values, 0 over plain random values
+   eco_patch: 60 nets rewired, 1011 of 1011 rewired registers settled, 0 left to copy
+   eco_patch: 1736 cone cells and 248 inverters copied, 2160 new nets
+   eco: 3454 cells added, 176 of them registers, 1062 swept
+   eco: after edits      setup slow   -347.9 ps   hold fast     -5.7 ps
+   eco: round 1 repair   setup slow   -177.2 ps   hold fast      2.7 ps
+   violations 5,744 after the first detailed route, 5,062 of them in x 160 to 180 um, y 60 to 80 um
+
+Sixty rewired nets settle all 1,011 registers that follow the allocation,
+so their cones are no longer copied. The layout still failed, because the
+registers that the patch changes itself (slot loads, waiting, loaded,
+ready and the slot clock gates) were still copied whole. Their cones hold
+the capture decision, the tightest logic of the design, and the copy lost
+its sizing and threshold choice: the worst path ran from
+``g_collector[1].u_collector.used[2]`` through a tap and six copied cells to
+a slice's ``slot_load`` (-192.1 ps), and the copies crowded the control
+column, where the violations lie.
+
+Letting the copies reuse routed nets behind the rewired ones (with the
+rewired nets evaluated as their new drivers) took the copy from 1,736 to
+1,619 cells. Extending the search to the registers that the patch changes
+itself, with candidates from their patched cones, settled all 1,301
+changed register pins by 253 rewired nets in simulation. That layout run
+was not made in this session.
+
+4 Next
 ------
 
 A third attempt must either reconnect the roots of each collector's

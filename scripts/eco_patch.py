@@ -13,6 +13,7 @@ that the copies leave without loads are swept in the layout session."""
 
 import argparse
 import gzip
+import heapq
 import random
 import re
 import subprocess
@@ -323,6 +324,7 @@ class Signatures:
         self.new_registers = set(new_registers)
         self.keys = {}
         self.memo = {}
+        self.overrides = {}
 
     def intern(self, key):
         return self.keys.setdefault(key, len(self.keys))
@@ -335,6 +337,12 @@ class Signatures:
         while stack:
             current = stack[-1]
             if current in self.memo:
+                stack.pop()
+                continue
+            if current in self.overrides:
+                other, other_net, inverted = self.overrides[current]
+                signature = other.of(other_net)
+                self.memo[current] = self.intern(("inverted", signature)) if inverted else signature
                 stack.pop()
                 continue
             driver = netlist.driver.get(current)
@@ -501,6 +509,9 @@ class Functions:
         self.compiled = {}
         self.random = {}
         self.support = {}
+        # Rewired nets: net to (Functions of the patched netlist, its net,
+        # inverted)
+        self.overrides = {}
 
     def leaf(self, net):
         """Leaf name of a net, or None where a gate drives it."""
@@ -537,6 +548,12 @@ class Functions:
         while stack:
             current = stack[-1]
             if current in memo:
+                stack.pop()
+                continue
+            if current in self.overrides:
+                other, other_net, inverted = self.overrides[current]
+                value = other.evaluate(other_net, leaf_value, mask, memo.setdefault(("other",), {}))
+                memo[current] = mask & ~value if inverted else value
                 stack.pop()
                 continue
             leaf = self.leaf(current)
@@ -585,6 +602,13 @@ class Functions:
             if name in defined:
                 stack.pop()
                 continue
+            if current in self.overrides:
+                other, other_net, inverted = self.overrides[current]
+                term = other.smt(other_net, "p", defined, lines)
+                lines.append(f"(define-fun {name} () Bool {'(not ' + term + ')' if inverted else term})")
+                defined.add(name)
+                stack.pop()
+                continue
             if leaf_of(current) is not None:
                 lines.append(f"(declare-const {name} Bool)")
                 defined.add(name)
@@ -612,6 +636,11 @@ class Functions:
         while stack:
             current = stack[-1]
             if current in self.support:
+                stack.pop()
+                continue
+            if current in self.overrides:
+                other, other_net, _ = self.overrides[current]
+                self.support[current] = other.leaves_of(other_net)
                 stack.pop()
                 continue
             leaf = self.leaf(current)
@@ -664,10 +693,12 @@ def exhaustive_patterns(leaves):
 class Matcher:
     """Finds a routed gate output for a patched net of equal function."""
 
-    def __init__(self, patched, routed, macros, new_registers):
+    def __init__(self, patched, routed, macros, new_registers, rewires=None):
         self.patched = Functions(patched, macros, new_registers)
         self.routed = Functions(routed, macros)
         self.routed.random = self.patched.random
+        for net, (patched_net, inverted) in (rewires or {}).items():
+            self.routed.overrides[net] = (self.patched, patched_net, inverted)
         mask = (1 << RANDOM_BITS) - 1
         memo = {}
         self.index = {}
@@ -771,9 +802,12 @@ class Matcher:
         return None
 
 
-def routed_sources(routed, macros):
+def routed_sources(routed, macros, overrides=None, keys=None):
     """Signature of each routed gate output, with the gate and pin that drive it."""
     signatures = Signatures(routed, macros)
+    signatures.overrides = overrides or {}
+    if keys is not None:
+        signatures.keys = keys
     sources = {}
     for name, (master, pins) in routed.instances.items():
         if routed.kind(name) != "logic" or master in macros:
@@ -962,7 +996,8 @@ def root_pins(netlist, name, enable_pin):
     return data
 
 
-def collect(patched, routed, patterns, macros, enable_pin, reuse, solver):
+def collect(patched, routed, patterns, macros, enable_pin, reuse, solver, rewires=None,
+            settled=()):
     patched_registers = patched.named("register")
     patched_gates = patched.named("gate")
     routed_registers = routed.named("register")
@@ -989,19 +1024,38 @@ def collect(patched, routed, patterns, macros, enable_pin, reuse, solver):
             raise PatchError(f"pattern '{text}' matches no register or clock gate")
         changed |= matched
 
+    rewires = rewires or {}
+    changed -= set(settled)
     roots = []
     for name in sorted(changed | set(new_registers)):
         for pin in root_pins(patched, name, enable_pin):
             roots.append((name, pin))
+    starts = [patched.instances[name][1][pin] for name, pin in roots] \
+        + sorted({patched_net for patched_net, _ in rewires.values()})
+
+    def shared_net(source):
+        """A routed source other than a rewired net itself, or None."""
+        if source is None:
+            return None
+        if source[0] == "inverted":
+            inner = shared_net(source[1:])
+            return None if inner is None else source
+        if source[0] == "output" and routed.kind(source[1]) == "logic" \
+                and routed.instances[source[1]][0] not in macros \
+                and routed.instances[source[1]][1][source[2]] in rewires:
+            return None
+        return source
 
     shared = None
     if reuse:
-        routed_signatures, sources = routed_sources(routed, macros)
         shared = Signatures(patched, macros, new_registers)
+        routed_signatures, sources = routed_sources(
+            routed, macros, {net: (shared, patched_net, inverted)
+                             for net, (patched_net, inverted) in rewires.items()}, shared.keys)
         shared.keys = routed_signatures.keys
-        matcher = Matcher(patched, routed, macros, new_registers)
+        matcher = Matcher(patched, routed, macros, new_registers, rewires)
         whole = set()
-        pending = [patched.instances[name][1][pin] for name, pin in roots]
+        pending = list(starts)
         while pending:
             net = pending.pop()
             if net in whole:
@@ -1019,7 +1073,7 @@ def collect(patched, routed, patterns, macros, enable_pin, reuse, solver):
 
     cone = set()
     leaves = {}
-    pending = [patched.instances[name][1][pin] for name, pin in roots]
+    pending = list(starts)
     seen = set()
     while pending:
         net = pending.pop()
@@ -1030,10 +1084,10 @@ def collect(patched, routed, patterns, macros, enable_pin, reuse, solver):
             raise PatchError(f"a cone reads the constant {net}; tie cells are expected")
         if shared is not None:
             source = sources.get(shared.of(net))
-            if source is not None:
+            if source is not None and shared_net(("output", source[0], source[1])) is not None:
                 leaves[net] = ("output", source[0], source[1])
                 continue
-            source = matcher.find(net)
+            source = shared_net(matcher.find(net))
             if source is not None:
                 leaves[net] = source
                 continue
@@ -1088,6 +1142,338 @@ def collect(patched, routed, patterns, macros, enable_pin, reuse, solver):
 
 
 # ------------------------------------------------------------------------------
+# Rewiring of shared logic
+# ------------------------------------------------------------------------------
+# A change of a select that many registers read (the allocation choice)
+# changes all of them, though their own input logic stays right. Copying
+# their cones would throw away placed and repaired logic, so routed nets are
+# first given a patched net as new driver where that puts the listed
+# registers right. Values are random, except that the fields of the pools
+# file draw from two shared values, so that the tags of different sources
+# often match and the changed condition is often true. A candidate must
+# equal its routed net over plain random values, where that condition is
+# false, and nets are taken one at a time by the number of register bits
+# that they put right.
+POOL_BITS = 2048
+REWIRE_LIMIT = 400
+
+
+def read_pools(path):
+    """Lines of register name, first and last bit, field and first field bit."""
+    pools = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            if len(words) != 5:
+                raise PatchError(f"{path}:{number}: expected name, first bit, last bit, field, "
+                                 "field bit")
+            name, first, last, field, field_bit = words
+            pools.append((name, int(first), int(last), field, int(field_bit)))
+    if not pools:
+        raise PatchError(f"{path}: no field")
+    return pools
+
+
+class PooledValues:
+    """Leaf values with the pooled fields drawn from two shared values."""
+
+    def __init__(self, pools, registers):
+        self.mask = (1 << POOL_BITS) - 1
+        generator = random.Random("pools")
+        width = max(field_bit + last - first for _, first, last, _, field_bit in pools) + 1
+        self.pool = [[generator.getrandbits(POOL_BITS) for _ in range(width)] for _ in range(2)]
+        self.selectors = {}
+        self.fields = {}
+        stems = {REGISTER_SUFFIX.sub("", name): name for name in registers}
+        for name, first, last, field, field_bit in pools:
+            for bit in range(first, last + 1):
+                register = stems.get(f"{name}[{bit}]")
+                if register is None:
+                    raise PatchError(f"pooled register {name}[{bit}] is not in the routed design")
+                self.fields[register] = (field, field_bit + bit - first)
+        self.values = {}
+
+    def selector(self, field):
+        if field not in self.selectors:
+            self.selectors[field] = random.Random("field " + field).getrandbits(POOL_BITS)
+        return self.selectors[field]
+
+    def __call__(self, leaf):
+        if leaf in self.values:
+            return self.values[leaf]
+        value = random.Random(repr(leaf)).getrandbits(POOL_BITS)
+        if leaf[0] == "output" and leaf[1] in self.fields:
+            field, bit = self.fields[leaf[1]]
+            select = self.selector(field)
+            value = (self.pool[1][bit] & select) | (self.pool[0][bit] & ~select & self.mask)
+            if leaf[2].startswith("QN"):
+                value = self.mask & ~value
+        self.values[leaf] = value
+        return value
+
+
+class Overlay(dict):
+    """Values of a base memo, except those of the given nets."""
+
+    def __init__(self, base, hidden):
+        super().__init__()
+        self.base = base
+        self.hidden = hidden
+
+    def __contains__(self, key):
+        return dict.__contains__(self, key) or (key not in self.hidden and key in self.base)
+
+    def __getitem__(self, key):
+        if dict.__contains__(self, key):
+            return dict.__getitem__(self, key)
+        if key in self.hidden:
+            raise KeyError(key)
+        return self.base[key]
+
+    def setdefault(self, key, default=None):
+        if key not in self:
+            self[key] = default
+        return self[key]
+
+
+def logic_outputs(netlist, macros):
+    for name, (master, pins) in netlist.instances.items():
+        if netlist.kind(name) != "logic" or master in macros:
+            continue
+        for pin, net in pins.items():
+            if netlist.direction(master, pin) == "output":
+                yield name, pin, net
+
+
+def fanout_of(netlist, macros, net):
+    """Nets of the logic behind a net, up to registers, macros and ports."""
+    seen = set()
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        for name, pin in netlist.loads.get(current, []):
+            if name == "port" or netlist.kind(name) != "logic" \
+                    or netlist.instances[name][0] in macros:
+                continue
+            master, pins = netlist.instances[name]
+            pending.extend(output for output_pin, output in pins.items()
+                           if netlist.direction(master, output_pin) == "output")
+    return seen
+
+
+def find_rewires(patched, routed, macros, names, keep, pools, enable_pin, log, direct=()):
+    """Routed nets and the patched nets that drive them instead, and the
+    registers of names and direct that these leave wrong. Registers of keep
+    must not change."""
+    new_registers = patched.named("register") - routed.named("register")
+    values = PooledValues(pools, routed.named("register"))
+    mask = values.mask
+    patched_functions = Functions(patched, macros, new_registers)
+    routed_functions = Functions(routed, macros)
+    routed_functions.random = patched_functions.random
+    patched_memo = {}
+    routed_memo = {}
+    plain_patched = {}
+    plain_routed = {}
+
+    roots = [(name, pin) for name in sorted(names) for pin in root_pins(patched, name, enable_pin)]
+    direct_roots = [(name, pin) for name in sorted(direct)
+                    for pin in root_pins(patched, name, enable_pin)]
+    roots += direct_roots
+    kept = [(name, pin) for name in sorted(keep) for pin in root_pins(routed, name, enable_pin)]
+    routed_net = {root: routed.instances[root[0]][1][root[1]] for root in roots + kept}
+    target = {root: patched_functions.evaluate(patched.instances[root[0]][1][root[1]], values,
+                                               mask, patched_memo) for root in roots}
+    current = {root: routed_functions.evaluate(routed_net[root], values, mask, routed_memo)
+               ^ target[root] for root in roots}
+    kept_value = {root: routed_functions.evaluate(routed_net[root], values, mask, routed_memo)
+                  for root in kept}
+    plain_wrong = [root for root in roots
+                   if patched_functions.evaluate(patched.instances[root[0]][1][root[1]],
+                                                 patched_functions.leaf_bits, mask, plain_patched)
+                   != routed_functions.evaluate(routed_net[root], routed_functions.leaf_bits,
+                                                mask, plain_routed)]
+    wrong = [root for root in roots if current[root]]
+    log(f"eco_patch: {len(wrong)} of {len(roots)} listed register pins differ over pooled "
+        f"values, {len(plain_wrong)} over plain random values")
+
+    # Candidates: a patched net equal to a routed net of the fan-in over
+    # plain values, or to its complement
+    region = set()
+    pending = [routed_net[root] for root in wrong]
+    while pending:
+        net = pending.pop()
+        if net in region:
+            continue
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "port" or routed.kind(driver[0]) != "logic" \
+                or routed.instances[driver[0]][0] in macros:
+            continue
+        region.add(net)
+        master, pins = routed.instances[driver[0]]
+        pending.extend(input_net for input_pin, input_net in pins.items()
+                       if routed.direction(master, input_pin) != "output")
+    index = defaultdict(list)
+    for name, pin, net in logic_outputs(patched, macros):
+        if patched_functions.gate(name, pin) is None:
+            continue
+        plain = patched_functions.evaluate(net, patched_functions.leaf_bits, mask, plain_patched)
+        pooled = patched_functions.evaluate(net, values, mask, patched_memo)
+        index[plain].append((net, False, pooled))
+        index[mask & ~plain].append((net, True, mask & ~pooled))
+    # A candidate may differ from its net only where a register behind it
+    # differs.
+    roots_at = defaultdict(list)
+    for root in roots + kept:
+        roots_at[routed_net[root]].append(root)
+    fanouts = {}
+    candidates = []
+    for net in sorted(region):
+        plain = routed_functions.evaluate(net, routed_functions.leaf_bits, mask, plain_routed)
+        pooled = routed_functions.evaluate(net, values, mask, routed_memo)
+        matches = [match for match in index.get(plain, []) if match[2] != pooled]
+        if not matches:
+            continue
+        cone = fanout_of(routed, macros, net)
+        fanouts[net] = (cone, [root for cone_net in cone for root in roots_at[cone_net]])
+        differing = 0
+        for root in fanouts[net][1]:
+            differing |= current.get(root, 0)
+        for patched_net, inverted, value in matches:
+            if not (value ^ pooled) & ~differing:
+                candidates.append((net, patched_net, inverted, value))
+
+    # Registers that the patch changes itself: any net of their patched
+    # cones, where it differs from a routed net of their fan-in only where
+    # a register behind that net differs
+    direct_wrong = [root for root in direct_roots if current[root]]
+    patched_cone = {}
+    pending = [patched.instances[name][1][pin] for name, pin in direct_wrong]
+    while pending:
+        net = pending.pop()
+        if net in patched_cone:
+            continue
+        driver = patched.driver.get(net)
+        if driver is None or driver[0] == "port" or patched.kind(driver[0]) != "logic" \
+                or patched.instances[driver[0]][0] in macros:
+            continue
+        value = patched_functions.evaluate(net, values, mask, patched_memo)
+        patched_cone[net] = value
+        master, pins = patched.instances[driver[0]]
+        pending.extend(input_net for input_pin, input_net in pins.items()
+                       if patched.direction(master, input_pin) != "output")
+    direct_region = set()
+    pending = [routed_net[root] for root in direct_wrong]
+    while pending:
+        net = pending.pop()
+        if net in direct_region:
+            continue
+        driver = routed.driver.get(net)
+        if driver is None or driver[0] == "port" or routed.kind(driver[0]) != "logic" \
+                or routed.instances[driver[0]][0] in macros:
+            continue
+        direct_region.add(net)
+        master, pins = routed.instances[driver[0]]
+        pending.extend(input_net for input_pin, input_net in pins.items()
+                       if routed.direction(master, input_pin) != "output")
+    cone_values = sorted(patched_cone.items())
+    for net in sorted(direct_region):
+        pooled = routed_functions.evaluate(net, values, mask, routed_memo)
+        if net not in fanouts:
+            cone = fanout_of(routed, macros, net)
+            fanouts[net] = (cone, [root for cone_net in cone for root in roots_at[cone_net]])
+        differing = 0
+        for root in fanouts[net][1]:
+            differing |= current.get(root, 0)
+        if not differing:
+            continue
+        outside = mask & ~differing
+        for patched_net, value in cone_values:
+            for inverted, bits in ((False, value), (True, mask & ~value)):
+                if bits != pooled and not (bits ^ pooled) & outside:
+                    candidates.append((net, patched_net, inverted, bits))
+    log(f"eco_patch: {len(candidates)} candidates on {len(region)} nets of the fan-in")
+
+    # Greedy choice. Gains are kept from their last evaluation, and a
+    # candidate is taken when its fresh gain is still the largest.
+    rewires = {}
+    unique = {}
+    for net, patched_net, inverted, value in candidates:
+        unique.setdefault((net, value), (net, patched_net, inverted, value))
+    heap = [(-len(roots) * POOL_BITS, order, candidate)
+            for order, candidate in enumerate(unique.values())]
+    heapq.heapify(heap)
+
+    def evaluate_gain(net, value):
+        if net not in fanouts:
+            cone = fanout_of(routed, macros, net)
+            fanouts[net] = (cone, [root for cone_net in cone for root in roots_at[cone_net]])
+        cone, reached = fanouts[net]
+        if not any(current.get(root, 0) for root in reached):
+            return None, None
+        memo = Overlay(routed_memo, cone)
+        memo[net] = value
+        gain = 0
+        result = {}
+        for root in reached:
+            bits = routed_functions.evaluate(routed_net[root], values, mask, memo)
+            if root in kept_value:
+                if bits != kept_value[root]:
+                    return None, None
+                continue
+            result[root] = bits ^ target[root]
+            gain += bin(current[root]).count("1") - bin(result[root]).count("1")
+        return gain, result
+
+    while heap and any(current.values()) and len(rewires) < REWIRE_LIMIT:
+        _, order, (net, patched_net, inverted, value) = heapq.heappop(heap)
+        if net in rewires:
+            continue
+        gain, result = evaluate_gain(net, value)
+        if gain is None or gain <= 0:
+            continue
+        if heap and gain < -heap[0][0]:
+            heapq.heappush(heap, (-gain, order, (net, patched_net, inverted, value)))
+            continue
+        cone = fanouts[net][0]
+        rewires[net] = (patched_net, inverted)
+        routed_memo = {key: bits for key, bits in routed_memo.items() if key not in cone}
+        routed_memo[net] = value
+        current.update(result)
+        log(f"eco_patch: rewire {net} to {'inverted ' if inverted else ''}{patched_net}, "
+            f"{gain} register bits put right, {sum(1 for bits in current.values() if bits)} "
+            "pins still differ")
+
+    # Check over plain values too, with the rewired nets driven by their
+    # patched nets
+    plain_memo = {key: bits for key, bits in plain_routed.items()
+                  if not any(key in fanouts[net][0] for net in rewires)}
+    for net, (patched_net, inverted) in rewires.items():
+        bits = patched_functions.evaluate(patched_net, patched_functions.leaf_bits, mask,
+                                          plain_patched)
+        plain_memo[net] = mask & ~bits if inverted else bits
+    left = {root[0] for root in roots if current[root]}
+    for root in roots:
+        if routed_functions.evaluate(routed_net[root], routed_functions.leaf_bits, mask,
+                                     plain_memo) != patched_functions.evaluate(
+                patched.instances[root[0]][1][root[1]], patched_functions.leaf_bits, mask,
+                plain_patched):
+            left.add(root[0])
+    reached = {root for net in rewires for root in fanouts[net][1] if root in kept_value}
+    for root in reached:
+        if routed_functions.evaluate(routed_net[root], routed_functions.leaf_bits, mask,
+                                     plain_memo) != routed_functions.evaluate(
+                routed_net[root], routed_functions.leaf_bits, mask, plain_routed):
+            raise PatchError(f"rewiring changes {root[0]}/{root[1]}, which must stay")
+    return rewires, left
+
+
+# ------------------------------------------------------------------------------
 # Edit script
 # ------------------------------------------------------------------------------
 def tcl_word(text):
@@ -1104,7 +1490,8 @@ def scan_master(master, rules):
 
 
 def write_edits(path, patched, routed, roots, cone, leaves, new_registers, prefix, scan_rules,
-                inverter, renames):
+                inverter, renames, rewires=None):
+    rewires = rewires or {}
     clash = [name for name in routed.instances if name.startswith(prefix)]
     if clash:
         raise PatchError(f"routed design already has cells named {prefix}*, first {clash[0]}")
@@ -1155,6 +1542,8 @@ def write_edits(path, patched, routed, roots, cone, leaves, new_registers, prefi
         for pin, net in patched.instances[name][1].items():
             if patched.direction(patched.instances[name][0], pin) == "output":
                 net_ref(net)
+    for patched_net, _ in rewires.values():
+        net_ref(patched_net)
 
     lines.append("")
     lines.append("# cone cells")
@@ -1166,6 +1555,22 @@ def write_edits(path, patched, routed, roots, cone, leaves, new_registers, prefi
             if output and net not in net_ids:
                 continue
             lines.append(f"eco_connect {tcl_word(prefix + name)} {pin} {net_ref(net)}")
+
+    lines.append("")
+    lines.append("# rewired nets of the closed design")
+    inverted_refs = {}
+    for routed_net, (patched_net, inverted) in sorted(rewires.items()):
+        reference = net_ref(patched_net)
+        if inverted:
+            if patched_net not in inverted_refs:
+                name = f"{prefix}rewire_inverter_{len(inverted_refs)}"
+                lines.append(f"set rewire_net({len(inverted_refs)}) [eco_net {tcl_word(name + '_net')}]")
+                lines.append(f"eco_cell {tcl_word(name)} {inverter}")
+                lines.append(f"eco_connect {tcl_word(name)} A {reference}")
+                lines.append(f"eco_connect {tcl_word(name)} Y $rewire_net({len(inverted_refs)})")
+                inverted_refs[patched_net] = f"$rewire_net({len(inverted_refs)})"
+            reference = inverted_refs[patched_net]
+        lines.append(f"eco_move_loads {tcl_word(routed_net)} {reference}")
 
     lines.append("")
     lines.append("# new registers")
@@ -1240,6 +1645,10 @@ def main():
                         help="SMT-LIB solver command that proves pairs of many leaves; empty for none")
     parser.add_argument("--copy-all", action="store_true",
                         help="copy whole cones, without ending them at routed logic of equal structure")
+    parser.add_argument("--rewired",
+                        help="patterns of changed registers that follow the change through "
+                             "shared logic alone, whose shared logic is rewired")
+    parser.add_argument("--pools", help="register fields that draw from shared values, for --rewired")
     parser.add_argument("--edits", help="Tcl edit script to write")
     args = parser.parse_args()
 
@@ -1283,10 +1692,41 @@ def main():
         routed = Netlist(args.routed, cells)
         renames = align_register_names(routed, patched)
         patterns = read_patterns(args.registers)
+        rewires, settled = {}, set()
+        if args.rewired:
+            if not args.pools:
+                raise PatchError("--rewired needs --pools")
+            common = (patched.named("register") | patched.named("gate")) \
+                & (routed.named("register") | routed.named("gate"))
+
+            def matching(texts):
+                names = set()
+                for text in texts:
+                    pattern = glob_pattern(text)
+                    matched = {name for name in common if pattern.match(name)}
+                    if not matched:
+                        raise PatchError(f"pattern '{text}' matches no register or clock gate")
+                    names |= matched
+                return names
+
+            listed = matching(patterns)
+            names = matching(read_patterns(args.rewired))
+            if not names <= listed:
+                raise PatchError(f"{len(names - listed)} rewired registers are not listed as "
+                                 f"changed, first {sorted(names - listed)[0]}")
+            rewires, left = find_rewires(
+                patched, routed, set(args.macro), names, common - listed, read_pools(args.pools),
+                args.enable_pin, print, listed - names)
+            settled = listed - left
+            print(f"eco_patch: {len(rewires)} nets rewired, {len(settled & names)} of {len(names)} "
+                  f"rewired registers and {len(settled - names)} of {len(listed - names)} others "
+                  f"settled, {len(left)} left to copy")
         roots, cone, leaves, new_registers, changed = collect(
-            patched, routed, patterns, set(args.macro), args.enable_pin, not args.copy_all, solver)
+            patched, routed, patterns, set(args.macro), args.enable_pin, not args.copy_all, solver,
+            rewires, settled)
         nets, inverters = write_edits(args.edits, patched, routed, roots, cone, leaves,
-                                      new_registers, args.prefix, scan_rules, args.inverter, renames)
+                                      new_registers, args.prefix, scan_rules, args.inverter, renames,
+                                      rewires)
     except (PatchError, OSError) as error:
         sys.exit(f"eco_patch: {error}")
 

@@ -152,6 +152,25 @@ proc eco_reconnect { inst_name pin net } {
   $iterm connect $net
 }
 
+# Every load of a net of the closed design moves to a new driver. The old
+# driver is swept with the logic that only it read.
+proc eco_move_loads { name net } {
+  set old [[ord::get_db_block] findNet $name]
+  if { $old == "NULL" } {
+    utl::error FLW 979 "ECO: no net $name"
+  }
+  if { [llength [$old getBTerms]] > 0 } {
+    utl::error FLW 980 "ECO: net $name drives a port"
+  }
+  foreach iterm [$old getITerms] {
+    if { [$iterm isInputSignal] } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
+  lappend ::eco_freed_nets $name
+}
+
 # Copies that the tree step made of a clock gate. Their names were made
 # from the gate's name with its brackets escaped, so the escapes are
 # dropped before the names are compared.
