@@ -165,19 +165,20 @@ export GRID_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
 # ECO
 # ------------------------------------------------------------------------------
 # Cells copied from the patched netlist take the prefix, since gate names of
-# two syntheses clash. New loads of a net of the closed design hang on a tap
-# buffer (ECO_TAP_CELL) at its driver. Repair runs up to ECO_REPAIR_ROUNDS
-# rounds, each on the extracted route of the round before. Hold repair
-# keeps no margin, because a margin would
-# pad every end of the closed design that has less in hand. Hold ends that
-# repair leaves (RSZ-0064) get a cell of ECO_HOLD_CELL at their pins, for up
-# to ECO_HOLD_ROUNDS rounds. A detailed route that stops on pins without
-# access (DRT-1231) is run again with those nets' wires destroyed, up to
-# ECO_ROUTE_ROUNDS times.
+# two syntheses clash. More than ECO_TAP_DIRECT new loads of a net of the
+# closed design hang on a tap buffer (ECO_TAP_CELL) at its driver, fewer on
+# the net itself. Repair runs up to ECO_REPAIR_ROUNDS rounds, each on the
+# extracted route of the round before. Hold repair keeps no margin, because
+# a margin would pad every end of the closed design that has less in hand.
+# Hold ends that repair leaves (RSZ-0064) get a cell of ECO_HOLD_CELL at
+# their pins, for up to ECO_HOLD_ROUNDS rounds. A detailed route that stops
+# on pins without access (DRT-1231) is run again with those nets' wires
+# destroyed, up to ECO_ROUTE_ROUNDS times.
 export ECO_CELL_PREFIX       = eco_
 export ECO_HOLD_MARGIN       = 0
 export ECO_SETUP_MARGIN      = 15
 export ECO_TAP_CELL          = BUFx2_ASAP7_75t_L
+export ECO_TAP_DIRECT        = 2
 export ECO_REPAIR_ROUNDS     = 4
 export ECO_HOLD_CELL         = BUFx2_ASAP7_75t_L
 export ECO_HOLD_ROUNDS       = 3
@@ -192,4 +193,12 @@ export ECO_LOGIC_VT          = L
 export ECO_TREE_REACH        = 30
 export ECO_TREE_ROOT_CELL    = BUFx6f_ASAP7_75t_L
 export ECO_TREE_LEAF_CELL    = BUFx4_ASAP7_75t_L
+
+# New registers join the nearest clock leaf. Where more than
+# ECO_CLOCK_LEAF_JOIN of them would join one leaf, they take copies of its
+# buffer instead, each for up to ECO_CLOCK_LEAF_LOADS of them: 36 new
+# registers on one leaf of 19 raised the latency at its old registers by
+# 32 ps and their clock slew from 29 to 87 ps.
+export ECO_CLOCK_LEAF_JOIN   = 2
+export ECO_CLOCK_LEAF_LOADS  = 16
 

@@ -57,7 +57,8 @@ global_route -start_incremental
 
 source $::env(ECO_EDITS)
 set swept [eco_sweep]
-puts "eco: [llength $::eco_cells] cells added, [llength $::eco_registers] of them registers, $swept swept"
+set direct [eco_direct_taps]
+puts "eco: [llength $::eco_cells] cells added, [llength $::eco_registers] of them registers, $swept swept, $direct taps joined to their nets"
 
 # ------------------------------------------------------------------------------
 # Placement, clock and scan
@@ -188,7 +189,7 @@ write_sdc $eco_dir/6_1_fill.sdc
 
 set changes [eco_changes $before]
 set report [open $eco_dir/eco.txt w]
-puts $report "cells added        [dict get $changes added] ([llength $::eco_registers] registers, [dict size $::eco_taps] taps, $::eco_tree_cells tree buffers, $::eco_hold_cells hold cells)"
+puts $report "cells added        [dict get $changes added] ([llength $::eco_registers] registers, [dict size $::eco_taps] taps, $::eco_tree_cells tree buffers, $::eco_clock_leaves clock leaf buffers, $::eco_hold_cells hold cells)"
 puts $report "registers renamed  [dict size $::eco_renamed]"
 puts $report "cells removed      [dict get $changes removed] ($swept swept after the edits)"
 puts $report "cells moved        [dict get $changes moved]"

@@ -121,6 +121,41 @@ proc eco_output { inst_name pin } {
   return [dict get $::eco_taps $key]
 }
 
+# A tap with no more than ECO_TAP_DIRECT loads gives them to the net that
+# it reads, since its own delay costs the new path more than the few pins
+# cost the paths of the closed design.
+proc eco_direct_taps { } {
+  set joined 0
+  foreach tap [dict keys $::eco_tap_cells] {
+    set input "NULL"
+    set output "NULL"
+    foreach iterm [eco_signal_iterms $tap] {
+      if { [$iterm isOutputSignal] } {
+        set output [$iterm getNet]
+      } else {
+        set input [$iterm getNet]
+      }
+    }
+    if { $output == "NULL" || $input == "NULL" || [eco_loads $output] > $::env(ECO_TAP_DIRECT) } {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      if { [$iterm isInputSignal] } {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    dict unset ::eco_taps [$input getName]
+    dict unset ::eco_tap_cells $tap
+    set index [lsearch -exact $::eco_cells $tap]
+    set ::eco_cells [lreplace $::eco_cells $index $index]
+    odb::dbInst_destroy $tap
+    odb::dbNet_destroy $output
+    incr joined
+  }
+  return $joined
+}
+
 # Net of an input port, behind the port's own buffer where it has one
 proc eco_port { name } {
   set bterm [[ord::get_db_block] findBTerm $name]
@@ -475,9 +510,58 @@ proc eco_clock_roots { clock } {
 }
 
 # Each new register joins the leaf net of its clock or clock gate whose
-# driver stands nearest.
+# driver stands nearest. Where more than ECO_CLOCK_LEAF_JOIN would join
+# one leaf, they hang on buffers of the leaf's kind below it instead, one
+# for each group of up to ECO_CLOCK_LEAF_LOADS at the group's centre. The
+# leaf then keeps its latency and slew, and the new registers, which end
+# late allocation paths and start short compare paths, get their clock a
+# stage later.
+set ::eco_clock_leaves 0
+
+# The buffer or inverter that drives a clock net, and the net at its input
+proc eco_clock_stage { net } {
+  set driver [eco_driver $net]
+  if { $driver == "NULL" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]] } {
+    return {}
+  }
+  foreach iterm [eco_signal_iterms [$driver getInst]] {
+    if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+      return [list [$driver getInst] [$iterm getNet]]
+    }
+  }
+  return {}
+}
+
+# A copy of a clock buffer on the given input net, at the centre of the
+# given instances, with a new net at its output
+proc eco_clock_copy { buffer input insts } {
+  set name "$::env(ECO_CELL_PREFIX)clock_leaf_[incr ::eco_clock_leaves]"
+  set copy [odb::dbInst_create [ord::get_db_block] [$buffer getMaster] $name]
+  set output [eco_net "${name}_net"]
+  $output setSigType CLOCK
+  foreach iterm [eco_signal_iterms $copy] {
+    if { [$iterm isInputSignal] } {
+      $iterm connect $input
+    } elseif { [$iterm isOutputSignal] } {
+      $iterm connect $output
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $copy setLocation [expr {int($sum_x / [llength $insts])}] [expr {int($sum_y / [llength $insts])}]
+  $copy setPlacementStatus PLACED
+  lappend ::eco_cells $copy
+  return [list $copy $output]
+}
+
 proc eco_clock_registers { } {
   set leaves [dict create]
+  set groups [dict create]
   foreach entry $::eco_registers {
     lassign $entry inst clock
     if { ![dict exists $leaves $clock] } {
@@ -506,10 +590,47 @@ proc eco_clock_registers { } {
         set nearest $net
       }
     }
-    foreach iterm [$inst getITerms] {
-      if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
-        $iterm connect $nearest
+    dict lappend groups $nearest $inst
+  }
+
+  # Leaves that take few new registers take them directly. The others get
+  # a buffer of their own kind for each group of new registers.
+  dict for {net insts} $groups {
+    set stage [eco_clock_stage $net]
+    if { [llength $insts] <= $::env(ECO_CLOCK_LEAF_JOIN) || [llength $stage] == 0 } {
+      foreach inst $insts {
+        eco_connect_clock $inst $net
       }
+      continue
+    }
+    set buffer [lindex $stage 0]
+    set ordered [lsort -command eco_compare_xy $insts]
+    set count [expr {int(ceil([llength $ordered] / double($::env(ECO_CLOCK_LEAF_LOADS))))}]
+    set size [expr {int(ceil([llength $ordered] / double($count)))}]
+    for { set first 0 } { $first < [llength $ordered] } { incr first $size } {
+      set group [lrange $ordered $first [expr {$first + $size - 1}]]
+      lassign [eco_clock_copy $buffer $net $group] - output
+      foreach inst $group {
+        eco_connect_clock $inst $output
+      }
+    }
+  }
+  puts "eco: [dict size $groups] clock leaves joined, $::eco_clock_leaves clock buffers copied"
+}
+
+proc eco_compare_xy { a b } {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  if { $ax != $bx } {
+    return [expr {$ax < $bx ? -1 : 1}]
+  }
+  return [expr {$ay < $by ? -1 : ($ay > $by ? 1 : 0)}]
+}
+
+proc eco_connect_clock { inst net } {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+      $iterm connect $net
     }
   }
 }
