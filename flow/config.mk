@@ -185,20 +185,22 @@ export ECO_HOLD_ROUNDS       = 3
 export ECO_ROUTE_ROUNDS      = 3
 
 # New registers are sized here, since repair may not touch flip-flops, and
-# new logic starts in LVT. A new net with loads more than ECO_TREE_REACH um
-# from its driver (the block signal of a slot, read in all eight slices)
-# gets a root buffer at the driver and a leaf buffer at each group of loads.
+# new logic starts in SLVT, since most of it lies on the allocation paths
+# that the closed design had already brought to SLVT. A new net with loads
+# more than ECO_TREE_REACH um from its driver (the block signal of a slot,
+# read in all eight slices) gets a root buffer at the driver and a leaf
+# buffer at each group of loads.
 export ECO_REGISTER_CELL     = SDFHx2_ASAP7_75t_L
-export ECO_LOGIC_VT          = L
+export ECO_LOGIC_VT          = SL
 export ECO_TREE_REACH        = 30
 export ECO_TREE_ROOT_CELL    = BUFx6f_ASAP7_75t_L
 export ECO_TREE_LEAF_CELL    = BUFx4_ASAP7_75t_L
 
 # New registers join the nearest clock leaf. Where more than
-# ECO_CLOCK_LEAF_JOIN of them would join one leaf, they take copies of its
-# buffer instead, each for up to ECO_CLOCK_LEAF_LOADS of them: 36 new
-# registers on one leaf of 19 raised the latency at its old registers by
-# 32 ps and their clock slew from 29 to 87 ps.
+# ECO_CLOCK_LEAF_JOIN of them would join one leaf, they hang on buffers of
+# the leaf's kind below it, each for up to ECO_CLOCK_LEAF_LOADS of them: 36
+# new registers on one leaf of 19 raised the latency at its old registers
+# by 32 ps and their clock slew from 29 to 87 ps.
 export ECO_CLOCK_LEAF_JOIN   = 2
 export ECO_CLOCK_LEAF_LOADS  = 16
 

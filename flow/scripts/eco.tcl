@@ -122,6 +122,11 @@ proc eco_extract { eco_dir } {
   }
 }
 
+# Settings that the layout tool keeps for its repair steps (ECO_REPAIR_TCL)
+if { $::env(ECO_REPAIR_TCL) ne "" } {
+  source $::env(ECO_REPAIR_TCL)
+}
+
 set ::eco_hold_cells 0
 set rerouted 0
 set violations 0

@@ -123,7 +123,9 @@ proc eco_output { inst_name pin } {
 
 # A tap with no more than ECO_TAP_DIRECT loads gives them to the net that
 # it reads, since its own delay costs the new path more than the few pins
-# cost the paths of the closed design.
+# cost the paths of the closed design. Taps of drivers below unit strength
+# (xp cells) and of adders stay: three extra pins on such an inverter gave
+# a routed slew of 370 ps, and two on a full adder's sum 520 ps.
 proc eco_direct_taps { } {
   set joined 0
   foreach tap [dict keys $::eco_tap_cells] {
@@ -137,6 +139,10 @@ proc eco_direct_taps { } {
       }
     }
     if { $output == "NULL" || $input == "NULL" || [eco_loads $output] > $::env(ECO_TAP_DIRECT) } {
+      continue
+    }
+    set driver [eco_driver $input]
+    if { $driver == "NULL" || [regexp {xp[0-9]+_|^(FA|HA)} [[[$driver getInst] getMaster] getName]] } {
       continue
     }
     foreach iterm [$output getITerms] {
