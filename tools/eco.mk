@@ -8,3 +8,6 @@
 # design that has little in hand.
 ECO_REPAIR_ARGS = -skip_cell_moves -skip_gate_cloning -skip_last_gasp
 ECO_HOLD_ARGS   = -hold_missed_only
+
+# Repair settings that the layout tool keeps in the design
+ECO_REPAIR_TCL  = $(abspath tools/eco_repair.tcl)
