@@ -566,8 +566,9 @@ eco-registers: eco-synth
 # Edits, placement, scan, clock, repair and routing of the change
 ECO_LAYOUT_INPUTS   = $(STAMPS)/synth $(NETLIST) $(ECO_BASE)/stamps/final \
   $(abspath $(ECO_REGISTERS) $(ECO_REWIRED) $(ECO_POOLS)) scripts/eco_patch.py scripts/write_netlist.tcl \
-  $(addprefix flow/scripts/,eco.tcl eco_procs.tcl grt_setup.tcl) $(ECO_REPAIR_TCL)
-ECO_LAYOUT_SETTINGS = ORFS ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS ECO_REPAIR_TCL \
+  $(addprefix flow/scripts/,eco.tcl eco_procs.tcl grt_setup.tcl) $(ECO_REPAIR_TCL) \
+  $(ECO_ROUTED_REPAIR_TCL)
+ECO_LAYOUT_SETTINGS = ORFS ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS ECO_REPAIR_TCL ECO_ROUTED_REPAIR_TCL \
   ECO_CELL_PREFIX ECO_TAP_CELL ECO_TAP_DIRECT ECO_REPAIR_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_ROUNDS \
   ECO_ROUTE_ROUNDS ECO_SETUP_MARGIN ECO_REGISTER_CELL ECO_LOGIC_VT ECO_TREE_REACH ECO_TREE_ROOT_CELL ECO_TREE_LEAF_CELL \
   ECO_CLOCK_LEAF_JOIN ECO_CLOCK_LEAF_LOADS \
@@ -595,6 +596,7 @@ run-eco-layout:
 	  ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_CHAINS=$(ECO_BASE)/place/scan_chains.txt ECO_DIR=$(ECO_DIR) \
 	  ECO_FILL_CELLS='$(FILL_LIST)' ECO_DONT_USE='$(DONT_USE_LIST)' \
 	  ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' ECO_REPAIR_TCL='$(ECO_REPAIR_TCL)' \
+	  ECO_ROUTED_REPAIR_TCL='$(ECO_ROUTED_REPAIR_TCL)' \
 	  $(ORFS) LOG_DIR=$(ECO_DIR) RUN_LOG_NAME_STEM=eco_run \
 	  run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -40 $(ECO_DIR)/eco.log; exit 1; }

@@ -183,6 +183,26 @@ for { set round 1 } { $round <= $::env(ECO_REPAIR_ROUNDS) } { incr round } {
 }
 
 # ------------------------------------------------------------------------------
+# Repair of the routed database
+# ------------------------------------------------------------------------------
+# The rounds above stop gaining once the change is routed. The layout
+# tool's repair of routed timing (ECO_ROUTED_REPAIR_TCL) then takes the
+# last rounds, with its own routing and extraction, and the router is run
+# once more to count what it left.
+if { $::env(ECO_ROUTED_REPAIR_TCL) ne "" } {
+  set round_start [eco_snapshot]
+  source $::env(ECO_ROUTED_REPAIR_TCL)
+  incr rerouted [llength [dict get [eco_changes $round_start] nets]]
+  set violations [eco_route $eco_dir/eco_drc_routed.rpt]
+  if { $violations > 0 } {
+    write_db $eco_dir/eco_failed.odb
+    utl::error FLW 981 "ECO: routed repair left $violations violations ($eco_dir/eco_drc_routed.rpt)"
+  }
+  eco_extract $eco_dir
+  set slack_after [eco_slack "routed repair"]
+}
+
+# ------------------------------------------------------------------------------
 # Fill and results
 # ------------------------------------------------------------------------------
 filler_placement $::env(ECO_FILL_CELLS)
