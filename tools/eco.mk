@@ -11,3 +11,6 @@ ECO_HOLD_ARGS   = -hold_missed_only
 
 # Repair settings that the layout tool keeps in the design
 ECO_REPAIR_TCL  = $(abspath tools/eco_repair.tcl)
+
+# Last rounds on the routed database, by the layout tool's own command
+ECO_ROUTED_REPAIR_TCL = $(abspath tools/eco_routed_repair.tcl)
