@@ -1033,17 +1033,26 @@ def collect(patched, routed, patterns, macros, enable_pin, reuse, solver, rewire
     starts = [patched.instances[name][1][pin] for name, pin in roots] \
         + sorted({patched_net for patched_net, _ in rewires.values()})
 
-    def shared_net(source):
-        """A routed source other than a rewired net itself, or None."""
+    # A routed net behind a rewired net takes the new value once the loads
+    # move, so it may serve the cones of registers. In the cone of a
+    # rewired net's new driver it would close a loop of gates.
+    behind = set()
+    for net in rewires:
+        behind |= fanout_of(routed, macros, net)
+
+    def shared_net(source, strict):
+        """A routed source other than a rewired net itself, or None; with
+        strict, also none behind a rewired net."""
         if source is None:
             return None
         if source[0] == "inverted":
-            inner = shared_net(source[1:])
+            inner = shared_net(source[1:], strict)
             return None if inner is None else source
         if source[0] == "output" and routed.kind(source[1]) == "logic" \
-                and routed.instances[source[1]][0] not in macros \
-                and routed.instances[source[1]][1][source[2]] in rewires:
-            return None
+                and routed.instances[source[1]][0] not in macros:
+            net = routed.instances[source[1]][1][source[2]]
+            if net in rewires or (strict and net in behind):
+                return None
         return source
 
     shared = None
@@ -1071,59 +1080,64 @@ def collect(patched, routed, patterns, macros, enable_pin, reuse, solver, rewire
         if solver:
             matcher.prove(sorted(whole), solver)
 
+    # The cones of the rewired nets' new drivers first, then those of the
+    # registers, which may reuse what the first made.
     cone = set()
     leaves = {}
-    pending = list(starts)
     seen = set()
-    while pending:
-        net = pending.pop()
-        if net in seen:
-            continue
-        seen.add(net)
-        if net in ("1'b0", "1'b1"):
-            raise PatchError(f"a cone reads the constant {net}; tie cells are expected")
-        if shared is not None:
-            source = sources.get(shared.of(net))
-            if source is not None and shared_net(("output", source[0], source[1])) is not None:
-                leaves[net] = ("output", source[0], source[1])
+    rewire_starts = sorted({patched_net for patched_net, _ in rewires.values()})
+    pending = []
+    for strict, group in ((True, rewire_starts), (False, starts)):
+        pending.extend(group)
+        while pending:
+            net = pending.pop()
+            if net in seen:
                 continue
-            source = shared_net(matcher.find(net))
-            if source is not None:
-                leaves[net] = source
+            seen.add(net)
+            if net in ("1'b0", "1'b1"):
+                raise PatchError(f"a cone reads the constant {net}; tie cells are expected")
+            if shared is not None:
+                source = sources.get(shared.of(net))
+                if source is not None and shared_net(("output", source[0], source[1]), strict) is not None:
+                    leaves[net] = ("output", source[0], source[1])
+                    continue
+                source = shared_net(matcher.find(net), strict)
+                if source is not None:
+                    leaves[net] = source
+                    continue
+            driver = patched.driver.get(net)
+            if driver is None:
+                raise PatchError(f"net {net} of the patched netlist has no driver")
+            name, pin = driver
+            if name == "port":
+                if pin not in routed.ports or routed.ports[pin] != "input":
+                    raise PatchError(f"input port {pin} is not in the routed design")
+                leaves[net] = ("port", pin)
                 continue
-        driver = patched.driver.get(net)
-        if driver is None:
-            raise PatchError(f"net {net} of the patched netlist has no driver")
-        name, pin = driver
-        if name == "port":
-            if pin not in routed.ports or routed.ports[pin] != "input":
-                raise PatchError(f"input port {pin} is not in the routed design")
-            leaves[net] = ("port", pin)
-            continue
-        master = patched.instances[name][0]
-        kind = patched.kind(name)
-        if kind == "gate":
-            raise PatchError(f"clock gate output {name}/{pin} reaches a data cone")
-        if kind == "register" or master in macros:
-            if name in new_registers:
-                leaves[net] = ("new", name, pin)
+            master = patched.instances[name][0]
+            kind = patched.kind(name)
+            if kind == "gate":
+                raise PatchError(f"clock gate output {name}/{pin} reaches a data cone")
+            if kind == "register" or master in macros:
+                if name in new_registers:
+                    leaves[net] = ("new", name, pin)
+                    continue
+                if name not in routed.instances:
+                    raise PatchError(f"cone leaf {name} is not in the routed design")
+                routed_master = routed.instances[name][0]
+                routed_cell = routed.cells.get(routed_master)
+                if routed_cell is None or pin.split("[")[0] not in routed_cell.pins:
+                    raise PatchError(f"cone leaf {name} has no pin {pin} in the routed design "
+                                     f"({routed_master})")
+                if routed.direction(routed_master, pin) != "output":
+                    raise PatchError(f"pin {name}/{pin} is no output in the routed design")
+                leaves[net] = ("output", name, pin)
                 continue
-            if name not in routed.instances:
-                raise PatchError(f"cone leaf {name} is not in the routed design")
-            routed_master = routed.instances[name][0]
-            routed_cell = routed.cells.get(routed_master)
-            if routed_cell is None or pin.split("[")[0] not in routed_cell.pins:
-                raise PatchError(f"cone leaf {name} has no pin {pin} in the routed design "
-                                 f"({routed_master})")
-            if routed.direction(routed_master, pin) != "output":
-                raise PatchError(f"pin {name}/{pin} is no output in the routed design")
-            leaves[net] = ("output", name, pin)
-            continue
-        cone.add(name)
-        instance_pins = patched.instances[name][1]
-        for input_pin, input_net in instance_pins.items():
-            if patched.direction(master, input_pin) != "output":
-                pending.append(input_net)
+            cone.add(name)
+            instance_pins = patched.instances[name][1]
+            for input_pin, input_net in instance_pins.items():
+                if patched.direction(master, input_pin) != "output":
+                    pending.append(input_net)
 
     # A new register must only feed the cones, or a register that reads it
     # is missing from the list.
