@@ -1170,6 +1170,7 @@ def collect(patched, routed, patterns, macros, enable_pin, reuse, solver, rewire
 # that they put right.
 POOL_BITS = 2048
 REWIRE_LIMIT = 400
+PROOF_TIMEOUT_MS = 60000
 
 
 def read_pools(path):
@@ -1280,7 +1281,8 @@ def fanout_of(netlist, macros, net):
     return seen
 
 
-def find_rewires(patched, routed, macros, names, keep, pools, enable_pin, log, direct=()):
+def find_rewires(patched, routed, macros, names, keep, pools, enable_pin, log, direct=(),
+                 solver=None):
     """Routed nets and the patched nets that drive them instead, and the
     registers of names and direct that these leave wrong. Registers of keep
     must not change."""
@@ -1484,7 +1486,57 @@ def find_rewires(patched, routed, macros, names, keep, pools, enable_pin, log, d
                                      plain_memo) != routed_functions.evaluate(
                 routed_net[root], routed_functions.leaf_bits, mask, plain_routed):
             raise PatchError(f"rewiring changes {root[0]}/{root[1]}, which must stay")
+    if solver:
+        left |= prove_rewires(patched, routed, macros, patched_functions, rewires,
+                              [root for root in roots if root[0] not in left],
+                              sorted(reached), routed_net, solver, log)
     return rewires, left
+
+
+def prove_rewires(patched, routed, macros, patched_functions, rewires, settled, kept, routed_net,
+                  solver, log):
+    """Registers of settled whose pin the solver does not prove equal to the
+    patched netlist's with the rewired nets driven by their patched nets.
+    A pin of kept that it does not prove unchanged is an error."""
+    rewired_functions = Functions(routed, macros)
+    for net, (patched_net, inverted) in rewires.items():
+        rewired_functions.overrides[net] = (patched_functions, patched_net, inverted)
+    closed_functions = Functions(routed, macros)
+    lines = ["(set-option :produce-models false)", f"(set-option :timeout {PROOF_TIMEOUT_MS})"]
+    defined = set()
+    queries = []
+    for root in settled:
+        left = rewired_functions.smt(routed_net[root], "r", defined, lines)
+        right = patched_functions.smt(patched.instances[root[0]][1][root[1]], "p", defined, lines)
+        queries.append((root, False, left, right))
+    for root in kept:
+        left = rewired_functions.smt(routed_net[root], "r", defined, lines)
+        right = closed_functions.smt(routed_net[root], "k", defined, lines)
+        queries.append((root, True, left, right))
+    for _, _, left, right in queries:
+        lines += ["(push 1)", f"(assert (not (= {left} {right})))", "(check-sat)", "(pop 1)"]
+    try:
+        result = subprocess.run(solver, input="\n".join(lines) + "\n", capture_output=True,
+                                text=True, timeout=7200)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise PatchError(f"solver {' '.join(solver)}: {error}")
+    answers = result.stdout.split()
+    if len(answers) != len(queries) or any(a not in ("sat", "unsat", "unknown") for a in answers):
+        raise PatchError(f"solver {' '.join(solver)} gave no answer to every rewiring query: "
+                         f"{result.stderr.strip()[:300]}")
+    unproved = set()
+    for (root, must_stay, _, _), answer in zip(queries, answers):
+        if answer == "unsat":
+            continue
+        if must_stay:
+            raise PatchError(f"rewiring changes {root[0]}/{root[1]}, which must stay "
+                             f"(solver: {answer})")
+        unproved.add(root[0])
+    failed = sum(1 for (_, must_stay, _, _), answer in zip(queries, answers)
+                 if not must_stay and answer != "unsat")
+    log(f"eco_patch: solver proved {len(settled) - failed} of {len(settled)} settled register "
+        f"pins and {len(kept)} kept ones, {len(unproved)} registers go back to copying")
+    return unproved
 
 
 # ------------------------------------------------------------------------------
@@ -1730,7 +1782,7 @@ def main():
                                  f"changed, first {sorted(names - listed)[0]}")
             rewires, left = find_rewires(
                 patched, routed, set(args.macro), names, common - listed, read_pools(args.pools),
-                args.enable_pin, print, listed - names)
+                args.enable_pin, print, listed - names, solver)
             settled = listed - left
             print(f"eco_patch: {len(rewires)} nets rewired, {len(settled & names)} of {len(names)} "
                   f"rewired registers and {len(settled - names)} of {len(listed - names)} others "
