@@ -173,7 +173,8 @@ export GRID_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
 # Hold ends that repair leaves (RSZ-0064) get a cell of ECO_HOLD_CELL at
 # their pins, for up to ECO_HOLD_ROUNDS rounds. A detailed route that stops
 # on pins without access (DRT-1231) is run again with those nets' wires
-# destroyed, up to ECO_ROUTE_ROUNDS times.
+# destroyed, up to ECO_ROUTE_ROUNDS times, and one that leaves violations is
+# continued from its wires, up to ECO_ROUTE_CALLS calls in all.
 export ECO_CELL_PREFIX       = eco_
 export ECO_HOLD_MARGIN       = 0
 export ECO_SETUP_MARGIN      = 15
@@ -183,6 +184,9 @@ export ECO_REPAIR_ROUNDS     = 4
 export ECO_HOLD_CELL         = BUFx2_ASAP7_75t_L
 export ECO_HOLD_ROUNDS       = 3
 export ECO_ROUTE_ROUNDS      = 3
+export ECO_ROUTE_CALLS       = 3
+export ECO_CELL_PADDING      = 2
+export ECO_SPREAD_DENSITY    = 0.95
 
 # New registers are sized here, since repair may not touch flip-flops, and
 # new logic starts in SLVT, since most of it lies on the allocation paths

@@ -1049,6 +1049,24 @@ proc eco_route { report } {
     }
     global_route -end_incremental
   }
+  set violations [eco_count_violations $report]
+
+  # A call that ends with violations left may be continued from its wires
+  # (DRT-9984), while the count still falls.
+  for { set call 2 } { $violations > 0 && $call <= $::env(ECO_ROUTE_CALLS) } { incr call } {
+    detailed_route {*}$route_args
+    set count [eco_count_violations $report]
+    puts "eco: route call $call leaves $count violations"
+    if { $count >= $violations } {
+      set violations $count
+      break
+    }
+    set violations $count
+  }
+  return $violations
+}
+
+proc eco_count_violations { report } {
   set violations 0
   if { [file exists $report] } {
     set handle [open $report r]
