@@ -8,8 +8,10 @@ Run 13: write-age ECO on the closed database
 
 The write age (specification, section 10) was taken by ``make eco`` on the
 closed database of run 11, with ``eco/rtl.patch`` applied to a copy of the
-RTL at 79b2b3e. The stage did not route, so there is no ECO design to sign
-off. Two attempts were made, each of a different kind.
+RTL at 79b2b3e. Three attempts of different kinds were made. The third,
+rewiring of the shared allocation logic, routes with no violation and is
+proved equal to the patched synthesis, but misses setup at SS by 70.1 ps
+(section 5), so the ECO design is not signed off.
 
 1 Copy of the changed cones
 ---------------------------
@@ -101,12 +103,117 @@ itself, with candidates from their patched cones, settled all 1,301
 changed register pins by 253 rewired nets in simulation. That layout run
 was not made in this session.
 
-4 Next
+4 Layout of the rewired change
+-----------------------------
+
+The layout runs of the third attempt were read path by path
+(``report_failing_paths``), and each change below removes a cause that
+they showed. The trials ran the ECO stage alone at 4 threads on the edits
+of ``make eco``. Figures above the line were taken on netlists that later
+proved wrong (section 4.1), so they rank the layout changes but are not
+results.
+
+The table below gives setup at SS after the last round of each trial.
+
+=========================================================== ============ ==========
+Change                                                      Setup (ps)   Violations
+=========================================================== ============ ==========
+rewiring as at 634bc5f (make eco)                           -86.2        0
+new registers on clock buffers of their own                 -77.0        0
+taps of two loads or fewer joined to their nets             -38.2        0
+SLVT start, taps kept on weak drivers, high-effort repair   -43.8        0
+routed-repair step (make eco)                               -32.1        0
+----------------------------------------------------------- ------------ ----------
+no reuse behind rewired nets                                -52.6        0
+collectors' tags pooled, rewiring proved by the solver      not routed   3,771
+copied cones spread to density 0.95, padding 2 sites        -70.1        0
+=========================================================== ============ ==========
+
+The causes, in order:
+
+- The 176 new registers joined the nearest clock leaf, and 36 of them went
+  onto each of two leaves of 19 in collectors 1 and 2. The allocation
+  registers there (``used``, ``source``, ``dest``) launched 32 ps later,
+  with a clock slew of 87 ps against 29 ps. New registers in groups of
+  more than two now hang on buffers of the leaf's kind below it.
+- Each new load of a closed net had a tap buffer, 20 to 30 ps on paths
+  that carry two or three of them. Taps of two loads or fewer are joined
+  to their nets, except on xp cells and adders, whose outputs routed to
+  slews of 370 to 660 ps with the extra pins.
+- At normal effort setup repair changed a few cells at a time and stopped
+  50 to 80 ps short. High effort rebuilds the copied cones and buffers
+  them as a whole, and the layout tool's routed repair takes the last
+  rounds once the change is routed.
+
+4.1 Correctness
+~~~~~~~~~~~~~~~
+
+The equivalence check of the ECO netlist against the patched synthesis
+(``make equiv-eco``) failed twice, and sign-off's structure check agreed.
+
+- Nine loops of gates. A routed net behind a rewired net takes the new
+  value once the loads move, so the cone matcher reused such nets inside
+  the new driver's own cone. The new drivers' cones may no longer reuse
+  nets behind any rewired net.
+- Eighteen register pins (``loading`` and ``slot_load`` of collectors 0 and
+  1) wrong in one cycle. The counterexample has a waiting slot's source
+  and warp equal to a queue entry's tag. The collectors' tag fields drew
+  plain random values, so the search never saw a capture. They now share
+  the pooled values, and the solver proves each settled register pin after
+  the search (1,299 of 1,300 proved, the other register copied).
+
+The proved rewiring copies 1,741 cone cells, which crowded the control
+column: 3,209 of the 3,771 violations lay at x 160 to 180 um, y 60 to
+80 um, and a second router call from those wires still left 3,054. The
+new cells are now spread by the global placer with the closed design held
+in place. Densities of 0.75, 0.85 and 0.95 all routed clean, at -119.3,
+-83.6 and -70.1 ps, so the densest is used.
+
+5 Result
+--------
+
+``make eco`` at 65e2bb7 gives the ECO database of record. Its netlist is
+proved equal to the patched synthesis, and the DEF comparison is clean.
+
+.. code-block:: text
+
+   eco_patch: 281 nets rewired, 1009 of 1011 rewired registers and 290 of 290 others settled, 2 left to copy
+   eco_patch: 1741 cone cells and 243 inverters copied, 2160 new nets
+   cells added        3437 (176 registers, 358 taps, 72 tree buffers, 16 clock leaf buffers, 0 hold cells)
+   cells moved        1127
+   nets rerouted      9740 over all rounds (3377 new)
+   router violations  0
+   setup  slow  wns     -70.1 ps   tns     -53050.3 ps   failing   2570
+   hold   fast  wns       3.2 ps   tns          0.0 ps   failing      0
+   compared 4359 pins, 32 macros, 242353 supply shapes: 0 differences
+   Verdict: EQUIVALENT (exit 0)
+
+The table below compares the read-path report with the closed design's.
+
+================== ================ =========
+Group              Closed (run 11)  ECO
+================== ================ =========
+bank read          104.0 ps         103.2 ps
+slot capture       met              -57.5 ps
+gate enables       220.4 ps         24.8 ps
+================== ================ =========
+
+The compare reads registers alone and ends at the slot clock gates, so
+the bank read keeps its headroom (0.8 ps spent), and the gate enables
+spend 195.6 ps of theirs. The miss is on the allocation paths: 404
+registers fail, 235 of them ``slot_bank`` and ``slot_load`` in the slices,
+and 334 of their worst paths start at a collector's ``source``. Those paths
+run through the closed design's allocation logic into the copied new
+drivers and across the die to the slices, with 12 to 17 gates, up to 11
+buffers and wire 2 to 4 times its best length. The capture clocks of the
+slices lead the collectors' by 44 to 50 ps, as in the closed design.
+
+6 Open
 ------
 
-A third attempt must either reconnect the roots of each collector's
-allocation select to a small copied ``go`` cone, proved by the solver, and
-list only the registers that still differ, or take the change with the
-issue-side hold kept, which leaves the allocation logic as it is but needs
-the specification, its review and the patches changed first. Until then
-the ECO, its sign-off and its hand-off views are open.
+Setup at SS misses by 70.1 ps after three attempts of different kinds, so
+the ECO design is not signed off, and its hand-off views are built from
+this database as the best routed one. A fourth attempt would have to
+shorten the allocation paths themselves: rewiring nearer the slices, so
+that fewer copied gates stand between the closed select logic and the
+registers, or a useful-skew change of the slices' capture clocks.

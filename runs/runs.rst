@@ -28,6 +28,7 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 09  8ec28dd+    final    64,999     -6.1      -25        +4.9     0        0        36,394 (64%)
 10  8ec28dd+    final    64,999     -1.3      -3         +6.0     0        0        36,268 (64%)
 11  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
+13  65e2bb7     eco      64,133     -70.1     -53,050    +3.2     0        0        36,808 (65%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -50,5 +51,7 @@ The records below explain the runs that decided something.
   read 104.0 ps).
 - ``12-second-signoff.rst``: the whole sign-off run of run 11, SIGNOFF
   PASS, which wrote ``runs/signoff.csv``.
-- ``13-eco-attempts.rst``: the write-age ECO on the closed database, two
-  attempts that did not route or found no cut.
+- ``13-eco-attempts.rst``: the write-age ECO on the closed database, three
+  attempts; the rewired change routes clean and is proved equal to the
+  patched synthesis, but misses setup at SS by 70.1 ps (row 13, scripts at
+  65e2bb7, patched RTL from 79b2b3e).
