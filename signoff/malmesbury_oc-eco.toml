@@ -23,7 +23,8 @@ gds   = "build/malmesbury_oc-eco/final/malmesbury_oc.gds"
 start = "build/malmesbury_oc/final/malmesbury_oc.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
-# Size of the change, from the ECO stage's trial on the closed database
+# Size of the change, with room over run 13 (3,437 cells added, 1,127 moved,
+# 9,740 nets rerouted)
 [[goal]]
 figure = "cells_added"
 max    = 6000
