@@ -68,7 +68,18 @@ proc eco_signal_iterms { inst } {
 # ------------------------------------------------------------------------------
 # Edits, called by the generated script
 # ------------------------------------------------------------------------------
+# Instance names as the database holds those of the closed design, with
+# escaped brackets; a plain bracket makes a name that the DEF, the netlist
+# and an extraction read as another instance.
+proc eco_db_name { name } {
+  if { [string first "\\\[" $name] >= 0 } {
+    return $name
+  }
+  return [string map {"\[" "\\\[" "\]" "\\\]"} $name]
+}
+
 proc eco_cell { name master } {
+  set name [eco_db_name $name]
   set block [ord::get_db_block]
   if { [$block findInst $name] != "NULL" } {
     utl::error FLW 963 "ECO: instance $name exists already"
@@ -246,6 +257,7 @@ proc eco_reconnect_gate { name pin net } {
 # type takes that name, so that equivalence pairs it by name.
 proc eco_rename { old new } {
   set inst [eco_instance $old]
+  set new [eco_db_name $new]
   if { [[ord::get_db_block] findInst $new] != "NULL" } {
     utl::error FLW 977 "ECO: instance $new exists already"
   }
