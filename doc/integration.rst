@@ -19,7 +19,8 @@ edge. Ports, formats, ordering rules, registers and resets are specified in
 the interface document (*malmesbury_oc interface*), and the views are built
 with the parameter values given there (section 1.1).
 
-The block outline is fixed. Its figures are listed below.
+The block outline is fixed. It and the main figures of the block are listed
+below.
 
 ===================== ==========================================================
 Figure                Value
@@ -30,11 +31,19 @@ Long side             north
 Signal pins           4,357 on M4 to M7, on all four edges
 Supply pins           ``VDD`` and ``VSS``, straps on M9 over the whole height
 Blocked layers        M1 to M9 over the whole die
+Standard cells        94,183 in the netlists, taps and fillers left out
 ===================== ==========================================================
 
-The layout figures in these notes were measured on the routed database of
-run 11 (RTL 79b2b3e, flow at commit 1142c9e, ``build/malmesbury_oc/final``),
-the closed design before the late change.
+The views described here carry the write age of the ECO revision (interface
+document, section 11). They are built from the ECO database, which the ECO
+stage made at commit 8a4ab88 on the closed database of run 11 (RTL 79b2b3e,
+flow at commit 1142c9e) with the patched RTL, and which lies in
+``build/malmesbury_oc-eco/final``. The layout figures in these notes were
+measured on that database or on its views, except where they are marked as
+the closed design's. The change keeps every pin, macro and supply shape of
+the closed design (0 differences over 4,359 pins, 32 macros and 242,353
+supply shapes), so the outline, pins and grid are those of run 11. The ECO
+design misses setup at SS and is not signed off (section 10).
 
 2 Ports by edge
 ===============
@@ -80,8 +89,9 @@ east   ``ring_clk``                               1      M4                  clo
 east   ``ring_rst_n``                             1      M6                  asynchronous
 ====== ========================================== ====== ====== ============ =====================
 
-The edges hold 3,691 pins (north), 546 (south), 100 (west) and 20 (east).
-``issue_op[63:54]`` are reserved and not read, so they have no timing arc.
+The edges hold 3,691 pins (north), 546 (south), 100 (west) and 20 (east),
+the same counts in the LEF and in the pin order file. ``issue_op[63:54]``
+are reserved and not read, so they have no timing arc.
 
 2.2 Pin placement
 -----------------
@@ -107,9 +117,10 @@ east   ring pins                                             y 71.628 to 90.640
 
 The pin shapes are 0.024 x 0.084 um on M5, 0.032 x 0.070 um on M7, 0.084 x
 0.024 um on M4 and 0.070 x 0.032 um on M6, each touching the die edge.
-North pins stand 0.088 um apart on average, and pins on one layer there at
-least 0.144 um (M5) and 0.128 um (M7) apart. South, west and east pins stand
-about 0.60, 0.72 and 1.0 um apart.
+Within a slice, north pins stand 0.090 um apart on average, and pins on one
+layer there at least 0.144 um (M5) and 0.128 um (M7) apart. South pins stand
+about 0.60 um apart within a slice, and west and east pins 0.72 and 1.0 um
+on average.
 
 The pin order file of the hand-off (section 9) gives every signal pin with
 its edge, its order along that edge, its layer and the centre of its shape.
@@ -139,41 +150,47 @@ Clock        Pin                        Functional  Shift      Uncertainty
 
 The insertion delay below is the clock arrival at the registers that take
 each group's inputs or drive its outputs, from the clock pin. It was measured
-on the routed database by the layout flow's timer
-(``flow/scripts/port_latency.tcl``, run by ``make handoff``), with extracted
-parasitics and the functional constraints as sign-off reads them, one corner
-per session, and with a ``BUFx4`` driving each clock pin. The mean is taken
-over the midpoints of each register's early and late arrival, and the range
-runs from the earliest early arrival to the latest late one, so it holds the
-5% derates. On the layout of run 05 a separate OpenSTA session on the
-netlist and SPEF gave the same mean arrivals at SS within 0.1 ps. The FF
-figures and the figures of run 11 were not checked that way.
+on the ECO database (commit 8a4ab88) by the layout flow's static timing
+analyzer (``flow/scripts/port_latency.tcl``, run by ``make handoff``), with
+the extracted parasitics of the hand-off and the functional constraints as
+sign-off reads them, one corner per session, and with a ``BUFx4`` driving
+each clock pin. The mean is taken over the midpoints of each register's early
+and late arrival, and the range runs from the earliest early arrival to the
+latest late one, so it holds the 5% derates. Clock gates whose enable comes
+from a port are counted apart and are not in the arrivals.
 
-=========================== ========= ====================== ======================
-Port group                  Registers SS mean (range), ps    FF mean (range), ps
-=========================== ========= ====================== ======================
-every ``clk`` register                278.0                  167.9
-issue                       111       266.8 (243.5 to 290.8) 164.2 (148.4 to 178.3)
-FP dispatch                 1,569     285.6 (239.0 to 331.9) 171.8 (141.6 to 202.0)
-SFU dispatch                554       289.1 (240.8 to 332.3) 173.6 (146.7 to 203.1)
-FP writeback                527       284.6 (239.8 to 323.8) 172.2 (146.2 to 197.7)
-SFU writeback               532       288.7 (239.4 to 325.6) 174.1 (145.6 to 199.0)
-load return in              545       282.8 (250.7 to 323.7) 171.9 (150.3 to 199.8)
-load return out             545       282.4 (242.2 to 317.0) 171.6 (145.1 to 195.6)
-scan chains 0 to 14         30        289.2 (258.0 to 328.7) 175.3 (155.8 to 198.7)
-every ``ring_clk`` register           100.6                  61.3
-ring                        46        100.5 (92.6 to 108.6)  61.3 (56.3 to 66.4)
-scan chain 15               2         101.0 (93.5 to 108.5)  61.8 (57.3 to 66.3)
-=========================== ========= ====================== ======================
+=========================== ========= ===== ====================== ======================
+Port group                  Registers Gates SS mean (range), ps    FF mean (range), ps
+=========================== ========= ===== ====================== ======================
+every ``clk`` register                      279.8                  168.9
+issue                       111       0     268.3 (244.9 to 292.5) 165.0 (149.3 to 179.3)
+FP dispatch                 1,569     0     287.1 (240.1 to 333.6) 172.6 (142.3 to 203.0)
+SFU dispatch                554       16    290.9 (244.2 to 334.0) 174.6 (148.4 to 204.1)
+FP writeback                527       16    286.1 (241.8 to 325.4) 173.0 (147.3 to 198.6)
+SFU writeback               532       16    290.3 (241.2 to 327.2) 175.0 (146.7 to 200.0)
+load return in              545       32    284.3 (252.2 to 325.3) 172.8 (151.1 to 200.7)
+load return out             545       0     283.9 (243.5 to 318.6) 172.5 (145.9 to 196.6)
+core reset                  1         0     269.1 (248.3 to 289.9) 165.8 (153.5 to 178.0)
+scan chains 0 to 14         30        0     290.7 (259.4 to 330.4) 176.2 (156.6 to 199.7)
+every ``ring_clk`` register                 100.6                  61.3
+ring                        46        0     100.5 (92.6 to 108.6)  61.3 (56.3 to 66.4)
+ring reset                  1         0     100.4 (93.0 to 107.8)  61.2 (56.8 to 65.6)
+scan chain 15               2         0     101.0 (93.5 to 108.5)  61.8 (57.3 to 66.3)
+=========================== ========= ===== ====================== ======================
+
+The change moved the mean ``clk`` arrival by 1.8 ps at SS and 1.0 ps at FF
+from the closed design's (278.0 and 167.9 ps) and left ``ring_clk`` as it
+was. The ECO figures were not repeated in a separate timing session on the
+netlist and parasitics.
 
 Every budget of section 2.1 counts from the mean arrival of all registers of
 its clock, so the chip's tree should clock the register at the far end of
 each port at that time. Four inputs (``sfd_ready``, ``fpw_valid``,
-``sfw_valid`` and ``l1_in_valid``) also enable clock gates, 16 for each of
-the first three and 32 for the last. The gates sit higher in the tree than
-the registers, and their setup is timed against the same budgets. The
-timing models carry the insertion as clock tree path tables on ``clk`` and
-``ring_clk``, indexed by the slew at the clock pin.
+``sfw_valid`` and ``l1_in_valid``) also enable the clock gates counted in
+the table, 16 for each of the first three and 32 for the last. The gates sit
+higher in the tree than the registers, and their setup is timed against the
+same budgets. The timing models carry the insertion as clock tree path
+tables on ``clk`` and ``ring_clk``, indexed by the slew at the clock pin.
 
 4 Resets
 ========
@@ -214,23 +231,31 @@ project's shift test holds both resets high while shifting.
 
 Every scan flip-flop returns its input through an inverting output, so a
 chain of odd length delivers the shifted pattern inverted. The chain lengths
-of the measured build are listed below. They follow each build's placement,
-and the placement stage writes the order of every chain to
-``place/scan_chains.txt``.
+of the ECO database are listed below, 17,900 flip-flops in all. The ECO
+stage linked its 176 new registers into chains 0 to 12 and 14 of the closed
+design, whose chains held 1,178 flip-flops (chain 0), 1,177 (chains 1 to 14)
+and 68 (chain 15). The ECO stage writes the order of every chain to
+``build/malmesbury_oc-eco/final/scan_chains.txt``, which replaces the
+placement stage's ``place/scan_chains.txt`` for these views and is not
+copied into the hand-off folder.
 
 =============== ============ ====== =================
 Chains          Clock        Length Pattern at output
 =============== ============ ====== =================
-0 and 7         ``clk``      1,171  inverted
-1 to 6, 8 to 14 ``clk``      1,170  as shifted in
+0 to 12         ``clk``      1,190  as shifted in
+13              ``clk``      1,177  inverted
+14              ``clk``      1,185  inverted
 15              ``ring_clk`` 68     as shifted in
 =============== ============ ====== =================
+
+A flush of every chain through the ECO netlist in the simulator passed with
+these lengths, chains 13 and 14 returning the pattern inverted.
 
 ``scan_en`` is held at 0 by the functional constraints and at 1 by the shift
 constraints, so neither the constraints nor the timing models time it. The
 chip must change it only between functional operation and shifting, while
-the clocks are stopped. Inside the block it drives a
-buffer tree to every scan flip-flop and clock gate.
+the clocks are stopped. Inside the block it drives a buffer tree to every
+scan flip-flop and clock gate, 18,444 pins in all.
 
 6 Power
 =======
@@ -255,7 +280,8 @@ Pin     Use      Layer  Straps       Width     Pitch        Extent
 consists of M8 lines over every rail and every macro supply bar of their own
 net, and the M1 and M2 rails of the cell rows, joined to M9 by via stacks.
 The netlist with supply pins (section 9) connects both nets to every cell
-and macro.
+and macro. The strap counts and extents above are those of the hand-off
+LEF.
 
 6.2 Feed and share of the IR drop
 ---------------------------------
@@ -265,7 +291,8 @@ workload and 1.5 mW for each macro at one access per cycle. Each net is fed
 at 21 points, one on its M9 strap nearest each node of a 50 um grid over
 the die, which stand in for the chip's bumps. The points are written from
 the final DEF by ``scripts/power_sources.py`` into
-``signoff/malmesbury_oc.power.toml``.
+``signoff/malmesbury_oc.power.toml``. The ECO database gives the same 21
+points for each net, since its grid is that of the closed design.
 
 The specification limits the drop to 3% of each rail (18.9 mV at 0.63 V).
 The drops of the levels of a hierarchy add, so that limit is shared out
@@ -277,6 +304,18 @@ down to them is budgeted by the chip outside the block's 3%. A coarser feed
 raises the block's drop, and a chip that cannot keep its own drop outside
 that share must give the block a smaller figure and have it analysed again.
 
+The drop measured with this feed in the whole sign-off run of the closed
+design (run 12) is given below. No analysis of the ECO design's drop has
+given a result yet. The ECO adds 272 um2 of cells to the closed design's
+14,064 um2 (1.9%), so the closed figures stand for it only as an estimate.
+
+======= ====================== ==============
+Rail    Closed design, run 12  ECO database
+======= ====================== ==============
+``VDD`` 2.39% (15.0 mV)        no result yet
+``VSS`` 2.18% (13.7 mV)        no result yet
+======= ====================== ==============
+
 7 Register ring
 ===============
 
@@ -285,9 +324,9 @@ with its ring pins on the east edge. A byte enters on ``ring_in_valid`` and
 ``ring_in_data`` and is forwarded on ``ring_out_valid`` and
 ``ring_out_data`` one ``ring_clk`` cycle later, unless it belongs to a
 request that this node takes. The chip joins ``ring_out`` of each node to
-``ring_in`` of the next, within the 2.0 ns budgets of section 2.1 at each end. Frames, node
-behaviour and the register map are given in the interface document
-(sections 7 and 8).
+``ring_in`` of the next, within the 2.0 ns budgets of section 2.1 at each
+end. Frames, node behaviour and the register map are given in the interface
+document (sections 7 and 8).
 
 The node number is the parameter ``RING_NODE`` of the RTL and is fixed at 1
 in the hardened block, so every copy built from these views answers as node
@@ -315,17 +354,19 @@ gates are enabled by ``l1_in_valid`` (section 3.2).
 
 ``make handoff`` writes the views from a final build folder into
 ``build/malmesbury_oc/handoff``. ``HANDOFF_SOURCE`` names another final
-folder and ``HANDOFF_DIR`` another output folder, as for an ECO build:
+folder and ``HANDOFF_DIR`` another output folder. The views of the ECO
+database were built and checked into ``build/malmesbury_oc-eco/handoff``
+by the command below.
 
 .. code-block:: text
 
-   make handoff HANDOFF_SOURCE=build/malmesbury_oc-eco/final \
+   make handoff-check HANDOFF_SOURCE=build/malmesbury_oc-eco/final \
      HANDOFF_DIR=build/malmesbury_oc-eco/handoff
 
 Each view is redone only when its inputs change. ``make handoff-check``
-reads the views back: the LEF, both netlists and every model against the
-ports of the RTL top, the LEF pins against the pin order, and the pin order
-against the DEF. The files are listed below.
+builds the views and reads them back: the LEF, both netlists and every model
+against the ports of the RTL top, the LEF pins against the pin order, and
+the pin order against the DEF. The files are listed below.
 
 ============================== ==============================================================
 File                           Contents
@@ -337,7 +378,7 @@ File                           Contents
 ``malmesbury_oc_pg.v``         netlist with ``VDD`` and ``VSS`` as ports and on every cell,
                                for LVS
 ``malmesbury_oc_func_ss.lib``  timing model of the functional mode at SS (0.63 V, 100 C)
-``malmesbury_oc_func_ff.lib``  timing model of the functional mode at FF
+``malmesbury_oc_func_ff.lib``  timing model of the functional mode at FF (0.77 V, 0 C)
 ``malmesbury_oc_shift_ss.lib`` timing model of the shift mode at SS
 ``malmesbury_oc_shift_ff.lib`` timing model of the shift mode at FF
 ``malmesbury_oc_ss.spef``      parasitics for SS (maximum RC)
@@ -360,13 +401,67 @@ into every arc. The models carry the 5% derates of the block's constraints
 comes on top. ASAP7 has one set of extraction rules, so the SS and FF
 parasitics come from the same extraction.
 
-The constraint files are the block's own. They read the sign-off command's
-helper for the mean clock arrival, and they time the block alone.
+The constraint files are the block's own. They take the mean clock arrival
+from a procedure of the sign-off command (``at_mean_arrival``), which the
+chip's flow must provide or replace, and they time the block alone.
 
-10 Sign-off status
-==================
+The check found no fault in the ECO views. What it read back is listed
+below.
 
-The sign-off status of the block, with its open items and their figures, is
-given in the README. The closed design of run 11 passed the whole sign-off
-run of record 12; the late change (section 9's ECO build) is not yet
-signed off, so views built from it are not either.
+================= =============================================================
+View              Result
+================= =============================================================
+RTL top           34 ports, 4,357 bits
+pin order         4,357 pins, as many as the signal pins of the DEF
+LEF               4,357 signal pins (north 3,691, south 546, west 100, east
+                  20), 58 ``VDD`` and 59 ``VSS`` straps on M9, obstructions
+                  over the block on M1 to M9
+netlists          34 ports and 94,183 cells each, ``VDD`` and ``VSS`` as
+                  inout ports of the netlist with supply pins
+timing models     all four read back with the same arcs: on ``clk`` 5,320
+                  clock-to-output, 1,663 setup and 1,663 hold, on
+                  ``ring_clk`` 20, 11 and 11
+================= =============================================================
+
+The pin order file and the LEF are the same as those of the closed design,
+apart from the LEF's header line.
+
+10 What is not signed off
+=========================
+
+The closed design of run 11 passed the whole sign-off run of record (run
+12). The ECO database misses setup, and no whole sign-off run has been made
+on it, so neither it nor the views of section 9 are signed off. They are
+handed off as the best routed database of the ECO revision. The timing
+models hold the port arcs only, so the internal miss does not show in the
+chip's timing of the block. The state of each check on the ECO database is
+listed below.
+
+============================= ============================================== ============
+Check                         ECO database (commit 8a4ab88)                  State
+============================= ============================================== ============
+setup at SS, functional mode  -70.1 ps, total -53,050.3 ps, 2,570 failing    missed
+                              endpoints, all on the allocation paths
+                              (among them ``slot_bank`` and ``slot_load``
+                              in the slices and the collectors' new
+                              ``bus_age``)
+read-path headroom (90 ps)    bank read 103.2 ps, gate enables 24.8 ps,      missed
+                              slot capture -57.5 ps
+floorplan check               placement density around the control column    failed
+                              60.9%, above the check's 60%
+hold at FF, functional mode   +3.2 ps                                        met
+router violations             0                                              met
+pins, macros and grid         0 differences from the closed design           met
+netlist equal to the patched  proved                                         met
+synthesis
+scan flush of every chain     passed in the simulator                        met
+hand-off views                read back with no fault (section 9)            met
+sign-off timing, both modes   no result yet                                  open
+and every corner
+static IR drop                no result yet (section 6.2)                    open
+whole sign-off run            not made                                       open
+============================= ============================================== ============
+
+The setup, hold and read-path figures come from the ECO stage's final
+reports, made by the layout flow's static timing analyzer in the functional
+mode only. Shift-mode timing of the ECO database has not been reported.

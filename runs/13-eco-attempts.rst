@@ -172,7 +172,9 @@ in place. Densities of 0.75, 0.85 and 0.95 all routed clean, at -119.3,
 5 Result
 --------
 
-``make eco`` at 65e2bb7 gives the ECO database of record. Its netlist is
+``make eco`` at 8a4ab88 gives the ECO database of record (the layout of
+65e2bb7, with the new and renamed registers under the database's escaped
+names, which sign-off's extraction needs). Its netlist is
 proved equal to the patched synthesis, and the DEF comparison is clean.
 
 .. code-block:: text

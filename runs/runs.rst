@@ -28,7 +28,7 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 09  8ec28dd+    final    64,999     -6.1      -25        +4.9     0        0        36,394 (64%)
 10  8ec28dd+    final    64,999     -1.3      -3         +6.0     0        0        36,268 (64%)
 11  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
-13  65e2bb7     eco      64,133     -70.1     -53,050    +3.2     0        0        36,808 (65%)
+13  8a4ab88     eco      64,133     -70.1     -53,050    +3.2     0        0        36,808 (65%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -54,4 +54,6 @@ The records below explain the runs that decided something.
 - ``13-eco-attempts.rst``: the write-age ECO on the closed database, three
   attempts; the rewired change routes clean and is proved equal to the
   patched synthesis, but misses setup at SS by 70.1 ps (row 13, scripts at
-  65e2bb7, patched RTL from 79b2b3e).
+  8a4ab88, patched RTL from 79b2b3e).
+- ``14-release-run.rst``: the release sign-off run of the closed design,
+  SIGNOFF PASS with ``--release``.
