@@ -305,15 +305,14 @@ raises the block's drop, and a chip that cannot keep its own drop outside
 that share must give the block a smaller figure and have it analysed again.
 
 The drop measured with this feed in the whole sign-off run of the closed
-design (run 12) is given below. No analysis of the ECO design's drop has
-given a result yet. The ECO adds 272 um2 of cells to the closed design's
-14,064 um2 (1.9%), so the closed figures stand for it only as an estimate.
+design (run 12) and in the partial sign-off run of the ECO database is
+given below.
 
 ======= ====================== ==============
 Rail    Closed design, run 12  ECO database
 ======= ====================== ==============
-``VDD`` 2.39% (15.0 mV)        no result yet
-``VSS`` 2.18% (13.7 mV)        no result yet
+``VDD`` 2.39% (15.0 mV)        2.39% (15.1 mV)
+``VSS`` 2.18% (13.7 mV)        2.18% (13.8 mV)
 ======= ====================== ==============
 
 7 Register ring
@@ -456,12 +455,14 @@ netlist equal to the patched  proved                                         met
 synthesis
 scan flush of every chain     passed in the simulator                        met
 hand-off views                read back with no fault (section 9)            met
-sign-off timing, both modes   no result yet                                  open
-and every corner
-static IR drop                no result yet (section 6.2)                    open
+sign-off timing, both modes   functional setup at SS -59.9 ps, 1,822 ends;   missed
+and every corner              the other modes and corners met
+static IR drop                2.39% VDD, 2.18% VSS (section 6.2)             met
+clock and constraint checks   not run (about three hours of port audit)      open
 whole sign-off run            not made                                       open
 ============================= ============================================== ============
 
 The setup, hold and read-path figures come from the ECO stage's final
-reports, made by the layout flow's static timing analyzer in the functional
-mode only. Shift-mode timing of the ECO database has not been reported.
+reports, in the functional mode. The sign-off timing and IR figures come
+from a partial sign-off run at commit 8a4ab88 (22 checks passed, setup
+open), which left out the clock, constraint and exception checks.

@@ -104,7 +104,7 @@ changed register pins by 253 rewired nets in simulation. That layout run
 was not made in this session.
 
 4 Layout of the rewired change
------------------------------
+------------------------------
 
 The layout runs of the third attempt were read path by path
 (``report_failing_paths``), and each change below removes a cause that
@@ -210,6 +210,29 @@ drivers and across the die to the slices, with 12 to 17 gates, up to 11
 buffers and wire 2 to 4 times its best length. The capture clocks of the
 slices lead the collectors' by 44 to 50 ps, as in the closed design.
 
+5.1 Partial sign-off run
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command was run on this database with every check but the
+clock, constraint and exception checks (whose port audit takes about three
+hours), coverage and mutants, in ``signoff run
+signoff/malmesbury_oc-eco.toml -j 6 --only ...`` at 8a4ab88. The verdict
+lines are below.
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, grid, bench, design, equiv, rtl,
+         frozen, lvs, macros, parasitics, electrical, corners, crossings,
+         power (232.72 mW), routing, ir (2.39% VDD, 2.18% VSS), gatesim
+         (24 of 24), drc, goals (10 of 10)
+   OPEN  slack: setup/func/SS -59.9 ps, 1,822 of 38,712 endpoints miss
+   SIGNOFF PARTIAL malmesbury_oc-eco (not signed off): 22 passed; open: slack
+
+The same run on the database of 65e2bb7 could not time power and IR and
+left 606 nets without parasitics, because the new and renamed registers
+held plain brackets in their names. 8a4ab88 gives them the database's
+escaped form, with the same layout.
+
 6 Open
 ------
 
@@ -218,4 +241,6 @@ the ECO design is not signed off, and its hand-off views are built from
 this database as the best routed one. A fourth attempt would have to
 shorten the allocation paths themselves: rewiring nearer the slices, so
 that fewer copied gates stand between the closed select logic and the
-registers, or a useful-skew change of the slices' capture clocks.
+registers, or a useful-skew change of the slices' capture clocks. The
+clock, constraint and exception checks of the ECO design have not been
+run.
