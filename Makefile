@@ -527,7 +527,7 @@ ECO_SOLVER     ?= z3 -in
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) FILE_LIST=$(ECO_BUILD)/rtl/files.f \
   ECO_BUILD_DIR=$(ECO_BUILD) ECO_BASE_DIR=$(ECO_BASE)
 
-.PHONY: eco eco-rtl eco-synth eco-registers eco-layout eco-final check-eco-def check-eco-def-bad
+.PHONY: skew-bound eco eco-rtl eco-synth eco-registers eco-layout eco-final check-eco-def check-eco-def-bad
 
 eco: eco-synth
 	@$(ECO_MAKE) eco-final
@@ -570,7 +570,7 @@ ECO_LAYOUT_INPUTS   = $(STAMPS)/synth $(NETLIST) $(ECO_BASE)/stamps/final \
   $(ECO_ROUTED_REPAIR_TCL)
 ECO_LAYOUT_SETTINGS = ORFS ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS ECO_REPAIR_TCL ECO_ROUTED_REPAIR_TCL \
   ECO_CELL_PREFIX ECO_TAP_CELL ECO_TAP_DIRECT ECO_REPAIR_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_ROUNDS \
-  ECO_ROUTE_ROUNDS ECO_ROUTE_CALLS ECO_CELL_PADDING ECO_SPREAD_DENSITY ECO_SETUP_MARGIN ECO_REGISTER_CELL ECO_LOGIC_VT ECO_TREE_REACH ECO_TREE_ROOT_CELL ECO_TREE_LEAF_CELL \
+  ECO_ROUTE_ROUNDS ECO_ROUTE_CALLS ECO_CELL_PADDING ECO_SPREAD_DENSITY ECO_COLUMN_DENSITY ECO_SETUP_MARGIN ECO_REGISTER_CELL ECO_LOGIC_VT ECO_TREE_REACH ECO_TREE_ROOT_CELL ECO_TREE_LEAF_CELL \
   ECO_CLOCK_LEAF_JOIN ECO_CLOCK_LEAF_LOADS \
   SETUP_SLACK_MARGIN SCAN_ENABLE_PORT CLOCK_GATE_CELLS CLOCK_GATE_OUTPUT OR_SEED
 
@@ -708,6 +708,25 @@ check-read-path-bad:
 	  && ! grep -q '^FAIL read' $(READ_PATH_DIR)/read_path_bad.txt \
 	  || { echo "check-read-path-bad: the faults named are not the planted ones"; exit 1; }
 	@echo "check-read-path-bad: rejected as expected"
+
+# Best worst setup slack that clock delays alone could give the routed
+# design, with hold kept (scripts/skew_bound.py). A bound for planning
+# useful skew, not a check.
+SKEW_GRAPH_DIR ?= $(FINAL_DIR)/skew
+
+skew-bound:
+	@test -f $(FINAL_DIR)/6_final.odb -a -f $(FINAL_DIR)/$(DESIGN_NAME).spef \
+	  || { echo "skew-bound: no routed database in $(FINAL_DIR)"; exit 1; }
+	mkdir -p $(SKEW_GRAPH_DIR)
+	SKEW_GRAPH_DB=$(FINAL_DIR)/6_final.odb SKEW_GRAPH_SPEF=$(FINAL_DIR)/$(DESIGN_NAME).spef \
+	  SKEW_GRAPH_DIR=$(abspath $(SKEW_GRAPH_DIR)) SKEW_GRAPH_SETUP=80 SKEW_GRAPH_HOLD=60 \
+	  $(ORFS) LOG_DIR=$(abspath $(SKEW_GRAPH_DIR)) RUN_LOG_NAME_STEM=skew_graph \
+	  run RUN_SCRIPT=$(abspath flow/scripts/report_skew_graph.tcl) \
+	  > $(SKEW_GRAPH_DIR)/skew_graph.log 2>&1 || { tail -30 $(SKEW_GRAPH_DIR)/skew_graph.log; exit 1; }
+	python3 scripts/skew_bound.py --setup $(SKEW_GRAPH_DIR)/setup.tsv --hold $(SKEW_GRAPH_DIR)/hold.tsv \
+	  | tee $(SKEW_GRAPH_DIR)/bound.txt
+	python3 scripts/skew_bound.py --setup $(SKEW_GRAPH_DIR)/setup.tsv --hold $(SKEW_GRAPH_DIR)/hold.tsv \
+	  --free-macros | tee -a $(SKEW_GRAPH_DIR)/bound.txt
 
 check-floorplan: place
 	python3 scripts/check_floorplan.py --config flow/config.mk $(PLACED_DEF)

@@ -188,6 +188,11 @@ export ECO_ROUTE_CALLS       = 3
 export ECO_CELL_PADDING      = 2
 export ECO_SPREAD_DENSITY    = 0.95
 
+# The spread crowds the control column past the floorplan's 60 %. New cells
+# nearest the edge of the measured band move out of it until the standard
+# cells there fill ECO_COLUMN_DENSITY, which leaves room for repair.
+export ECO_COLUMN_DENSITY    = 0.56
+
 # New registers are sized here, since repair may not touch flip-flops, and
 # new logic starts in SLVT, since most of it lies on the allocation paths
 # that the closed design had already brought to SLVT. A new net with loads

@@ -94,6 +94,7 @@ global_placement -incremental -routability_driven -density $::env(ECO_SPREAD_DEN
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+eco_column_relief $::eco_cells
 set_placement_padding -instances [get_cells [lmap inst $::eco_cells { $inst getName }]] \
   -left $::env(ECO_CELL_PADDING) -right $::env(ECO_CELL_PADDING)
 eco_legalize $::eco_cells

@@ -453,6 +453,70 @@ proc eco_place_cells { cells passes } {
   }
 }
 
+# Column relief
+# New cells that the spread left around the control column go just past
+# the edge of the band that the floorplan check measures (the column and
+# 10 um each side), nearest the edge first, until the standard cells there
+# fill no more than ECO_COLUMN_DENSITY of it.
+proc eco_column_relief { cells } {
+  global floor
+  source $::env(FLOW_SCRIPTS)/floorplan_geometry.tcl
+  floor_geometry
+  set block [ord::get_db_block]
+  set dbu $floor(dbu)
+  set box_lx [expr {int(($floor(column_lx) - 10.0) * $dbu)}]
+  set box_ux [expr {int(($floor(column_ux) + 10.0) * $dbu)}]
+  set band [expr {($floor(core_uy) - $floor(core_ly) - 2 * $floor(macro_height)) * $dbu}]
+  set budget [expr {$::env(ECO_COLUMN_DENSITY) * ($box_ux - $box_lx) * $band}]
+
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { [$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]] } {
+      continue
+    }
+    if { [$inst getPlacementStatus] eq "NONE" } {
+      continue
+    }
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if { $centre >= $box_lx && $centre <= $box_ux } {
+      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+
+  set inside {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if { $centre >= $box_lx && $centre <= $box_ux } {
+      lappend inside [list [expr {min($centre - $box_lx, $box_ux - $centre)}] $inst]
+    }
+  }
+  set margin [expr {int(0.5 * $dbu)}]
+  set moved 0
+  foreach entry [lsort -real -index 0 $inside] {
+    if { $area <= $budget } {
+      break
+    }
+    set inst [lindex $entry 1]
+    set master [$inst getMaster]
+    set box [$inst getBBox]
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    if { $centre - $box_lx < $box_ux - $centre } {
+      set x [expr {$box_lx - [$master getWidth] - $margin}]
+    } else {
+      set x [expr {$box_ux + $margin}]
+    }
+    $inst setLocation $x [$box yMin]
+    set area [expr {$area - double([$master getWidth]) * [$master getHeight]}]
+    incr moved
+  }
+  set density [expr {100.0 * $area / (($box_ux - $box_lx) * $band)}]
+  puts [format "eco: %d new cells moved out of the column band, density there %.1f%%" $moved $density]
+  return $moved
+}
+
 # Legalization that moves only the given cells. The others are locked
 # around it and set PLACED again after it.
 proc eco_legalize { movable } {
