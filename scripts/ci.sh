@@ -54,5 +54,16 @@ step equiv-routed signoff run "$config" --only equiv --out build/signoff/ci-equi
 # A flush of every chain of the routed netlist
 step scan-shift make scan-shift CHECK_STAGE=final
 
+# Late change on the closed database: pins, macros and grid kept, netlist
+# equal to the patched synthesis, floorplan targets, and a flush of every
+# chain
+step eco make eco
+step eco-def make check-eco-def
+step eco-equiv make equiv-eco
+step eco-floorplan python3 scripts/check_floorplan.py --config flow/config.mk \
+    build/malmesbury_oc-eco/final/malmesbury_oc.def
+step eco-scan-shift make BUILD_DIR="$PWD/build/malmesbury_oc-eco" \
+    SCAN_CHAIN_FILE="$PWD/build/malmesbury_oc-eco/final/scan_chains.txt" scan-shift CHECK_STAGE=final
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
