@@ -560,14 +560,23 @@ proceeds as listed below.
    nearest flop that is neither a synchronizer stage nor followed by one.
    No chain grows beyond the longest chain of its clock plus its share of
    the new flops. The new chain list is written to ``final/scan_chains.txt``.
-5. Repair fixes slew, setup (to ``ECO_SETUP_MARGIN``) and hold with no
+5. The new cells are spread by the global placer to ``ECO_SPREAD_DENSITY``
+   with every cell of the closed design held, and keep
+   ``ECO_CELL_PADDING`` sites free on each side. Those nearest the edge of
+   the band that the floorplan check measures (the control column and 10 um
+   each side) then move just past it, until the standard cells there fill
+   ``ECO_COLUMN_DENSITY`` (0.56), which leaves room for repair under the
+   check's 60 %.
+6. Repair fixes slew, setup (to ``ECO_SETUP_MARGIN``) and hold with no
    cell of the closed layout moved and no margin kept at ends that meet
    hold, and a hold end that it
    leaves gets a delay cell at its pin. Cells that repair made or resized
    are legalized, each net whose pins changed or moved loses its wires, and
    the incremental global route and the detailed route follow. Up to
-   ``ECO_REPAIR_ROUNDS`` rounds run, each on the extraction of the last.
-6. Fillers are placed again, and the database and constraints are written
+   ``ECO_REPAIR_ROUNDS`` rounds run, each on the extraction of the last,
+   and the layout tool's routed repair (``ECO_ROUTED_REPAIR_TCL``) takes
+   the last rounds.
+7. Fillers are placed again, and the database and constraints are written
    as ``6_1_fill.odb`` and ``6_1_fill.sdc``, from which the ECO's final
    stage writes the views of section 10 and the reports of section 11.
 

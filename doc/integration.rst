@@ -31,13 +31,13 @@ Long side             north
 Signal pins           4,357 on M4 to M7, on all four edges
 Supply pins           ``VDD`` and ``VSS``, straps on M9 over the whole height
 Blocked layers        M1 to M9 over the whole die
-Standard cells        94,183 in the netlists, taps and fillers left out
+Standard cells        94,197 in the netlists, taps and fillers left out
 ===================== ==========================================================
 
 The views described here carry the write age of the ECO revision (interface
 document, section 11). They are built from the ECO database, which the ECO
-stage made at commit 8a4ab88 on the closed database of run 11 (RTL 79b2b3e,
-flow at commit 1142c9e) with the patched RTL, and which lies in
+stage made at commit e8061cd (run 15) on the closed database of run 11 (RTL
+79b2b3e, flow at commit 1142c9e) with the patched RTL, and which lies in
 ``build/malmesbury_oc-eco/final``. The layout figures in these notes were
 measured on that database or on its views, except where they are marked as
 the closed design's. The change keeps every pin, macro and supply shape of
@@ -150,7 +150,7 @@ Clock        Pin                        Functional  Shift      Uncertainty
 
 The insertion delay below is the clock arrival at the registers that take
 each group's inputs or drive its outputs, from the clock pin. It was measured
-on the ECO database (commit 8a4ab88) by the layout flow's static timing
+on the ECO database (commit e8061cd) by the layout flow's static timing
 analyzer (``flow/scripts/port_latency.tcl``, run by ``make handoff``), with
 the extracted parasitics of the hand-off and the functional constraints as
 sign-off reads them, one corner per session, and with a ``BUFx4`` driving
@@ -162,23 +162,23 @@ from a port are counted apart and are not in the arrivals.
 =========================== ========= ===== ====================== ======================
 Port group                  Registers Gates SS mean (range), ps    FF mean (range), ps
 =========================== ========= ===== ====================== ======================
-every ``clk`` register                      279.8                  168.9
-issue                       111       0     268.3 (244.9 to 292.5) 165.0 (149.3 to 179.3)
-FP dispatch                 1,569     0     287.1 (240.1 to 333.6) 172.6 (142.3 to 203.0)
-SFU dispatch                554       16    290.9 (244.2 to 334.0) 174.6 (148.4 to 204.1)
-FP writeback                527       16    286.1 (241.8 to 325.4) 173.0 (147.3 to 198.6)
-SFU writeback               532       16    290.3 (241.2 to 327.2) 175.0 (146.7 to 200.0)
-load return in              545       32    284.3 (252.2 to 325.3) 172.8 (151.1 to 200.7)
-load return out             545       0     283.9 (243.5 to 318.6) 172.5 (145.9 to 196.6)
-core reset                  1         0     269.1 (248.3 to 289.9) 165.8 (153.5 to 178.0)
-scan chains 0 to 14         30        0     290.7 (259.4 to 330.4) 176.2 (156.6 to 199.7)
-every ``ring_clk`` register                 100.6                  61.3
-ring                        46        0     100.5 (92.6 to 108.6)  61.3 (56.3 to 66.4)
+every ``clk`` register                      279.9                  169.0
+issue                       111       0     268.9 (244.7 to 295.5) 165.4 (149.4 to 181.0)
+FP dispatch                 1,569     0     287.1 (240.3 to 334.0) 172.7 (142.4 to 203.2)
+SFU dispatch                554       16    290.9 (245.0 to 334.0) 174.6 (148.4 to 204.1)
+FP writeback                527       16    286.2 (241.6 to 325.4) 173.1 (147.2 to 198.6)
+SFU writeback               532       16    290.3 (241.2 to 327.2) 175.0 (146.6 to 200.0)
+load return in              545       32    284.5 (252.2 to 325.3) 172.9 (151.0 to 200.7)
+load return out             545       0     284.2 (243.4 to 318.6) 172.6 (145.9 to 196.6)
+core reset                  1         0     272.1 (251.1 to 293.1) 167.5 (155.2 to 179.8)
+scan chains 0 to 14         30        0     290.7 (259.2 to 330.4) 176.2 (156.5 to 199.7)
+every ``ring_clk`` register                 100.6                  61.4
+ring                        46        0     100.6 (92.7 to 108.7)  61.3 (56.3 to 66.4)
 ring reset                  1         0     100.4 (93.0 to 107.8)  61.2 (56.8 to 65.6)
 scan chain 15               2         0     101.0 (93.5 to 108.5)  61.8 (57.3 to 66.3)
 =========================== ========= ===== ====================== ======================
 
-The change moved the mean ``clk`` arrival by 1.8 ps at SS and 1.0 ps at FF
+The change moved the mean ``clk`` arrival by 1.9 ps at SS and 1.1 ps at FF
 from the closed design's (278.0 and 167.9 ps) and left ``ring_clk`` as it
 was. The ECO figures were not repeated in a separate timing session on the
 netlist and parasitics.
@@ -305,8 +305,8 @@ raises the block's drop, and a chip that cannot keep its own drop outside
 that share must give the block a smaller figure and have it analysed again.
 
 The drop measured with this feed in the whole sign-off run of the closed
-design (run 12) and in the partial sign-off run of the ECO database is
-given below.
+design (run 12) and in the whole sign-off run of the ECO database (run 15)
+is given below.
 
 ======= ====================== ==============
 Rail    Closed design, run 12  ECO database
@@ -429,40 +429,39 @@ apart from the LEF's header line.
 =========================
 
 The closed design of run 11 passed the whole sign-off run of record (run
-12). The ECO database misses setup, and no whole sign-off run has been made
-on it, so neither it nor the views of section 9 are signed off. They are
-handed off as the best routed database of the ECO revision. The timing
-models hold the port arcs only, so the internal miss does not show in the
-chip's timing of the block. The state of each check on the ECO database is
-listed below.
+12). The ECO database misses setup, so neither it nor the views of section
+9 are signed off. They are handed off as the best routed database of the
+ECO revision. The timing models hold the port arcs only, so the internal
+miss does not show in the chip's timing of the block. The state of each
+check on the ECO database is listed below.
 
 ============================= ============================================== ============
-Check                         ECO database (commit 8a4ab88)                  State
+Check                         ECO database (commit e8061cd, run 15)          State
 ============================= ============================================== ============
-setup at SS, functional mode  -70.1 ps, total -53,050.3 ps, 2,570 failing    missed
-                              endpoints, all on the allocation paths
+sign-off timing, both modes   functional setup at SS -54.3 ps, 1,569 of      missed
+and every corner              38,712 ends, all on the allocation paths
                               (among them ``slot_bank`` and ``slot_load``
                               in the slices and the collectors' new
-                              ``bus_age``)
-read-path headroom (90 ps)    bank read 103.2 ps, gate enables 24.8 ps,      missed
-                              slot capture -57.5 ps
-floorplan check               placement density around the control column    failed
-                              60.9%, above the check's 60%
-hold at FF, functional mode   +3.2 ps                                        met
+                              ``bus_age``); the other modes and corners met
+setup at SS, flow             -64.5 ps, total -45,889.1 ps, 2,259 failing    missed
+                              endpoints
+read-path headroom (90 ps)    bank read 103.1 ps, gate enables 34.0 ps,      missed
+                              slot capture -64.5 ps
+hold at FF                    +8.6 ps in sign-off, +9.1 ps in the flow       met
+floorplan check               passed, placement density around the control   met
+                              column 59.0%
 router violations             0                                              met
 pins, macros and grid         0 differences from the closed design           met
 netlist equal to the patched  proved                                         met
 synthesis
 scan flush of every chain     passed in the simulator                        met
 hand-off views                read back with no fault (section 9)            met
-sign-off timing, both modes   functional setup at SS -59.9 ps, 1,822 ends;   missed
-and every corner              the other modes and corners met
 static IR drop                2.39% VDD, 2.18% VSS (section 6.2)             met
-clock and constraint checks   not run (about three hours of port audit)      open
-whole sign-off run            not made                                       open
+clock, constraint and         not finished: the whole run was stopped        open
+exception checks              during its port audit
 ============================= ============================================== ============
 
-The setup, hold and read-path figures come from the ECO stage's final
-reports, in the functional mode. The sign-off timing and IR figures come
-from a partial sign-off run at commit 8a4ab88 (22 checks passed, setup
-open), which left out the clock, constraint and exception checks.
+The flow's setup, hold and read-path figures come from the ECO stage's
+final reports, in the functional mode. The sign-off figures come from the
+whole sign-off run of run 15, which passed 23 checks and was stopped
+before its port audit ended (``runs/13-eco-attempts.rst``, section 7).

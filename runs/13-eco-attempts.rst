@@ -8,10 +8,12 @@ Run 13: write-age ECO on the closed database
 
 The write age (specification, section 10) was taken by ``make eco`` on the
 closed database of run 11, with ``eco/rtl.patch`` applied to a copy of the
-RTL at 79b2b3e. Three attempts of different kinds were made. The third,
-rewiring of the shared allocation logic, routes with no violation and is
-proved equal to the patched synthesis, but misses setup at SS by 70.1 ps
-(section 5), so the ECO design is not signed off.
+RTL at 79b2b3e. Four attempts were made. The third, rewiring of the shared
+allocation logic, routes with no violation and is proved equal to the
+patched synthesis, but misses setup at SS by 70.1 ps (section 5). The
+fourth bounds what clock skew could gain and keeps the new cells out of
+the crowded control column (run 15, -64.5 ps in the flow and -54.3 ps in
+sign-off, section 6), so the ECO design is not signed off.
 
 1 Copy of the changed cones
 ---------------------------
@@ -233,14 +235,121 @@ left 606 nets without parasitics, because the new and renamed registers
 held plain brackets in their names. 8a4ab88 gives them the database's
 escaped form, with the same layout.
 
-6 Open
+6 Fourth attempt (run 15)
+-------------------------
+
+The worst path of section 5 was read stage by stage. Its launch clock
+reaches ``g_collector[2].u_collector.source[17]`` at 292.9 ps through two
+leaf levels, and its capture clock reaches the slice's ``slot_bank`` at
+235.1 ps. The two clock paths part at the tree's first level, so the 5%
+derates of the constraints act on about 230 ps of tree that they do not
+share, and the path loses 49.7 ps to skew. The closed design's paths had
+the same skew and met, so the copied gates and their buffers are what the
+change added.
+
+Three ways of spending skew or effort on the routed database were tried
+first, on the ECO database of 8a4ab88 (for the bound, on the ECO stage's
+output of 8a4ab88 as a stage-only trial reproduced it, -70.1 ps):
+
+- The layout tool's own useful-skew repair of the routed clock tree, with
+  10% of the period to spend, undid its only round, which lost 0.4 ps of
+  setup and 11.5 ps of hold.
+- Its routed repair at its highest effort, with long late nets given wider
+  wires, reached -67.5 ps.
+- ``make skew-bound`` (``scripts/skew_bound.py``) reads the register pairs
+  within 80 ps of the setup limit and 60 ps of the hold limit and finds the
+  best worst setup slack that clock delays alone could give, up to 60 ps a
+  register, with 5 ps of hold kept and a delay at FF taken as 0.7 of its
+  value at SS. It gave -56.6 ps with the SRAM clocks held, and -39.3 ps
+  with them free. The pairs at the bound run between the collectors'
+  ``source``, ``dest`` and ``bus_age`` registers and the slices, through
+  10 to 16 gates and 9 to 11 buffers over 20 to 60 um, with wire 3 to 9
+  times the distance.
+
+Useful skew therefore cannot close the change, and no clock was moved. The
+fourth attempt instead removed the second open item of section 5: the
+density of the control column, whose crowding also lengthened those paths.
+After the spread, the new cells nearest the edge of the band that the
+floorplan check measures (the column and 10 um each side) move just past
+it until the standard cells there fill 56% (``ECO_COLUMN_DENSITY``). The
+stage moved 825 of them, and repair then raised the band to 59.0%. A trial
+at 52% moved 1,849 cells and left 353 router violations after two calls,
+and one with 8 ps of hold margin reached -55.3 ps but added 2,815 hold
+buffers (6,253 cells in all, over the goal of 6,000), so neither was used.
+The layout tool's highest effort in the stage's own repair rounds gave the
+same figures as the chosen settings. A timing-driven spread stopped, since
+the placer's own repair removed new cells that the stage still held. On the
+database of record, taking the 1,772 failing capture registers to SLVT
+gained 5.8 ps of setup (-58.7 ps) and lost 10.8 ps of hold (-1.7 ps), so
+it would need hold repair as well and was not taken.
+
+``make eco`` at e8061cd gives the ECO database of record, run 15. The
+table below compares it with the database of section 5.
+
+========================== ================== ==================
+Figure                     Run 13 (8a4ab88)   Run 15 (e8061cd)
+========================== ================== ==================
+setup at SS (flow)         -70.1 ps, 2,570    -64.5 ps, 2,259
+                           ends               ends
+hold at FF (flow)          +3.2 ps            +9.1 ps
+bank read headroom         103.2 ps           103.1 ps
+gate enable headroom       24.8 ps            34.0 ps
+slot capture               -57.5 ps           -64.5 ps
+control column density     60.9% (fails)      59.0% (passes)
+cells added                3,437              3,451
+cells moved                1,127              916
+nets rerouted              9,740              9,633
+router violations          0                  0
+========================== ================== ==================
+
+The DEF comparison (0 differences over 4,359 pins, 32 macros and 242,353
+supply shapes), the equivalence with the patched synthesis, the scan flush
+of all 16 chains and the hand-off check all pass on run 15. On its
+database ``make skew-bound`` gives -43.5 ps with the SRAM clocks held and
+-40.3 ps with them free.
+
+7 Whole sign-off run (run 15)
+-----------------------------
+
+The whole sign-off run was started on the database of run 15, in ``signoff
+run signoff/malmesbury_oc-eco.toml -j 6`` at e8061cd, with the bench of the
+ECO revision that holds case (h) of the age run. The lines below are those
+it had printed when it was stopped at the end of the working window, 4 h 10
+min in.
+
+.. code-block:: text
+
+   PASS  lock, placement, size, structure, bench, design, coverage, frozen,
+         rtl, equiv, lvs, parasitics, electrical, corners, grid, crossings,
+         power, macros, ir (2.39% VDD, 2.18% VSS), gatesim (24 of 24),
+         routing, drc, mutants (survivor 14 only)
+   OPEN  slack: setup/func/SS -54.3 ps, 1,569 of 38,712 endpoints miss,
+         g_collector[0].u_collector.source[2] to
+         g_collector[4].u_collector.bus_age[11]
+   N/A   rebuilt, antenna
+
+The clock, exception, constraint and SDC checks wait for the port audit,
+which searches from each input bit over every endpoint, in each mode. The
+shift mode's audit had passed 3,833 and the functional mode's 2,386 of
+the 4,344 port steps that the closed design's run took, at about 17 a
+minute, so neither finished, and the run gave no verdict. The checks that
+follow them (levels, goals, faults and record) did not run either. The
+release run of the closed design (run 14) took 3 h 19 min.
+
+A whole run on the database of 8a4ab88 had been started before and was
+stopped when run 15 replaced that database, after 23 checks had passed
+(setup open at -59.9 ps as in section 5.1). Its mutant check left mutants
+7 and 103 of the patched RTL alive. Case (h) of the age run was added for
+them, and run 15's mutant check caught both, with only mutant 14 of the
+closed design left.
+
+8 Open
 ------
 
-Setup at SS misses by 70.1 ps after three attempts of different kinds, so
-the ECO design is not signed off, and its hand-off views are built from
-this database as the best routed one. A fourth attempt would have to
-shorten the allocation paths themselves: rewiring nearer the slices, so
-that fewer copied gates stand between the closed select logic and the
-registers, or a useful-skew change of the slices' capture clocks. The
-clock, constraint and exception checks of the ECO design have not been
-run.
+Setup at SS misses by 54.3 ps in sign-off (64.5 ps in the flow) after four
+attempts, so the ECO design is not signed off, and its hand-off views are
+built from the database of run 15 as the best routed one. Clock skew alone
+cannot close the change (section 6). Closing it needs shorter allocation
+logic: rewiring nearer the slices, so that fewer copied gates stand between
+the closed select logic and the registers, or a smaller change of the
+allocation choice in the patched RTL.
