@@ -527,7 +527,7 @@ ECO_SOLVER     ?= z3 -in
 ECO_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO_BUILD) FILE_LIST=$(ECO_BUILD)/rtl/files.f \
   ECO_BUILD_DIR=$(ECO_BUILD) ECO_BASE_DIR=$(ECO_BASE)
 
-.PHONY: skew-bound eco eco-rtl eco-synth eco-registers eco-layout eco-final check-eco-def check-eco-def-bad
+.PHONY: skew-bound picture-eco eco eco-rtl eco-synth eco-registers eco-layout eco-final check-eco-def check-eco-def-bad
 
 eco: eco-synth
 	@$(ECO_MAKE) eco-final
@@ -760,6 +760,15 @@ picture-routed: final
 	  PICTURE_LEFS='$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(PLATFORM_DIR)/lef/$(MACRO_NAME).lef' \
 	  PICTURE_VIEW=routed $(VIEWER_CMD) flow/scripts/picture.tcl
 	magick $(FINAL_DIR)/routed_full.png -resize 50% -colors 64 $(ROUTED_PICTURE)
+
+# Placement of the ECO database with the cells that the change added marked
+ECO_PICTURE ?= doc/images/eco.png
+
+picture-eco:
+	@test -f $(ECO_BUILD)/final/$(DESIGN_NAME).def || { echo "picture-eco: no ECO database"; exit 1; }
+	python3 scripts/eco_picture.py $(ECO_BUILD)/final/$(DESIGN_NAME).def $(ECO_BUILD)/final/eco.ppm \
+	  --prefix $(ECO_CELL_PREFIX)
+	magick $(ECO_BUILD)/final/eco.ppm -colors 32 $(ECO_PICTURE)
 
 # ------------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -283,7 +283,10 @@ database of record, taking the 1,772 failing capture registers to SLVT
 gained 5.8 ps of setup (-58.7 ps) and lost 10.8 ps of hold (-1.7 ps), so
 it would need hold repair as well and was not taken.
 
-``make eco`` at e8061cd gives the ECO database of record, run 15. The
+``make eco`` at e8061cd gives the ECO database of record, run 15.
+``doc/images/eco.png`` (``make picture-eco``) shows its new cells, most of
+them in and beside the control column, with those that the relief moved
+lined up outside the band's west edge. The
 table below compares it with the database of section 5.
 
 ========================== ================== ==================
