@@ -457,11 +457,14 @@ synthesis
 scan flush of every chain     passed in the simulator                        met
 hand-off views                read back with no fault (section 9)            met
 static IR drop                2.39% VDD, 2.18% VSS (section 6.2)             met
-clock, constraint and         not finished: the whole run was stopped        open
-exception checks              during its port audit
+clock, constraint and         passed in the whole sign-off run               met
+exception checks
+sign-off figure record        no row for the ECO design in                   failed
+                              ``runs/signoff.csv`` (no ``--record`` run)
 ============================= ============================================== ============
 
 The flow's setup, hold and read-path figures come from the ECO stage's
 final reports, in the functional mode. The sign-off figures come from the
-whole sign-off run of run 15, which passed 23 checks and was stopped
-before its port audit ended (``runs/13-eco-attempts.rst``, section 7).
+whole sign-off run of run 15, which passed 28 checks and gave SIGNOFF FAIL
+on the open setup and the missing figure record (``runs/13-eco-attempts.rst``,
+section 7).

@@ -314,30 +314,33 @@ database ``make skew-bound`` gives -43.5 ps with the SRAM clocks held and
 7 Whole sign-off run (run 15)
 -----------------------------
 
-The whole sign-off run was started on the database of run 15, in ``signoff
-run signoff/malmesbury_oc-eco.toml -j 6`` at e8061cd, with the bench of the
-ECO revision that holds case (h) of the age run. The lines below are those
-it had printed when it was stopped at the end of the working window, 4 h 10
-min in.
+The whole sign-off run was made on the database of run 15, in ``signoff run
+signoff/malmesbury_oc-eco.toml -j 6`` at e8061cd, with the bench of the
+ECO revision that holds case (h) of the age run. It took 2 h 54 min, most
+of it in the clock check's port audit. Its verdict lines are below.
 
 .. code-block:: text
 
    PASS  lock, placement, size, structure, bench, design, coverage, frozen,
          rtl, equiv, lvs, parasitics, electrical, corners, grid, crossings,
-         power, macros, ir (2.39% VDD, 2.18% VSS), gatesim (24 of 24),
-         routing, drc, mutants (survivor 14 only)
+         power (232.73 mW), macros, ir (2.39% VDD, 2.18% VSS), gatesim
+         (24 of 24), routing, drc, mutants (survivor 14 only), clocks,
+         exceptions, constrained, sdc, goals (10 of 10)
    OPEN  slack: setup/func/SS -54.3 ps, 1,569 of 38,712 endpoints miss,
          g_collector[0].u_collector.source[2] to
-         g_collector[4].u_collector.bus_age[11]
-   N/A   rebuilt, antenna
+         g_collector[4].u_collector.bus_age[11]; hold at FF +8.6 ps
+   ERROR record: runs/signoff.csv has no row for malmesbury_oc-eco: run
+         once with --record, and commit it
+   N/A   antenna, rebuilt, levels, faults
+   SIGNOFF FAIL malmesbury_oc-eco (not signed off): 28 passed; failed:
+         record; open: slack
 
-The clock, exception, constraint and SDC checks wait for the port audit,
-which searches from each input bit over every endpoint, in each mode. The
-shift mode's audit had passed 3,833 and the functional mode's 2,386 of
-the 4,344 port steps that the closed design's run took, at about 17 a
-minute, so neither finished, and the run gave no verdict. The checks that
-follow them (levels, goals, faults and record) did not run either. The
-release run of the closed design (run 14) took 3 h 19 min.
+Every check but two passed, the clock, exception, constraint and SDC checks
+of the ECO design among them for the first time. Setup stays open as listed
+in ``signoff/pending``. The record check fails because the ECO design has
+no row of figures in ``runs/signoff.csv``, which only a whole run with
+``--record`` writes. That run was not made, since a second whole run would
+not have ended before the stop, so the verdict is FAIL rather than OPEN.
 
 A whole run on the database of 8a4ab88 had been started before and was
 stopped when run 15 replaced that database, after 23 checks had passed
@@ -355,4 +358,6 @@ built from the database of run 15 as the best routed one. Clock skew alone
 cannot close the change (section 6). Closing it needs shorter allocation
 logic: rewiring nearer the slices, so that fewer copied gates stand between
 the closed select logic and the registers, or a smaller change of the
-allocation choice in the patched RTL.
+allocation choice in the patched RTL. A whole run with ``--record`` must
+also give the ECO design its row in ``runs/signoff.csv`` before its record
+check can pass.
