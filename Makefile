@@ -776,30 +776,40 @@ picture-eco:
 ci:
 	bash scripts/ci.sh
 
-# The whole sign-off run of the closed design and of its ECO, each on a build
-# from this checkout, then the project's own checks of both and the hand-off
-# views of the ECO. Every step runs, and the target fails if any of them
-# failed. SIGNOFF_ARGS is --release once runs/signoff.csv holds both
-# designs' figures; a run with --record writes them.
-SIGNOFF_ARGS  ?= --release
-SIGNOFF_CORES ?= 10
-ECO_CHECKS     = BUILD_DIR=$(ECO_BUILD_DIR) SCAN_CHAIN_FILE=$(ECO_BUILD)/final/scan_chains.txt
+# Both designs rebuilt from this checkout, the project's own checks of each
+# and the hand-off views of the ECO, then the two whole sign-off runs side by
+# side, since each spends most of its time in one single-threaded search.
+# Every step runs, and the target fails if any of them failed. The ECO's run
+# takes SIGNOFF_ECO_ARGS, so that it can write its figures to
+# runs/signoff.csv (--record) while the closed design's run is held to them.
+SIGNOFF_ARGS     ?= --release
+SIGNOFF_ECO_ARGS ?= $(SIGNOFF_ARGS)
+SIGNOFF_CORES    ?= 6
+SIGNOFF_LOGS      = $(abspath build/signoff-logs)
+ECO_CHECKS        = BUILD_DIR=$(ECO_BUILD_DIR) SCAN_CHAIN_FILE=$(ECO_BUILD)/final/scan_chains.txt
 
 signoff: final
 	status=0; \
-	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in check-floorplan check-route check-read-path slvt xcheck equiv-routed; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory equiv CHECK_STAGE=place || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory eco || status=1; \
-	signoff run signoff/$(DESIGN_NAME)-eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	for check in check-eco-def equiv-eco; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory $(ECO_CHECKS) check-read-path || status=1; \
 	$(MAKE) --no-print-directory $(ECO_CHECKS) scan-shift CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory handoff-check HANDOFF_SOURCE=$(ECO_BUILD)/final \
 	  HANDOFF_DIR=$(ECO_BUILD)/handoff || status=1; \
+	mkdir -p $(SIGNOFF_LOGS); \
+	echo "signoff: whole runs of both designs, logs in $(SIGNOFF_LOGS)"; \
+	signoff run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) \
+	  > $(SIGNOFF_LOGS)/$(DESIGN_NAME).log 2>&1 & base=$$!; \
+	signoff run signoff/$(DESIGN_NAME)-eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ECO_ARGS) \
+	  > $(SIGNOFF_LOGS)/$(DESIGN_NAME)-eco.log 2>&1 & eco=$$!; \
+	wait $$base || status=1; \
+	wait $$eco || status=1; \
+	cat $(SIGNOFF_LOGS)/$(DESIGN_NAME).log $(SIGNOFF_LOGS)/$(DESIGN_NAME)-eco.log; \
 	exit $$status
 
 clean:
