@@ -780,13 +780,15 @@ ci:
 # and the hand-off views of the ECO, then the two whole sign-off runs side by
 # side, since each spends most of its time in one single-threaded search.
 # Every step runs, and the target fails if any of them failed. The ECO's run
-# takes SIGNOFF_ECO_ARGS, so that it can write its figures to
-# runs/signoff.csv (--record) while the closed design's run is held to them.
+# takes SIGNOFF_ECO_ARGS, so that it can be given --record alone to write its
+# figures to runs/signoff.csv, since the command refuses --record together
+# with --release.
 SIGNOFF_ARGS     ?= --release
 SIGNOFF_ECO_ARGS ?= $(SIGNOFF_ARGS)
 SIGNOFF_CORES    ?= 6
 SIGNOFF_LOGS      = $(abspath build/signoff-logs)
-ECO_CHECKS        = BUILD_DIR=$(ECO_BUILD_DIR) SCAN_CHAIN_FILE=$(ECO_BUILD)/final/scan_chains.txt
+ECO_CHECKS        = BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DIR=$(ECO_BUILD)/checks \
+                    SCAN_CHAIN_FILE=$(ECO_BUILD)/final/scan_chains.txt
 
 signoff: final
 	status=0; \

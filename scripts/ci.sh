@@ -63,7 +63,7 @@ step eco-equiv make equiv-eco
 step eco-floorplan python3 scripts/check_floorplan.py --config flow/config.mk \
     build/malmesbury_oc-eco/final/malmesbury_oc.def
 step eco-scan-shift make BUILD_DIR="$PWD/build/malmesbury_oc-eco" \
-    SCAN_CHAIN_FILE="$PWD/build/malmesbury_oc-eco/final/scan_chains.txt" scan-shift CHECK_STAGE=final
+    CHECK_DIR="$PWD/build/malmesbury_oc-eco/checks" SCAN_CHAIN_FILE="$PWD/build/malmesbury_oc-eco/final/scan_chains.txt" scan-shift CHECK_STAGE=final
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
