@@ -429,7 +429,8 @@ apart from the LEF's header line.
 =========================
 
 The closed design of run 11 passed the whole sign-off run of record (run
-12). The ECO database misses setup, so neither it nor the views of section
+12) and the release run of release 1.0 (run 16). The ECO database misses
+setup, so neither it nor the views of section
 9 are signed off. They are handed off as the best routed database of the
 ECO revision. The timing models hold the port arcs only, so the internal
 miss does not show in the chip's timing of the block. The state of each
@@ -459,12 +460,13 @@ hand-off views                read back with no fault (section 9)            met
 static IR drop                2.39% VDD, 2.18% VSS (section 6.2)             met
 clock, constraint and         passed in the whole sign-off run               met
 exception checks
-sign-off figure record        no row for the ECO design in                   failed
-                              ``runs/signoff.csv`` (no ``--record`` run)
+sign-off figure record        written by the ECO's run in run 16             met
+release run (``--release``)   not made                                       not run
 ============================= ============================================== ============
 
 The flow's setup, hold and read-path figures come from the ECO stage's
 final reports, in the functional mode. The sign-off figures come from the
-whole sign-off run of run 15, which passed 28 checks and gave SIGNOFF FAIL
-on the open setup and the missing figure record (``runs/13-eco-attempts.rst``,
-section 7).
+whole sign-off run of run 15 (``runs/13-eco-attempts.rst``, section 7) and
+equal those of the ECO's run in run 16, which rebuilt the same database
+from a clean checkout, passed 28 checks and gave SIGNOFF OPEN on the open
+setup (``runs/16-release-1.0.rst``, section 3).

@@ -355,9 +355,34 @@ closed design left.
 Setup at SS misses by 54.3 ps in sign-off (64.5 ps in the flow) after four
 attempts, so the ECO design is not signed off, and its hand-off views are
 built from the database of run 15 as the best routed one. Clock skew alone
-cannot close the change (section 6). Closing it needs shorter allocation
-logic: rewiring nearer the slices, so that fewer copied gates stand between
-the closed select logic and the registers, or a smaller change of the
-allocation choice in the patched RTL. A whole run with ``--record`` must
-also give the ECO design its row in ``runs/signoff.csv`` before its record
-check can pass.
+cannot close the change (section 6). The ECO design's record in
+``runs/signoff.csv`` was written by its run in run 16
+(``runs/16-release-1.0.rst``).
+
+The worst path of run 15 was compared with the closed design's path
+through the same gate, each timed in its own session on the routed
+database with its SPEF at SS. From different start registers, both run
+through the closed design's capture logic of collector 3 up to one NAND3
+(``remap16738``) on their way to slot 0's ``slot_load`` in slice 6. From
+there the closed design reaches the slice's ``slot_load`` through three
+gates and two buffers in 189.1 ps. The ECO reaches it through seven copied
+gates and two buffers in 302.2 ps, and the NAND3 itself comes 28 ps later
+under its new loads. The table below gives the two paths.
+
+================================= ================== ==================
+Figure                            Closed (run 11)    ECO (run 15)
+================================= ================== ==================
+arrival at the NAND3              608.4 ps           636.7 ps
+NAND3 to ``slot_load``            189.1 ps, 5 cells  302.2 ps, 9 cells
+arrival at ``slot_load``          797.5 ps           938.9 ps
+slack                             +63.2 ps           -64.5 ps
+================================= ================== ==================
+
+The rewiring search of section 3 takes the rewired net that puts the most
+register bits right, whatever its arrival, so it rewired the late nets after
+the capture decision and copied the patched synthesis's deeper form of the
+slot load behind them. A fifth attempt would choose the rewiring points by
+arrival as well, keeping the closed design's gates after the capture
+decision and driving only their early inputs (``waiting`` and the
+allocation terms) from new logic, or would rebuild the copied cones there
+in the short form. It was not made.

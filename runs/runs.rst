@@ -30,6 +30,7 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 11  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
 13  8a4ab88     eco      64,133     -70.1     -53,050    +3.2     0        0        36,808 (65%)
 15  e8061cd     eco      64,133     -64.5     -45,889    +9.1     0        0        36,808 (65%)
+16  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -61,3 +62,7 @@ The records below explain the runs that decided something.
   7.
 - ``14-release-run.rst``: the release sign-off run of the closed design,
   SIGNOFF PASS with ``--release``.
+- ``16-release-1.0.rst``: release 1.0, a clean-checkout ``make signoff`` of
+  a9fa8c0 that rebuilt both designs (the ECO to run 15's figures). The
+  closed design gave SIGNOFF PASS with ``--release``, and the ECO design
+  SIGNOFF OPEN on its setup miss in a run with ``--record``.
