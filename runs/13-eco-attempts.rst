@@ -381,7 +381,10 @@ slack                             +63.2 ps           -64.5 ps
 The rewiring search of section 3 takes the rewired net that puts the most
 register bits right, whatever its arrival, so it rewired the late nets after
 the capture decision and copied the patched synthesis's deeper form of the
-slot load behind them. A fifth attempt would choose the rewiring points by
+slot load behind them. Timed on the closed database of run 16 at SS, the
+driver of each of the 281 rewired nets arrives at a median of 762 ps (369
+to 877 ps, clock latency of about 290 ps included), and 161 of them after
+600 ps, about where the capture decision ends (608.4 ps at the NAND3 above). A fifth attempt would choose the rewiring points by
 arrival as well, keeping the closed design's gates after the capture
 decision and driving only their early inputs (``waiting`` and the
 allocation terms) from new logic, or would rebuild the copied cones there
