@@ -382,10 +382,21 @@ The rewiring search of section 3 takes the rewired net that puts the most
 register bits right, whatever its arrival, so it rewired the late nets after
 the capture decision and copied the patched synthesis's deeper form of the
 slot load behind them. Timed on the closed database of run 16 at SS, the
-driver of each of the 281 rewired nets arrives at a median of 762 ps (369
-to 877 ps, clock latency of about 290 ps included), and 161 of them after
-600 ps, about where the capture decision ends (608.4 ps at the NAND3 above). A fifth attempt would choose the rewiring points by
-arrival as well, keeping the closed design's gates after the capture
-decision and driving only their early inputs (``waiting`` and the
-allocation terms) from new logic, or would rebuild the copied cones there
-in the short form. It was not made.
+driver of each of the 281 rewired nets arrives at a median of 762 ps (369 to
+877 ps, clock latency of about 290 ps included), and 161 of them after 600
+ps, about where the capture decision ends (608.4 ps at the NAND3 above). A
+trial of the search alone (no layout) then gave it those arrivals and let it
+take the candidates whose routed net arrives by 600 ps first. Only 148 of
+the 1,084 distinct candidates do, and the trial rewired the same 281 nets in
+another order, with the same 1,741 copied cells. The search's candidates are
+themselves late. The likely cause, not checked net by net, is that the
+patched synthesis merged the new slot state (a waiting slot that is not
+loading a write of its age) into the gates after the capture decision, so
+that it has no early net from which the closed design's gates could be
+driven. The trial's change to the search was not kept.
+
+A fifth attempt would therefore need early logic written for the ECO
+rather than taken from the patched synthesis: a net of the new slot state
+for each slot, driving the closed design's ``waiting`` inputs of the
+capture logic, so that the gates after the capture decision stay as they
+are. It was not made.
