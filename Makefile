@@ -521,6 +521,7 @@ ECO_BASE       := $(abspath $(ECO_BASE_DIR))
 ECO_DIR         = $(BUILD)/eco
 ECO_LIB_FILES   = $(strip $(SLOW_CELLS)) $(LIB_DIR)/$(MACRO_NAME).lib
 ECO_SOLVER     ?= z3 -in
+ECO_REBUILD     = $(if $(filter 1,$(ECO_REBUILD_LOGIC)),$(ECO_REBUILD_COMMAND))
 
 # The ECO build's own stages run in a make of their own on that folder. Its
 # scan chains stand in final/scan_chains.txt (SCAN_CHAIN_FILE for scan-shift).
@@ -566,13 +567,14 @@ eco-registers: eco-synth
 # Edits, placement, scan, clock, repair and routing of the change
 ECO_LAYOUT_INPUTS   = $(STAMPS)/synth $(NETLIST) $(ECO_BASE)/stamps/final \
   $(abspath $(ECO_REGISTERS) $(ECO_REWIRED) $(ECO_POOLS)) scripts/eco_patch.py scripts/write_netlist.tcl \
-  $(addprefix flow/scripts/,eco.tcl eco_procs.tcl grt_setup.tcl) $(ECO_REPAIR_TCL) \
-  $(ECO_ROUTED_REPAIR_TCL)
+  $(addprefix flow/scripts/,eco.tcl eco_procs.tcl eco_arrivals.tcl grt_setup.tcl) $(ECO_REPAIR_TCL) \
+  $(ECO_ROUTED_REPAIR_TCL) $(ECO_REBUILD_SCRIPT)
 ECO_LAYOUT_SETTINGS = ORFS ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS ECO_REPAIR_TCL ECO_ROUTED_REPAIR_TCL \
   ECO_CELL_PREFIX ECO_TAP_CELL ECO_TAP_DIRECT ECO_REPAIR_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_ROUNDS \
   ECO_ROUTE_ROUNDS ECO_ROUTE_CALLS ECO_CELL_PADDING ECO_SPREAD_DENSITY ECO_COLUMN_DENSITY ECO_SETUP_MARGIN ECO_REGISTER_CELL ECO_LOGIC_VT ECO_TREE_REACH ECO_TREE_ROOT_CELL ECO_TREE_LEAF_CELL \
   ECO_CLOCK_LEAF_JOIN ECO_CLOCK_LEAF_LOADS \
-  SETUP_SLACK_MARGIN SCAN_ENABLE_PORT CLOCK_GATE_CELLS CLOCK_GATE_OUTPUT OR_SEED
+  SETUP_SLACK_MARGIN SCAN_ENABLE_PORT CLOCK_GATE_CELLS CLOCK_GATE_OUTPUT OR_SEED ECO_REBUILD_LOGIC \
+  ECO_REBUILD_MARGIN
 
 eco-layout: synth
 	@test "$(BUILD)" = "$(ECO_BUILD)" || { echo "eco-layout: runs in the ECO build only (make eco)"; exit 1; }
@@ -586,9 +588,16 @@ run-eco-layout:
 	NETLIST_DB=$(ECO_BASE)/final/6_final.odb NETLIST_FILE=$(ECO_DIR)/routed.v \
 	  $(PNR_CMD) scripts/write_netlist.tcl > $(ECO_DIR)/routed_netlist.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/routed_netlist.log; exit 1; }
+	$(if $(strip $(ECO_REBUILD)),ECO_DB=$(ECO_BASE)/final/6_final.odb \
+	  ECO_SPEF=$(ECO_BASE)/final/$(DESIGN_NAME).spef ECO_ARRIVALS=$(ECO_DIR)/arrivals.tsv \
+	  $(ORFS) LOG_DIR=$(ECO_DIR) RUN_LOG_NAME_STEM=eco_arrivals \
+	  run RUN_SCRIPT=$(abspath flow/scripts/eco_arrivals.tcl) > $(ECO_DIR)/arrivals.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/arrivals.log; exit 1; })
 	python3 scripts/eco_patch.py --patched $(NETLIST) --routed $(ECO_DIR)/routed.v \
 	  --registers $(abspath $(ECO_REGISTERS)) --rewired $(abspath $(ECO_REWIRED)) \
 	  --pools $(abspath $(ECO_POOLS)) --liberty $(ECO_LIB_FILES) --prefix $(ECO_CELL_PREFIX) \
+	  $(if $(strip $(ECO_REBUILD)),--arrivals $(ECO_DIR)/arrivals.tsv --rebuild-dir $(ECO_DIR)/cone \
+	    --rebuild-margin $(ECO_REBUILD_MARGIN) --rebuild "$(ECO_REBUILD)") \
 	  --solver '$(ECO_SOLVER)' --edits $(ECO_DIR)/edits.tcl > $(ECO_DIR)/patch.txt \
 	  || { cat $(ECO_DIR)/patch.txt; exit 1; }
 	cat $(ECO_DIR)/patch.txt
@@ -632,6 +641,28 @@ run-eco-final:
 	python3 scripts/power_sources.py $(FINAL_DIR)/$(DESIGN_NAME).def --layer M9 --pitch 50 \
 	  -o $(FINAL_DIR)/power_sources.toml
 	cat $(FINAL_DIR)/timing.txt $(FINAL_DIR)/read_path.txt
+
+# The rebuilt copied logic against the copied logic, over random values.
+# check-eco-rebuild-bad passes only if the comparison rejects the rebuilt
+# module altered by the case (one inverter made a buffer).
+ECO_CONE_DIR        = $(ECO_BUILD)/eco/cone
+ECO_REBUILD_CASE   ?= tests/cases/rebuild_bad.sed
+
+.PHONY: check-eco-rebuild check-eco-rebuild-bad
+check-eco-rebuild:
+	@test -f $(ECO_CONE_DIR)/cone_mapped.v || { echo "check-eco-rebuild: no $(ECO_CONE_DIR)/cone_mapped.v"; exit 1; }
+	python3 scripts/eco_patch.py --check-rebuilt $(ECO_CONE_DIR)/cone.v $(ECO_CONE_DIR)/cone_mapped.v \
+	  --liberty $(ECO_LIB_FILES)
+
+check-eco-rebuild-bad:
+	@test -f $(ECO_CONE_DIR)/cone_mapped.v || { echo "check-eco-rebuild-bad: no $(ECO_CONE_DIR)/cone_mapped.v"; exit 1; }
+	mkdir -p $(ECO_CHECK_DIR)
+	sed -f $(ECO_REBUILD_CASE) $(ECO_CONE_DIR)/cone_mapped.v > $(ECO_CHECK_DIR)/cone_mapped_bad.v
+	@! cmp -s $(ECO_CONE_DIR)/cone_mapped.v $(ECO_CHECK_DIR)/cone_mapped_bad.v \
+	  || { echo "check-eco-rebuild-bad: $(ECO_REBUILD_CASE) changed nothing"; exit 1; }
+	if python3 scripts/eco_patch.py --check-rebuilt $(ECO_CONE_DIR)/cone.v $(ECO_CHECK_DIR)/cone_mapped_bad.v \
+	    --liberty $(ECO_LIB_FILES); then echo "check-eco-rebuild-bad: the altered module passed"; exit 1; fi
+	@echo "check-eco-rebuild-bad: rejected as expected"
 
 # Pins, macros and grid of the ECO's DEF against the base's. check-eco-def-bad
 # passes only if the comparison rejects a copy of the base DEF altered by

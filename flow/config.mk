@@ -179,7 +179,7 @@ export ECO_CELL_PREFIX       = eco_
 export ECO_HOLD_MARGIN       = 0
 export ECO_SETUP_MARGIN      = 15
 export ECO_TAP_CELL          = BUFx2_ASAP7_75t_L
-export ECO_TAP_DIRECT        = 2
+export ECO_TAP_DIRECT        = 4
 export ECO_REPAIR_ROUNDS     = 4
 export ECO_HOLD_CELL         = BUFx2_ASAP7_75t_L
 export ECO_HOLD_ROUNDS       = 3
@@ -213,3 +213,14 @@ export ECO_TREE_LEAF_CELL    = BUFx4_ASAP7_75t_L
 export ECO_CLOCK_LEAF_JOIN   = 2
 export ECO_CLOCK_LEAF_LOADS  = 16
 
+
+# The copied logic is built again for the closed design's arrival at each
+# of its inputs and required time at each of its outputs (ECO_REBUILD_LOGIC;
+# the command is ECO_REBUILD_COMMAND in tools/eco.mk). The rebuild times no
+# wires, so its outputs must come ECO_REBUILD_MARGIN ps before those
+# required times. Leaves that repair buffered in the closed design are read
+# at the start of their chains, with their own taps, which join the net of
+# up to ECO_TAP_DIRECT loads above (run 17: -53.3 ps in the flow, against
+# -64.5 without the rebuild; a margin of 100 ps gave -87.9).
+export ECO_REBUILD_LOGIC     = 1
+export ECO_REBUILD_MARGIN    = 60

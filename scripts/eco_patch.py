@@ -1687,9 +1687,310 @@ def write_edits(path, patched, routed, roots, cone, leaves, new_registers, prefi
     return len(net_ids), len(inverters)
 
 
+# ------------------------------------------------------------------------------
+# Rebuild of the copied logic for the times of its inputs
+# ------------------------------------------------------------------------------
+# The copied cones come from a synthesis that saw every register start at
+# the clock, so logic behind a late net of the closed design (the allocation
+# choice, the capture decision) can lie deep behind it. The cones are
+# written as one module whose inputs are their leaves and whose outputs are
+# the nets that registers, clock gates and rewired nets read, with the
+# closed design's arrival at each leaf as an input delay and the required
+# time of each reader as an output delay, and synthesis builds them again
+# for those times. The rebuilt module must compute the same outputs over
+# random values of its inputs before it replaces the cones.
+def read_arrivals(path):
+    """Arrival and required times (ps) by (instance, pin), and the period."""
+    times = {}
+    period = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("# period"):
+                period = float(line.split()[2])
+                continue
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise PatchError(f"{path}:{number}: unparsed line")
+            times[(fields[0], fields[1])] = (float(fields[2]), float(fields[3]))
+    if period is None or not times:
+        raise PatchError(f"{path}: no period or no times")
+    return times, period
+
+
+def median(values):
+    values = sorted(values)
+    if not values:
+        raise PatchError("no times to take a median of")
+    return values[len(values) // 2]
+
+
+def check_rebuilt(cone_path, mapped_path, cells, macros):
+    """The rebuilt module, which must have the ports of the copied logic
+    and compute each output as it does over random values of the inputs
+    (RANDOM_BITS of them a input, in rounds until 2,048)."""
+    original = Netlist(cone_path, cells)
+    mapped = Netlist(mapped_path, cells)
+    if set(original.ports.items()) != set(mapped.ports.items()):
+        raise PatchError(f"{mapped_path}: ports differ from those of {cone_path}")
+    outputs = sorted(port for port, direction in original.ports.items() if direction == "output")
+    mask = (1 << RANDOM_BITS) - 1
+    for round_number in range(max(1, 2048 // RANDOM_BITS)):
+        before = Functions(original, macros)
+        after = Functions(mapped, macros)
+        values = {}
+
+        def leaf_value(leaf):
+            if leaf not in values:
+                values[leaf] = random.Random(f"{round_number}:{leaf!r}").getrandbits(RANDOM_BITS)
+            return values[leaf]
+
+        memo_before, memo_after = {}, {}
+        for port in outputs:
+            target = mapped.canonical(port)
+            if target in ("1'b0", "1'b1"):
+                raise PatchError(f"{mapped_path}: output {port} is a constant")
+            if before.evaluate(port, leaf_value, mask, memo_before) \
+                    != after.evaluate(target, leaf_value, mask, memo_after):
+                raise PatchError(f"{mapped_path}: output {port} differs from the copied logic")
+    return mapped
+
+
+def resynthesize(patched, routed, cone, leaves, roots, new_registers, rewires, arrival_path,
+                 folder, command, macros, log, margin=0.0, renames=None, prefix="rs_"):
+    import os
+    import shlex
+    times, period = read_arrivals(arrival_path)
+    # The times name registers as the closed design does
+    closed_name = {new: old for old, new in (renames or {}).items()}
+
+    def routed_pin(name, pin):
+        """Times of a routed pin, by its name or else without its bus bit."""
+        name = closed_name.get(name, name)
+        return times.get((name, pin)) or times.get((name, pin.split("[")[0]))
+
+    current_name = {old: new for new, old in closed_name.items()}
+    register_outputs, register_inputs = [], []
+    for (name, pin), (arrival_time, required_time) in times.items():
+        name = current_name.get(name, name)
+        if name not in routed.instances or routed.kind(name) != "register":
+            continue
+        if routed.direction(routed.instances[name][0], pin) == "output":
+            register_outputs.append(arrival_time)
+        elif pin == "D":
+            register_inputs.append(required_time)
+    new_output = median(register_outputs)
+    new_input = median(register_inputs)
+
+    # Boundary of the cones
+    inputs = set()
+    for name in cone:
+        master, pins = patched.instances[name]
+        for pin, net in pins.items():
+            if patched.direction(master, pin) != "output":
+                driver = patched.driver.get(net)
+                if driver is None or driver[0] not in cone:
+                    inputs.add(net)
+    required = defaultdict(list)
+    root_set = set(roots)
+    for name, pin in roots:
+        net = patched.instances[name][1][pin]
+        driver = patched.driver.get(net)
+        if driver is None or driver[0] not in cone:
+            continue
+        found = routed_pin(name, pin) if name in routed.instances else None
+        required[net].append(found[1] if found else new_input)
+    for name in new_registers:
+        master, pins = patched.instances[name]
+        for pin, net in pins.items():
+            if patched.direction(master, pin) == "output" or (name, pin) in root_set \
+                    or pin in patched.cells[master].clock_pins:
+                continue
+            driver = patched.driver.get(net)
+            if driver is not None and driver[0] in cone:
+                required[net].append(new_input)
+    for routed_net, (patched_net, _) in rewires.items():
+        driver = patched.driver.get(patched_net)
+        if driver is None or driver[0] not in cone:
+            continue
+        routed_driver = routed.driver.get(routed_net)
+        found = routed_pin(*routed_driver) if routed_driver and routed_driver[0] != "port" else None
+        if found is None:
+            raise PatchError(f"no required time for rewired net {routed_net}")
+        required[patched_net].append(found[1])
+    outputs = sorted(required)
+    if not outputs:
+        raise PatchError("the cones have no outputs to rebuild")
+
+    def leaf_arrival(leaf):
+        if leaf[0] == "inverted":
+            return leaf_arrival(leaf[1:]) + 10.0
+        if leaf[0] == "output":
+            found = routed_pin(leaf[1], leaf[2])
+            if found is None:
+                raise PatchError(f"no arrival for leaf {leaf[1]}/{leaf[2]}")
+            return found[0]
+        if leaf[0] == "new":
+            return new_output
+        if leaf[0] == "port":
+            found = routed_pin("port", leaf[1])
+            return found[0] if found else 0.0
+        raise PatchError(f"leaf {leaf} has no arrival")
+
+    # A leaf on a chain of buffers and inverters that repair built in the
+    # closed design (often of weak cells, where the closed design had time)
+    # is read at the chain's start instead, through an inverter of the
+    # module where the chain inverts, which synthesis takes into the logic.
+    # The walk stops at a rewired net, whose value the ECO changes.
+    def chain_start(leaf):
+        if leaf[0] != "output":
+            return leaf, 0
+        name, pin = leaf[1], leaf[2]
+        parity = 0
+        while True:
+            master, pins = routed.instances[name]
+            function = routed.cells[master].functions.get(pin) if routed.kind(name) == "logic" \
+                and master not in macros else None
+            if function not in ("A", "!A"):
+                return ("output", name, pin), parity
+            source = pins.get("A")
+            driver = routed.driver.get(source)
+            if source is None or source in rewires or driver is None or driver[0] == "port":
+                return ("output", name, pin), parity
+            parity ^= function == "!A"
+            name, pin = driver
+
+    starts = {}
+    walked = 0
+    for net in sorted(inputs):
+        leaf = leaves.get(net)
+        if leaf is None:
+            raise PatchError(f"cone input {net} is no leaf")
+        start, parity = chain_start(leaf)
+        if start != leaf and leaf_arrival(start) + (12.0 if parity else 0.0) < leaf_arrival(leaf):
+            starts[net] = (start, parity)
+            walked += 1
+    start_nets = {}
+    for net, (start, parity) in sorted(starts.items()):
+        if start not in start_nets:
+            start_nets[start] = f"{prefix}start{len(start_nets)}"
+            leaves[start_nets[start]] = start
+    inputs = (inputs - set(starts)) | set(start_nets.values())
+
+    arrival = {}
+    for net in inputs:
+        arrival[net] = leaf_arrival(leaves[net])
+
+    # The module, with ports i<n> and o<n> and wires w<n>
+    os.makedirs(folder, exist_ok=True)
+    in_ports = {net: f"i{index}" for index, net in enumerate(sorted(inputs))}
+    out_ports = {net: f"o{index}" for index, net in enumerate(outputs)}
+    wires = {}
+
+    def local(net):
+        if net in out_ports:
+            return out_ports[net]
+        if net in in_ports:
+            return in_ports[net]
+        if net not in wires:
+            wires[net] = f"w{len(wires)}"
+        return wires[net]
+
+    body = []
+    for index, (net, (start, parity)) in enumerate(sorted(starts.items())):
+        source = local(start_nets[start])
+        master = "INVx1_ASAP7_75t_SL" if parity else "BUFx2_ASAP7_75t_SL"
+        body.append(f"  {master} s{index} (.A({source}), .Y({local(net)}));")
+    for index, name in enumerate(sorted(cone)):
+        master, pins = patched.instances[name]
+        connections = ", ".join(f".{pin}({local(net)})" for pin, net in sorted(pins.items()))
+        body.append(f"  {master} c{index} ({connections});")
+    ports = list(in_ports.values()) + list(out_ports.values())
+    with open(os.path.join(folder, "cone.v"), "w") as handle:
+        handle.write("// Generated by scripts/eco_patch.py: the ECO's copied logic as one module.\n")
+        handle.write(f"module eco_cone ({', '.join(ports)});\n")
+        for port in in_ports.values():
+            handle.write(f"  input {port};\n")
+        for port in out_ports.values():
+            handle.write(f"  output {port};\n")
+        for wire in wires.values():
+            handle.write(f"  wire {wire};\n")
+        handle.write("\n".join(body) + "\nendmodule\n")
+
+    # Times: the inputs' arrivals and the outputs' required times, less an
+    # offset that starts the earliest input at the clock
+    offset = min(arrival.values())
+    with open(os.path.join(folder, "cone.sdc"), "w") as handle:
+        handle.write("# Generated by scripts/eco_patch.py from the closed design's times (ps).\n")
+        handle.write(f"create_clock -name clk -period {period:.1f}\n")
+        for net, port in sorted(in_ports.items(), key=lambda item: item[1]):
+            handle.write(f"set_input_delay -clock clk {arrival[net] - offset:.1f} [get_ports {port}]\n")
+        for net, port in sorted(out_ports.items(), key=lambda item: item[1]):
+            handle.write(f"set_output_delay -clock clk "
+                         f"{period - (min(required[net]) - margin - offset):.1f} "
+                         f"[get_ports {port}]\n")
+    with open(os.path.join(folder, "ports.tsv"), "w") as handle:
+        for net, port in sorted(in_ports.items(), key=lambda item: item[1]):
+            handle.write(f"{port}\tinput\t{net}\t{arrival[net]:.1f}\n")
+        for net, port in sorted(out_ports.items(), key=lambda item: item[1]):
+            handle.write(f"{port}\toutput\t{net}\t{min(required[net]):.1f}\n")
+
+    mapped_path = os.path.join(folder, "cone_mapped.v")
+    if os.path.exists(mapped_path):
+        os.remove(mapped_path)
+    result = subprocess.run(command.replace("{dir}", shlex.quote(folder)), shell=True,
+                            stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    with open(os.path.join(folder, "rebuild.log"), "w") as handle:
+        handle.write(result.stdout)
+    if result.returncode != 0 or not os.path.exists(mapped_path):
+        raise PatchError(f"the rebuild of the copied logic failed (exit {result.returncode}), "
+                         f"see {folder}/rebuild.log")
+
+    mapped = check_rebuilt(os.path.join(folder, "cone.v"), mapped_path, patched.cells, macros)
+
+    # Splice: the rebuilt cells replace the cones in the patched netlist
+    boundary = {port: net for net, port in list(in_ports.items()) + list(out_ports.items())}
+    names = {}
+
+    def outer(net):
+        if net in boundary:
+            return boundary[net]
+        if net in ("1'b0", "1'b1"):
+            raise PatchError("the rebuilt logic reads a constant")
+        if net not in names:
+            names[net] = f"{prefix}n{len(names)}"
+        return names[net]
+
+    for name in cone:
+        del patched.instances[name]
+    new_cone = set()
+    for index, (name, (master, pins)) in enumerate(sorted(mapped.instances.items())):
+        if master not in patched.cells:
+            raise PatchError(f"rebuilt cell {name} has no Liberty cell {master}")
+        instance = f"{prefix}c{index}"
+        patched.instances[instance] = (master, {pin: outer(net) for pin, net in pins.items()})
+        new_cone.add(instance)
+    # An output that the rebuild joined to another port gets a buffer
+    buffers = 0
+    for port in out_ports.values():
+        target = mapped.canonical(port)
+        if target != port:
+            instance = f"{prefix}b{buffers}"
+            buffers += 1
+            patched.instances[instance] = ("BUFx2_ASAP7_75t_R", {"A": outer(target),
+                                                                 "Y": boundary[port]})
+            new_cone.add(instance)
+    patched.index()
+    latest = max(arrival.values())
+    log(f"eco_patch: copied logic rebuilt for its times: {len(cone)} cells to {len(new_cone)}, "
+        f"{len(inputs)} inputs ({offset:.1f} to {latest:.1f} ps), {len(outputs)} outputs, "
+        f"{buffers} port buffers, {walked} leaves read at the start of their buffer chains, "
+        f"outputs {margin:g} ps before the closed design's required times")
+    return new_cone
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--patched", required=True, help="synthesized netlist of the patched RTL")
+    parser.add_argument("--patched", help="synthesized netlist of the patched RTL")
     parser.add_argument("--routed", help="netlist written from the routed database")
     parser.add_argument("--registers",
                         help="patterns of changed registers and clock gates, one a line")
@@ -1716,12 +2017,32 @@ def main():
                              "shared logic alone, whose shared logic is rewired")
     parser.add_argument("--pools", help="register fields that draw from shared values, for --rewired")
     parser.add_argument("--edits", help="Tcl edit script to write")
+    parser.add_argument("--rebuild",
+                        help="command that builds the copied logic again for the closed design's "
+                             "times; {dir} stands for --rebuild-dir, where it finds cone.v and "
+                             "cone.sdc and writes cone_mapped.v")
+    parser.add_argument("--check-rebuilt", nargs=2, metavar=("CONE", "MAPPED"),
+                        help="compare a rebuilt module with the copied logic, and stop")
+    parser.add_argument("--rebuild-dir", help="folder of the rebuild")
+    parser.add_argument("--rebuild-margin", type=float, default=0.0,
+                        help="ps by which the rebuilt outputs must come before the closed "
+                             "design's required times")
+    parser.add_argument("--arrivals", help="arrival and required times of the closed design, "
+                                           "for --rebuild")
     args = parser.parse_args()
 
     solver = args.solver.split() if args.solver else None
+    if args.check_rebuilt:
+        try:
+            cells = read_liberty(args.liberty)
+            check_rebuilt(args.check_rebuilt[0], args.check_rebuilt[1], cells, set(args.macro))
+        except (PatchError, OSError) as error:
+            sys.exit(f"eco_patch: FAIL {error}")
+        print(f"eco_patch: {args.check_rebuilt[1]} computes what {args.check_rebuilt[0]} does: PASS")
+        return
     if args.list_changed:
-        if not args.base:
-            parser.error("--list-changed needs --base")
+        if not (args.base and args.patched):
+            parser.error("--list-changed needs --base and --patched")
         try:
             cells = read_liberty(args.liberty)
             patched = Netlist(args.patched, cells)
@@ -1748,8 +2069,8 @@ def main():
         print(f"eco_patch: {len(patterns)} patterns in {args.list_changed}")
         return
 
-    if not (args.routed and args.registers and args.edits):
-        parser.error("--routed, --registers and --edits are needed")
+    if not (args.patched and args.routed and args.registers and args.edits):
+        parser.error("--patched, --routed, --registers and --edits are needed")
     scan_rules = [tuple(rule.split("=", 1)) for rule in args.scan_flop] \
         or [(r"DFFHQNx(\d+)_ASAP7_75t_(\w+)", r"SDFHx\1_ASAP7_75t_\2")]
     try:
@@ -1790,6 +2111,12 @@ def main():
         roots, cone, leaves, new_registers, changed = collect(
             patched, routed, patterns, set(args.macro), args.enable_pin, not args.copy_all, solver,
             rewires, settled)
+        if args.rebuild:
+            if not args.arrivals or not args.rebuild_dir:
+                raise PatchError("--rebuild needs --arrivals and --rebuild-dir")
+            cone = resynthesize(patched, routed, cone, leaves, roots, new_registers, rewires,
+                                args.arrivals, args.rebuild_dir, args.rebuild, set(args.macro),
+                                print, args.rebuild_margin, renames)
         nets, inverters = write_edits(args.edits, patched, routed, roots, cone, leaves,
                                       new_registers, args.prefix, scan_rules, args.inverter, renames,
                                       rewires)
