@@ -736,7 +736,7 @@ check-read-path-bad:
 	cat $(READ_PATH_DIR)/read_path_bad.txt
 	grep -q '^FAIL read: slack' $(READ_PATH_DIR)/read_path_bad.txt \
 	  && grep -q '^FAIL gate: no timed path' $(READ_PATH_DIR)/read_path_bad.txt \
-	  && ! grep -q '^FAIL read' $(READ_PATH_DIR)/read_path_bad.txt \
+	  && ! grep -q '^FAIL capture' $(READ_PATH_DIR)/read_path_bad.txt \
 	  || { echo "check-read-path-bad: the faults named are not the planted ones"; exit 1; }
 	@echo "check-read-path-bad: rejected as expected"
 
