@@ -568,13 +568,13 @@ eco-registers: eco-synth
 ECO_LAYOUT_INPUTS   = $(STAMPS)/synth $(NETLIST) $(ECO_BASE)/stamps/final \
   $(abspath $(ECO_REGISTERS) $(ECO_REWIRED) $(ECO_POOLS)) scripts/eco_patch.py scripts/write_netlist.tcl \
   $(addprefix flow/scripts/,eco.tcl eco_procs.tcl eco_arrivals.tcl grt_setup.tcl) $(ECO_REPAIR_TCL) \
-  $(ECO_ROUTED_REPAIR_TCL) $(ECO_REBUILD_SCRIPT)
+  $(ECO_ROUTED_REPAIR_TCL) $(ECO_REBUILD_SCRIPT) $(if $(ECO_REBUILD_SLACK),$(abspath $(ECO_REBUILD_SLACK)))
 ECO_LAYOUT_SETTINGS = ORFS ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS ECO_REPAIR_TCL ECO_ROUTED_REPAIR_TCL \
   ECO_CELL_PREFIX ECO_TAP_CELL ECO_TAP_DIRECT ECO_REPAIR_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_ROUNDS \
   ECO_ROUTE_ROUNDS ECO_ROUTE_CALLS ECO_CELL_PADDING ECO_SPREAD_DENSITY ECO_COLUMN_DENSITY ECO_SETUP_MARGIN ECO_REGISTER_CELL ECO_LOGIC_VT ECO_TREE_REACH ECO_TREE_ROOT_CELL ECO_TREE_LEAF_CELL \
   ECO_CLOCK_LEAF_JOIN ECO_CLOCK_LEAF_LOADS \
   SETUP_SLACK_MARGIN SCAN_ENABLE_PORT CLOCK_GATE_CELLS CLOCK_GATE_OUTPUT OR_SEED ECO_REBUILD_LOGIC \
-  ECO_REBUILD_MARGIN
+  ECO_REBUILD_MARGIN ECO_REBUILD_SLACK
 
 eco-layout: synth
 	@test "$(BUILD)" = "$(ECO_BUILD)" || { echo "eco-layout: runs in the ECO build only (make eco)"; exit 1; }
@@ -597,7 +597,8 @@ run-eco-layout:
 	  --registers $(abspath $(ECO_REGISTERS)) --rewired $(abspath $(ECO_REWIRED)) \
 	  --pools $(abspath $(ECO_POOLS)) --liberty $(ECO_LIB_FILES) --prefix $(ECO_CELL_PREFIX) \
 	  $(if $(strip $(ECO_REBUILD)),--arrivals $(ECO_DIR)/arrivals.tsv --rebuild-dir $(ECO_DIR)/cone \
-	    --rebuild-margin $(ECO_REBUILD_MARGIN) --rebuild "$(ECO_REBUILD)") \
+	    --rebuild-margin $(ECO_REBUILD_MARGIN) --rebuild "$(ECO_REBUILD)" \
+	    $(if $(ECO_REBUILD_SLACK),--rebuild-slack $(abspath $(ECO_REBUILD_SLACK)))) \
 	  --solver '$(ECO_SOLVER)' --edits $(ECO_DIR)/edits.tcl > $(ECO_DIR)/patch.txt \
 	  || { cat $(ECO_DIR)/patch.txt; exit 1; }
 	cat $(ECO_DIR)/patch.txt
@@ -663,6 +664,23 @@ check-eco-rebuild-bad:
 	if python3 scripts/eco_patch.py --check-rebuilt $(ECO_CONE_DIR)/cone.v $(ECO_CHECK_DIR)/cone_mapped_bad.v \
 	    --liberty $(ECO_LIB_FILES); then echo "check-eco-rebuild-bad: the altered module passed"; exit 1; fi
 	@echo "check-eco-rebuild-bad: rejected as expected"
+
+# Setup slack at SS of each output of the rebuilt logic in the ECO build's
+# final database, for a later ECO run's ECO_REBUILD_SLACK.
+ECO_SLACK_FILE = $(ECO_BUILD)/eco/rebuild_slack.tsv
+
+.PHONY: eco-rebuild-slack
+eco-rebuild-slack:
+	@test -f $(ECO_CONE_DIR)/ports.tsv -a -f $(ECO_BUILD)/final/6_final.odb \
+	  || { echo "eco-rebuild-slack: no rebuilt logic or final database in $(ECO_BUILD)"; exit 1; }
+	awk -F'\t' '$$2 == "output" { print $$3 }' $(ECO_CONE_DIR)/ports.tsv > $(ECO_BUILD)/eco/rebuild_nets.txt
+	ECO_SLACK_DB=$(ECO_BUILD)/final/6_final.odb ECO_SLACK_SPEF=$(ECO_BUILD)/final/$(DESIGN_NAME).spef \
+	  ECO_SLACK_NETS=$(ECO_BUILD)/eco/rebuild_nets.txt ECO_SLACK_OUT=$(ECO_SLACK_FILE) \
+	  $(ORFS) LOG_DIR=$(ECO_BUILD)/eco RUN_LOG_NAME_STEM=eco_output_slack \
+	  run RUN_SCRIPT=$(abspath flow/scripts/eco_output_slack.tcl) > $(ECO_BUILD)/eco/output_slack.log 2>&1 \
+	  || { tail -20 $(ECO_BUILD)/eco/output_slack.log; exit 1; }
+	@grep 'eco_output_slack:' $(ECO_BUILD)/eco/output_slack.log
+	@awk -F'\t' '$$2 < 0 { n++ } END { print "eco-rebuild-slack: " n + 0 " outputs missed" }' $(ECO_SLACK_FILE)
 
 # Pins, macros and grid of the ECO's DEF against the base's. check-eco-def-bad
 # passes only if the comparison rejects a copy of the base DEF altered by

@@ -9,13 +9,17 @@ registers and clock gates, and write the layout edits that copy them in.
 The cones end at registers, macros and ports, which are found in the routed
 design by instance or port name. Gate and net names of two syntheses do not
 match, so every gate of a cone is copied under a new name, and the gates
-that the copies leave without loads are swept in the layout session."""
+that the copies leave without loads are swept in the layout session. With
+--rebuild, the copied gates are first built anew by synthesis for the
+closed design's arrival and required times at their borders."""
 
 import argparse
 import gzip
 import heapq
+import os
 import random
 import re
+import shlex
 import subprocess
 import sys
 from collections import defaultdict
@@ -1717,6 +1721,21 @@ def read_arrivals(path):
     return times, period
 
 
+def read_slacks(path):
+    """Setup slack (ps) of each output net of an earlier rebuild, by its
+    name in the patched netlist, as the layout of that rebuild timed it."""
+    slacks = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if len(fields) != 2:
+                raise PatchError(f"{path}:{number}: unparsed line")
+            slacks[fields[0]] = float(fields[1])
+    if not slacks:
+        raise PatchError(f"{path}: no slacks")
+    return slacks
+
+
 def median(values):
     values = sorted(values)
     if not values:
@@ -1756,9 +1775,8 @@ def check_rebuilt(cone_path, mapped_path, cells, macros):
 
 
 def resynthesize(patched, routed, cone, leaves, roots, new_registers, rewires, arrival_path,
-                 folder, command, macros, log, margin=0.0, renames=None, prefix="rs_"):
-    import os
-    import shlex
+                 folder, command, macros, log, margin=0.0, renames=None, extra=None,
+                 prefix="rs_"):
     times, period = read_arrivals(arrival_path)
     # The times name registers as the closed design does
     closed_name = {new: old for old, new in (renames or {}).items()}
@@ -1925,8 +1943,9 @@ def resynthesize(patched, routed, cone, leaves, roots, new_registers, rewires, a
         for net, port in sorted(in_ports.items(), key=lambda item: item[1]):
             handle.write(f"set_input_delay -clock clk {arrival[net] - offset:.1f} [get_ports {port}]\n")
         for net, port in sorted(out_ports.items(), key=lambda item: item[1]):
+            more = max(0.0, -(extra or {}).get(net, 0.0))
             handle.write(f"set_output_delay -clock clk "
-                         f"{period - (min(required[net]) - margin - offset):.1f} "
+                         f"{period - (min(required[net]) - margin - more - offset):.1f} "
                          f"[get_ports {port}]\n")
     with open(os.path.join(folder, "ports.tsv"), "w") as handle:
         for net, port in sorted(in_ports.items(), key=lambda item: item[1]):
@@ -2027,6 +2046,9 @@ def main():
     parser.add_argument("--rebuild-margin", type=float, default=0.0,
                         help="ps by which the rebuilt outputs must come before the closed "
                              "design's required times")
+    parser.add_argument("--rebuild-slack",
+                        help="setup slack of each rebuilt output in an earlier layout; an "
+                             "output that missed must come that much earlier as well")
     parser.add_argument("--arrivals", help="arrival and required times of the closed design, "
                                            "for --rebuild")
     args = parser.parse_args()
@@ -2116,7 +2138,8 @@ def main():
                 raise PatchError("--rebuild needs --arrivals and --rebuild-dir")
             cone = resynthesize(patched, routed, cone, leaves, roots, new_registers, rewires,
                                 args.arrivals, args.rebuild_dir, args.rebuild, set(args.macro),
-                                print, args.rebuild_margin, renames)
+                                print, args.rebuild_margin, renames,
+                                read_slacks(args.rebuild_slack) if args.rebuild_slack else None)
         nets, inverters = write_edits(args.edits, patched, routed, roots, cone, leaves,
                                       new_registers, args.prefix, scan_rules, args.inverter, renames,
                                       rewires)
