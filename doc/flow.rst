@@ -506,6 +506,9 @@ eco                 edits, placement, scan, clock, repair and routing (stage
                     ``eco-final``, folder ``final/``)
 check-eco-def       pins, macros and supply shapes of the ECO's DEF against the base's
 check-eco-def-bad   the comparison rejecting the faults of ``tests/cases/def_bad.sed``
+check-eco-rebuild   the rebuilt copied logic against the copied logic, over random values
+check-eco-rebuild-  the same comparison rejecting the rebuilt module altered by
+bad                 ``tests/cases/rebuild_bad.sed`` (one inverter made a buffer)
 equiv-eco           the ECO's routed netlist against the patched RTL
 ==================  ================================================================
 
@@ -528,6 +531,22 @@ after another flop type (``slot_bank[0]$_DFF_P_`` for ``$_DFFE_PP_``) is
 paired by the rest of its name and renamed in the layout, so that the
 equivalence check pairs it too.
 
+The copied cones are then built anew for the times that they meet in the
+closed design (``ECO_REBUILD_LOGIC``, on since run 17). Before the edits,
+``flow/scripts/eco_arrivals.tcl`` writes the closed design's arrival and
+required time at SS of every cell output and register or clock-gate input.
+``eco_patch.py`` writes the cones as one module: its inputs are the nets of
+the closed design that they read, at their arrival as input delays; its
+outputs are the nets that changed and new registers, clock gates and
+rewired nets read, at the closed design's required time there less
+``ECO_REBUILD_MARGIN`` (60 ps) as output delays. An input that repair had
+buffered in the closed design is read at the start of its chain of buffers
+and inverters, unless a rewired net lies on the chain. Synthesis builds the
+module for those times (``ECO_REBUILD_COMMAND``, ``tools/eco.mk``), and the
+script takes the rebuilt cells only if every output equals the copied logic
+over 2,048 random input values. ``runs/13-eco-attempts.rst``, section 9,
+gives the trials.
+
 The register list is derived, not written by hand. ``make eco-registers``
 compares the data or enable pin of every register and clock gate of the
 base synthesis with the patched one, over registers, macros and ports as
@@ -544,7 +563,10 @@ proceeds as listed below.
    clock gate's enable is reconnected on the gate and on every copy that the
    tree step made of it. Each net of the closed design that gains loads
    feeds them through a tap buffer of its own, placed at the driver, so
-   that its old paths keep their load. The gates that the change leaves without loads are swept.
+   that its old paths keep their load; a tap of up to ``ECO_TAP_DIRECT``
+   (4) loads gives them to the net itself, unless its driver is weaker
+   than unit strength or an adder. The gates that the change leaves
+   without loads are swept.
 3. New registers take ``ECO_REGISTER_CELL``, because repair may not size
    flip-flops, and new logic takes the threshold ``ECO_LOGIC_VT``. New cells
    are placed at the mean of their anchors (the loads of a net that they

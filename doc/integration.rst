@@ -31,12 +31,12 @@ Long side             north
 Signal pins           4,357 on M4 to M7, on all four edges
 Supply pins           ``VDD`` and ``VSS``, straps on M9 over the whole height
 Blocked layers        M1 to M9 over the whole die
-Standard cells        94,197 in the netlists, taps and fillers left out
+Standard cells        94,099 and 32 macros in the netlists, taps and fillers left out
 ===================== ==========================================================
 
 The views described here carry the write age of the ECO revision (interface
 document, section 11). They are built from the ECO database, which the ECO
-stage made at commit e8061cd (run 15) on the closed database of run 11 (RTL
+stage made at commit c8b93f7 (run 17) on the closed database of run 11 (RTL
 79b2b3e, flow at commit 1142c9e) with the patched RTL, and which lies in
 ``build/malmesbury_oc-eco/final``. The layout figures in these notes were
 measured on that database or on its views, except where they are marked as
@@ -150,7 +150,7 @@ Clock        Pin                        Functional  Shift      Uncertainty
 
 The insertion delay below is the clock arrival at the registers that take
 each group's inputs or drive its outputs, from the clock pin. It was measured
-on the ECO database (commit e8061cd) by the layout flow's static timing
+on the ECO database (commit c8b93f7) by the layout flow's static timing
 analyzer (``flow/scripts/port_latency.tcl``, run by ``make handoff``), with
 the extracted parasitics of the hand-off and the functional constraints as
 sign-off reads them, one corner per session, and with a ``BUFx4`` driving
@@ -162,23 +162,23 @@ from a port are counted apart and are not in the arrivals.
 =========================== ========= ===== ====================== ======================
 Port group                  Registers Gates SS mean (range), ps    FF mean (range), ps
 =========================== ========= ===== ====================== ======================
-every ``clk`` register                      279.9                  169.0
-issue                       111       0     268.9 (244.7 to 295.5) 165.4 (149.4 to 181.0)
-FP dispatch                 1,569     0     287.1 (240.3 to 334.0) 172.7 (142.4 to 203.2)
-SFU dispatch                554       16    290.9 (245.0 to 334.0) 174.6 (148.4 to 204.1)
-FP writeback                527       16    286.2 (241.6 to 325.4) 173.1 (147.2 to 198.6)
-SFU writeback               532       16    290.3 (241.2 to 327.2) 175.0 (146.6 to 200.0)
-load return in              545       32    284.5 (252.2 to 325.3) 172.9 (151.0 to 200.7)
-load return out             545       0     284.2 (243.4 to 318.6) 172.6 (145.9 to 196.6)
-core reset                  1         0     272.1 (251.1 to 293.1) 167.5 (155.2 to 179.8)
-scan chains 0 to 14         30        0     290.7 (259.2 to 330.4) 176.2 (156.5 to 199.7)
-every ``ring_clk`` register                 100.6                  61.4
-ring                        46        0     100.6 (92.7 to 108.7)  61.3 (56.3 to 66.4)
-ring reset                  1         0     100.4 (93.0 to 107.8)  61.2 (56.8 to 65.6)
-scan chain 15               2         0     101.0 (93.5 to 108.5)  61.8 (57.3 to 66.3)
+every ``clk`` register                      279.3                  168.6
+issue                       111       0     268.2 (244.3 to 294.2) 164.9 (148.9 to 180.2)
+FP dispatch                 1,569     0     286.6 (239.9 to 332.7) 172.3 (142.1 to 202.5)
+SFU dispatch                554       16    290.3 (243.9 to 333.3) 174.2 (148.0 to 203.6)
+FP writeback                527       16    285.6 (241.6 to 324.7) 172.7 (147.2 to 198.2)
+SFU writeback               532       16    289.7 (240.5 to 326.5) 174.6 (146.2 to 199.5)
+load return in              545       32    283.9 (251.9 to 324.6) 172.5 (150.9 to 200.3)
+load return out             545       0     283.5 (243.1 to 317.9) 172.2 (145.7 to 196.1)
+core reset                  1         0     271.1 (250.1 to 292.0) 166.9 (154.6 to 179.1)
+scan chains 0 to 14         30        0     290.0 (258.7 to 329.7) 175.7 (156.2 to 199.3)
+every ``ring_clk`` register                 100.5                  61.3
+ring                        46        0     100.5 (92.6 to 108.6)  61.3 (56.3 to 66.4)
+ring reset                  1         0     100.4 (93.0 to 107.8)  61.2 (56.8 to 65.5)
+scan chain 15               2         0     100.9 (93.4 to 108.5)  61.8 (57.3 to 66.3)
 =========================== ========= ===== ====================== ======================
 
-The change moved the mean ``clk`` arrival by 1.9 ps at SS and 1.1 ps at FF
+The change moved the mean ``clk`` arrival by 1.3 ps at SS and 0.7 ps at FF
 from the closed design's (278.0 and 167.9 ps) and left ``ring_clk`` as it
 was. The ECO figures were not repeated in a separate timing session on the
 netlist and parasitics.
@@ -305,7 +305,7 @@ raises the block's drop, and a chip that cannot keep its own drop outside
 that share must give the block a smaller figure and have it analysed again.
 
 The drop measured with this feed in the whole sign-off run of the closed
-design (run 12) and in the whole sign-off run of the ECO database (run 15)
+design (run 12) and in the whole sign-off run of the ECO database (run 17)
 is given below.
 
 ======= ====================== ==============
@@ -437,20 +437,21 @@ miss does not show in the chip's timing of the block. The state of each
 check on the ECO database is listed below.
 
 ============================= ============================================== ============
-Check                         ECO database (commit e8061cd, run 15)          State
+Check                         ECO database (commit c8b93f7, run 17)          State
 ============================= ============================================== ============
-sign-off timing, both modes   functional setup at SS -54.3 ps, 1,569 of      missed
-and every corner              38,712 ends, all on the allocation paths
-                              (among them ``slot_bank`` and ``slot_load``
-                              in the slices and the collectors' new
-                              ``bus_age``); the other modes and corners met
-setup at SS, flow             -64.5 ps, total -45,889.1 ps, 2,259 failing    missed
+sign-off timing, both modes   functional setup at SS -42.8 ps, 534 of        missed
+and every corner              38,712 ends, on the allocation, capture and
+                              read-request paths (most of them
+                              ``slot_load`` and ``slot_bank`` in the
+                              slices, and SRAM address pins); the other
+                              modes and corners met
+setup at SS, flow             -53.3 ps, total -13,837.1 ps, 1,152 failing    missed
                               endpoints
-read-path headroom (90 ps)    bank read 103.1 ps, gate enables 34.0 ps,      missed
-                              slot capture -64.5 ps
-hold at FF                    +8.6 ps in sign-off, +9.1 ps in the flow       met
+read-path headroom (90 ps)    bank read 103.5 ps, gate enables 32.4 ps,      missed
+                              slot capture -53.3 ps
+hold at FF                    +0.8 ps in sign-off, +0.4 ps in the flow       met
 floorplan check               passed, placement density around the control   met
-                              column 59.0%
+                              column 58.9%
 router violations             0                                              met
 pins, macros and grid         0 differences from the closed design           met
 netlist equal to the patched  proved                                         met
@@ -460,13 +461,12 @@ hand-off views                read back with no fault (section 9)            met
 static IR drop                2.39% VDD, 2.18% VSS (section 6.2)             met
 clock, constraint and         passed in the whole sign-off run               met
 exception checks
-sign-off figure record        written by the ECO's run in run 16             met
+sign-off figure record        written by the ECO's whole run in run 17       met
 release run (``--release``)   not made                                       not run
 ============================= ============================================== ============
 
 The flow's setup, hold and read-path figures come from the ECO stage's
 final reports, in the functional mode. The sign-off figures come from the
-whole sign-off run of run 15 (``runs/13-eco-attempts.rst``, section 7) and
-equal those of the ECO's run in run 16, which rebuilt the same database
-from a clean checkout, passed 28 checks and gave SIGNOFF OPEN on the open
-setup (``runs/16-release-1.0.rst``, section 3).
+whole sign-off run of run 17 (``runs/13-eco-attempts.rst``, section 9.1),
+which passed 28 checks and gave SIGNOFF OPEN on the open setup, and
+wrote the ECO's figures to ``runs/signoff.csv``.

@@ -8,12 +8,14 @@ Run 13: write-age ECO on the closed database
 
 The write age (specification, section 10) was taken by ``make eco`` on the
 closed database of run 11, with ``eco/rtl.patch`` applied to a copy of the
-RTL at 79b2b3e. Four attempts were made. The third, rewiring of the shared
+RTL at 79b2b3e. Five attempts were made. The third, rewiring of the shared
 allocation logic, routes with no violation and is proved equal to the
 patched synthesis, but misses setup at SS by 70.1 ps (section 5). The
 fourth bounds what clock skew could gain and keeps the new cells out of
 the crowded control column (run 15, -64.5 ps in the flow and -54.3 ps in
-sign-off, section 6), so the ECO design is not signed off.
+sign-off, section 6). The fifth builds the copied logic again for the
+closed design's times (run 17, -53.3 ps in the flow and -42.8 ps in
+sign-off, section 9), so the ECO design is not signed off.
 
 1 Copy of the changed cones
 ---------------------------
@@ -399,4 +401,172 @@ A fifth attempt would therefore need early logic written for the ECO
 rather than taken from the patched synthesis: a net of the new slot state
 for each slot, driving the closed design's ``waiting`` inputs of the
 capture logic, so that the gates after the capture decision stay as they
-are. It was not made.
+are. That form was not made; the fifth attempt (section 9) builds the copied
+logic again for the times of the closed design instead.
+
+9 Fifth attempt: the copied logic rebuilt for its times (run 17)
+----------------------------------------------------------------
+
+Section 8 found the copied logic deeper than the closed design's behind the
+capture decision, because the patched synthesis built it for registers that
+all start at the clock, while in the ECO its inputs are nets of the closed
+design, many of them late. The fifth attempt gives the copied logic to
+synthesis again, as one module with those times:
+
+- The ECO stage first writes the closed design's arrival and required time
+  at SS of every cell output and every register and clock-gate input
+  (``flow/scripts/eco_arrivals.tcl``, 111,196 pins in 8 s).
+- ``eco_patch.py`` writes the copied cones as one module
+  (``eco/cone/cone.v``): its inputs are the nets of the closed design that
+  the cones read, its outputs the nets that changed registers, clock gates,
+  new registers and rewired nets read. Each input's arrival becomes an input
+  delay, and each output's required time (that of the rewired net's driver
+  or of the register's pin in the closed design, less
+  ``ECO_REBUILD_MARGIN``) an output delay (``cone.sdc``).
+- An input that repair had buffered in the closed design, often with weak
+  cells where there was time, is read at the start of its chain of buffers
+  and inverters (through an inverter of the module where the chain
+  inverts), unless a rewired net lies on the chain.
+- Synthesis builds the module's cells anew for those times
+  (``tools/eco_cone.tcl``), and ``eco_patch.py`` takes the rebuilt cells in
+  place of the copies once every output equals the copied logic over 2,048
+  random input values (``make check-eco-rebuild``; ``make
+  check-eco-rebuild-bad`` turns one inverter of the rebuilt module into a
+  buffer and is rejected, naming the output that differs). ``make
+  equiv-eco`` then proves the whole ECO netlist against the patched
+  synthesis.
+
+Timed in the synthesis tool's own analyzer with those times and no wires,
+the copied logic of run 15 missed its worst output by 97.4 ps, and the
+module rebuilt without a margin missed it by 36.5 ps, one output only. The
+rewiring of section 3 is unchanged: the same 281 nets, 1,741 copied cells.
+The trials below ran ``make eco`` at 8 threads unless marked; trials (c)
+and (d) ran at 4 threads, and (c) gave the same figures at 8 (run 17).
+
+==== ========================================= ========== ========== ===========
+Run  Change                                    Round 1    Setup      Hold
+                                               repair     (flow)     (flow)
+==== ========================================= ========== ========== ===========
+15   none (copied logic as synthesized)        -61.3 ps   -64.5 ps   +9.1 ps
+(a)  rebuilt, no margin                        -57.2 ps   -71.8 ps   +3.1 ps
+(b)  rebuilt, leaves at their chains' starts,  -40.0 ps   -58.3 ps   +1.4 ps
+     margin 60 ps
+(c)  as (b), taps of up to four new loads      -36.1 ps   -53.3 ps   +0.4 ps
+     joined to their nets (4 threads)
+(d)  as (c), margin 100 ps (4 threads)         -51.2 ps   -87.9 ps   +8.4 ps
+==== ========================================= ========== ========== ===========
+
+Without a margin the rebuild met its times only without wires, and (a) lost
+at routing what it gained. With the margin and the chains' starts the new
+logic reached the placement rounds 21 ps better than run 15, but routing
+still took 18 to 26 ps of it back. In (b) two taps of the closed design's
+nets (26.7 and 24.4 ps) stood on the worst path, so (c) joins the new
+loads of up to four to their nets; its worst path then had no tap. A
+margin of 100 ps rebuilt 2,065 cells instead of 2,020, and the first route
+of (d) lost 67 ps, so 60 ps stays.
+
+``make eco`` at the commit that sets (c) as the flow's settings gives the
+ECO database of run 17. Its figures, against run 15:
+
+========================== ================== ==================
+Figure                     Run 15 (e8061cd)   Run 17
+========================== ================== ==================
+setup at SS (flow)         -64.5 ps           -53.3 ps
+hold at FF (flow)          +9.1 ps            +0.4 ps
+setup at SS (sign-off)     -54.3 ps, 1,569    -42.8 ps, 534
+                           ends               ends
+hold at FF (sign-off)      +8.6 ps            +0.8 ps
+bank read headroom         103.1 ps           103.5 ps
+gate enable headroom       34.0 ps            32.4 ps
+cells added                3,451              3,425
+cells moved                916                847
+nets rerouted              9,633              10,764
+router violations          0                  0
+========================== ================== ==================
+
+The sign-off figures of run 17 come from its whole sign-off run (section
+9.1); ``signoff run --only slack`` on trial (c) had given the same. The DEF
+comparison (0 differences), ``make equiv-eco`` (equivalent), the floorplan
+check (control column 58.9%, against 59.0% in run 15, pass), the scan flush
+of all 16 chains and the hand-off check (0 faults) pass on run 17, and
+``make check-read-path`` fails on the gate enables as before (32.4 ps of
+90 ps). A second ``make eco`` into another build folder at 64f3c82 wrote
+the same DEF, byte for byte.
+
+The worst ends of run 17 are still the slices' ``slot_load`` and
+``slot_bank`` (116 and 102 of the 339 failing registers in the flow) and the
+collectors' ``bus_age``. The three worst run from ``g_bank[1]``'s
+``entry_state`` to ``slot_load`` in slices 0 to 2 with 141.7 ps of wire over
+291 um for 114 um of distance (a detour of 2.6); the capture clocks of the
+slices lead the collectors' launch clocks by 38 to 50 ps on these paths, as
+in the closed design. In the closed design these ends met with little to
+spare (the slices' 660 ``slot_load`` and ``slot_bank`` pins by 17.3 ps at
+least, the collectors' registers by 7.6 ps, timed on run 11's database),
+and the change puts logic and a fan-out to every slot's select onto their
+paths, so the remaining miss is of the size of that logic and its wire.
+``make skew-bound`` on run 17 gives -38.2 ps with the SRAM clocks held and
+-24.3 ps with them free (5 ps of hold kept), so clock delays alone still
+cannot close it. Hold at FF has 0.8 ps left in sign-off where run 15 had
+8.6 ps: the rebuilt logic is faster, and joining taps adds pins to nets
+of the closed design.
+
+The release run of run 15's database (``signoff run --release`` in a
+clean checkout of a9fa8c0 with the record of run 16) was stopped when run
+17 replaced that database, with 26 checks reported: 23 passed, two had
+nothing to judge, and slack failed, since ``--release`` takes no pending
+row.
+
+9.1 Whole sign-off run (run 17)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The whole sign-off run was made on the database of run 17, in ``signoff run
+signoff/malmesbury_oc-eco.toml -j 6 --record`` at c8b93f7. It took 2 h 56
+min, most of it in the clock check's port audit, and wrote the ECO's 21
+figures to ``runs/signoff.csv``. Its verdict lines are below.
+
+.. code-block:: text
+
+   PASS  lock, size, structure, placement, design, grid, bench, equiv,
+         coverage, frozen, lvs, rtl, macros, crossings, parasitics,
+         electrical, corners, power (233.06 mW), routing, ir (2.39% VDD,
+         2.18% VSS), gatesim (24 of 24), mutants, drc, exceptions,
+         constrained, clocks, sdc, goals (10 of 10)
+   OPEN  slack: setup/func/SS -42.8 ps, 534 of 38,712 endpoints miss, by
+         4.593 ns in all, g_bank[1].u_wb_queue.entry_state[1] to
+         g_slice[0].u_slice.g_collector[4].g_slot[1].slot_load; hold at FF
+         +0.8 ps
+   N/A   rebuilt, antenna, levels, faults, record (figures written)
+   SIGNOFF OPEN malmesbury_oc-eco (not signed off): 28 passed; open: slack
+
+9.2 Trial: outputs that missed asked for earlier
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rebuild times no wires, so a uniform margin either asks too little of
+the outputs whose loads lie far away or, at 100 ps, too much of all of
+them. A trial therefore took the setup slack of each rebuilt output in run
+17's own layout (``make eco-rebuild-slack``, which runs
+``flow/scripts/eco_output_slack.tcl``: 156 of the 452 outputs missed) and
+asked each
+output that missed to come that much earlier as well, in a second ``make
+eco`` from the closed database (``ECO_REBUILD_SLACK``, in
+``build/eco-r6``). The table compares it with run 17.
+
+========================== ================== ==================
+Figure                     Run 17             Trial
+========================== ================== ==================
+setup at SS (flow)         -53.3 ps           -46.2 ps
+hold at FF (flow)          +0.4 ps            +8.1 ps
+setup at SS (sign-off,     -42.8 ps, 534      -35.1 ps, 1,214
+``--only slack``)          ends, 4.6 ns in    ends, 12.0 ns in
+                           all                all
+hold at FF (sign-off)      +0.8 ps            +7.2 ps
+cells added                3,425              3,522
+cells moved                847                1,212
+nets rerouted              10,764             12,680 (goal
+                                              12,000)
+========================== ================== ==================
+
+The trial's worst end is 7.7 ps better and it keeps more hold margin, but
+more than twice the ends miss, and it reroutes more nets than the ECO's
+goal allows, so it was not taken. The option and the target stay, off by
+default, for a later attempt that bounds the rerouting.

@@ -31,6 +31,7 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 13  8a4ab88     eco      64,133     -70.1     -53,050    +3.2     0        0        36,808 (65%)
 15  e8061cd     eco      64,133     -64.5     -45,889    +9.1     0        0        36,808 (65%)
 16  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
+17  c8b93f7     eco      64,133     -53.3     -13,837    +0.4     0        0        36,803 (65%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -53,13 +54,14 @@ The records below explain the runs that decided something.
   read 104.0 ps).
 - ``12-second-signoff.rst``: the whole sign-off run of run 11, SIGNOFF
   PASS, which wrote ``runs/signoff.csv``.
-- ``13-eco-attempts.rst``: the write-age ECO on the closed database, four
+- ``13-eco-attempts.rst``: the write-age ECO on the closed database, five
   attempts; the rewired change routes clean and is proved equal to the
   patched synthesis, but misses setup at SS by 70.1 ps (row 13, scripts at
   8a4ab88, patched RTL from 79b2b3e). The fourth attempt bounds what clock
   skew could gain and keeps the new cells out of the control column (row
   15, scripts at e8061cd, -64.5 ps), and its whole sign-off run is section
-  7.
+  7. The fifth builds the copied logic again for the closed design's times
+  (row 17, scripts at c8b93f7, -53.3 ps), section 9.
 - ``14-release-run.rst``: the release sign-off run of the closed design,
   SIGNOFF PASS with ``--release``.
 - ``16-release-1.0.rst``: release 1.0, a clean-checkout ``make signoff`` of

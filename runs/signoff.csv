@@ -28,16 +28,16 @@ malmesbury_oc-eco,bench_single_bank_dest_rate,1
 malmesbury_oc-eco,bench_workload_window_end_ns,4558.5
 malmesbury_oc-eco,bench_workload_window_start_ns,1846.5
 malmesbury_oc-eco,bench_writeback_to_capture_cycles,3
-malmesbury_oc-eco,cell_area_um2,14264.4
+malmesbury_oc-eco,cell_area_um2,14259.4
 malmesbury_oc-eco,core_area_um2,25983.7
 malmesbury_oc-eco,die_area_um2,57552.6
 malmesbury_oc-eco,excepted_endpoints,188
 malmesbury_oc-eco,exceptions,26
-malmesbury_oc-eco,hold_slack_ns,0.008632
+malmesbury_oc-eco,hold_slack_ns,0.000754
 malmesbury_oc-eco,max_delays_ns,15.6779
 malmesbury_oc-eco,period_ns,0.6779
-malmesbury_oc-eco,power_mw,232.733
-malmesbury_oc-eco,setup_slack_ns,-0.054332
+malmesbury_oc-eco,power_mw,233.058
+malmesbury_oc-eco,setup_slack_ns,-0.042807
 malmesbury_oc-eco,synth_cells,64400
 malmesbury_oc-eco,timed_endpoints,82764
-malmesbury_oc-eco,wire_length_um,1.1063e+06
+malmesbury_oc-eco,wire_length_um,1.10384e+06
