@@ -89,9 +89,10 @@ equiv-layout: equiv-reference layout-netlist
 # Passes only if the checker proves the altered netlist different (exit 1).
 equiv-bad: equiv-reference
 	$(call equiv_prepare,bad,$(NETLIST))
+	cp $(EQUIV_DIR)/bad/in/netlist.v $(EQUIV_DIR)/bad-unchanged.v
 	sed -i -f $(EQUIV_BAD_CASE) $(EQUIV_DIR)/bad/in/netlist.v
-	@! python3 scripts/drop_port.py $(NETLIST) /dev/stdout --top $(DESIGN_NAME) --port scan_out \
-	  | cmp -s - $(EQUIV_DIR)/bad/in/netlist.v || { echo "equiv-bad: $(EQUIV_BAD_CASE) changed nothing"; exit 1; }
+	@! cmp -s $(EQUIV_DIR)/bad-unchanged.v $(EQUIV_DIR)/bad/in/netlist.v \
+	  || { echo "equiv-bad: $(EQUIV_BAD_CASE) changed nothing"; exit 1; }
 	$(call equiv_run,bad)
 	@test "$$(cat $(EQUIV_DIR)/bad/exit_code)" = 1 || { echo "equiv-bad: not rejected"; exit 1; }
 	@echo "equiv-bad: rejected as expected"
