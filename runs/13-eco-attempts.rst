@@ -570,3 +570,52 @@ The trial's worst end is 7.7 ps better and it keeps more hold margin, but
 more than twice the ends miss, and it reroutes more nets than the ECO's
 goal allows, so it was not taken. The option and the target stay, off by
 default, for a later attempt that bounds the rerouting.
+
+9.3 Where run 17 misses
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The table below groups the 534 failing setup ends of run 17's whole
+sign-off run (functional mode at SS, from the endpoint list that the run
+wrote under ``timing/func/SS``) by register, with indices left out.
+
+==== ========= ========== =================================================
+Ends Worst     Total      Register or macro
+==== ========= ========== =================================================
+96   -42.8 ps  -1,255 ps  slices' ``slot_load``
+18   -31.6 ps  -262 ps    ``u_dispatch.fpd_ctl``
+16   -28.7 ps  -168 ps    collectors' ``bus_age`` (new)
+89   -25.4 ps  -810 ps    SRAM address (85) and write data (4) pins, 26 macros
+136  -23.8 ps  -1,000 ps  slices' ``slot_bank``
+12   -17.3 ps  -75 ps     collectors' ``expected_age`` (new)
+53   -14.6 ps  -456 ps    ``u_issue.tail_op``
+28   -13.2 ps  -108 ps    slices' ``sfd_data``
+14   -11.7 ps  -91 ps     ``u_issue.head_op``
+==== ========= ========== =================================================
+
+The other 72 ends miss by 16.5 ps or less. Two paths were timed in the
+layout tool on run 17's database and on run 11's, each with its sign-off
+SPEF at SS:
+
+- ``u_dispatch.fpd_ctl[1]`` has +40.0 ps in the closed design and -31.9 ps
+  in the ECO, on a path with no cell of the change. The ECO's setup repair
+  put two buffers (``rebuffer38055`` and ``rebuffer38056``, 43.5 ps) on a
+  closed net that the rebuilt logic now reads too (the output of
+  ``remap17559``, which also starts the worst ``bus_age`` path), and the
+  path to ``fpd_ctl`` runs through both.
+- The address pin ``addr_in[2]`` of bank 0's SRAM 6 has +65.8 ps in the
+  closed design and -25.6 ps in the ECO. Its last three cells are the same
+  in both, but the ECO's repair made them smaller (NOR2x2 to NOR2x1, BUFx6f
+  to BUFx3, INVx6 to INVx3; a fourth on the closed path, BUFx6f to BUFx3,
+  too): they take 157.2 ps in the ECO against 116.3 ps in the closed
+  design. The stage reports 2,649 cells of the closed design resized.
+
+So the miss has three parts. The slices' ``slot_load`` ends carry the
+copied capture logic (section 8); even if those paths were given back the
+closed design's timing, the ends that the repair of the change took slack
+from (``fpd_ctl``, SRAM address pins, ``slot_bank``) and the new
+``bus_age`` registers would still miss by up to 31.6 ps. A sixth attempt
+would need all three: the early slot state of section 8 for the capture
+logic, a repair that leaves the closed design's cells outside the new
+cones as they are (no resizing or buffering of nets that met by little in
+the closed design), and ``bus_age`` logic that does not load the closed
+design's ``slot_bank`` select nets. It was not made.
