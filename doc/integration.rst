@@ -429,10 +429,9 @@ apart from the LEF's header line.
 =========================
 
 The closed design of run 11 passed the whole sign-off run of record (run
-12) and the release run of release 1.0 (run 16). The ECO database misses
-setup, so neither it nor the views of section
-9 are signed off. They are handed off as the best routed database of the
-ECO revision. The timing models hold the port arcs only, so the internal
+12) and the release runs of release 1.0 (runs 16 and 18). The ECO database
+misses setup, so neither it nor the views of section 9 are signed off. They
+are handed off as the best routed database of the ECO revision. The timing models hold the port arcs only, so the internal
 miss does not show in the chip's timing of the block. The state of each
 check on the ECO database is listed below.
 
@@ -462,11 +461,14 @@ static IR drop                2.39% VDD, 2.18% VSS (section 6.2)             met
 clock, constraint and         passed in the whole sign-off run               met
 exception checks
 sign-off figure record        written by the ECO's whole run in run 17       met
-release run (``--release``)   not made                                       not run
+release run (``--release``)   failed on the setup miss alone (run 18,        missed
+                              clean-checkout ``make signoff`` of 3709c39)
 ============================= ============================================== ============
 
 The flow's setup, hold and read-path figures come from the ECO stage's
 final reports, in the functional mode. The sign-off figures come from the
 whole sign-off run of run 17 (``runs/13-eco-attempts.rst``, section 9.1),
 which passed 28 checks and gave SIGNOFF OPEN on the open setup, and
-wrote the ECO's figures to ``runs/signoff.csv``.
+wrote the ECO's figures to ``runs/signoff.csv``. Its release run, in the
+clean-checkout ``make signoff`` of run 18 (``runs/18-release-1.0.rst``),
+rebuilt the same DEF and failed on that setup miss alone.

@@ -32,6 +32,7 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 15  e8061cd     eco      64,133     -64.5     -45,889    +9.1     0        0        36,808 (65%)
 16  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
 17  c8b93f7     eco      64,133     -53.3     -13,837    +0.4     0        0        36,803 (65%)
+18  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -68,3 +69,7 @@ The records below explain the runs that decided something.
   a9fa8c0 that rebuilt both designs (the ECO to run 15's figures). The
   closed design gave SIGNOFF PASS with ``--release``, and the ECO design
   SIGNOFF OPEN on its setup miss in a run with ``--record``.
+- ``18-release-1.0.rst``: release 1.0 again, a clean-checkout ``make
+  signoff`` of 3709c39 that rebuilt both designs (the ECO to run 17's DEF,
+  byte for byte). The closed design gave SIGNOFF PASS with ``--release``;
+  the ECO design's release run failed on its setup miss alone.
