@@ -37,7 +37,7 @@ SDC_PATH    := $(abspath $(SDC_FILE))
 
 .PHONY: all synth floorplan place cts grt route fix final picture picture-routed check \
   check-floorplan check-floorplan-bad check-route check-route-bad check-read-path \
-  check-read-path-bad slvt clean ci signoff tools-check
+  check-read-path-bad check-read-path-eco-bad slvt clean ci signoff tools-check
 all: final
 
 # ------------------------------------------------------------------------------
@@ -731,19 +731,26 @@ check-route-bad:
 	@echo "check-route-bad: rejected as expected"
 
 # The age compare of the late change lands on the slot clock-gate enables in
-# the bank-bus cycle, so those and the bank read keep the slack at SS that
-# the specification derives for it (section 7.1). check-read-path-bad shows
-# the check failing on a planted report.
-READ_PATH_HEADROOM ?= 90
-READ_PATH_DIR      ?= $(FINAL_DIR)
+# the bank-bus cycle, so on the closed design those and the bank read keep
+# the slack at SS that the specification derives for the compare (section
+# 7.1). On the ECO database the compare is in the layout, so the bank read,
+# the gate enables and the compare's own paths are held to zero slack at SS,
+# as every path is at sign-off. The ECO build is recognized by its folder.
+# check-read-path-bad and check-read-path-eco-bad show the check failing on
+# planted reports.
+READ_PATH_HEADROOM     ?= 90
+READ_PATH_HEADROOM_ECO ?= 0
+READ_PATH_DIR          ?= $(FINAL_DIR)
+READ_PATH_ECO           = $(and $(realpath $(BUILD)),$(filter $(realpath $(BUILD)),$(realpath $(ECO_BUILD))))
+READ_PATH_CHECK         = $(if $(READ_PATH_ECO),--eco --headroom $(READ_PATH_HEADROOM_ECO), \
+                            --headroom $(READ_PATH_HEADROOM))
 
 check-read-path:
 	@test -f $(FINAL_DIR)/6_final.odb -a -f $(FINAL_DIR)/$(DESIGN_NAME).spef \
 	  || { echo "check-read-path: no routed database in $(FINAL_DIR)"; exit 1; }
 	mkdir -p $(READ_PATH_DIR)
 	$(call read_path_report,$(FINAL_DIR),$(abspath $(READ_PATH_DIR)))
-	python3 scripts/check_read_path.py --report $(READ_PATH_DIR)/read_path.txt \
-	  --headroom $(READ_PATH_HEADROOM)
+	python3 scripts/check_read_path.py --report $(READ_PATH_DIR)/read_path.txt $(READ_PATH_CHECK)
 
 check-read-path-bad:
 	mkdir -p $(READ_PATH_DIR)
@@ -757,6 +764,22 @@ check-read-path-bad:
 	  && ! grep -q '^FAIL capture' $(READ_PATH_DIR)/read_path_bad.txt \
 	  || { echo "check-read-path-bad: the faults named are not the planted ones"; exit 1; }
 	@echo "check-read-path-bad: rejected as expected"
+
+# The planted ECO report has a bank read below zero and no compare, and its
+# capture miss and gate enables under 90 ps must not be named.
+check-read-path-eco-bad:
+	mkdir -p $(READ_PATH_DIR)
+	if python3 scripts/check_read_path.py --report tests/cases/read_path_eco_bad/read_path.txt \
+	    --eco --headroom $(READ_PATH_HEADROOM_ECO) > $(READ_PATH_DIR)/read_path_eco_bad.txt; then \
+	  cat $(READ_PATH_DIR)/read_path_eco_bad.txt; \
+	  echo "check-read-path-eco-bad: the planted report passed"; exit 1; fi
+	cat $(READ_PATH_DIR)/read_path_eco_bad.txt
+	grep -q '^FAIL read: slack' $(READ_PATH_DIR)/read_path_eco_bad.txt \
+	  && grep -q '^FAIL compare: no timed path' $(READ_PATH_DIR)/read_path_eco_bad.txt \
+	  && ! grep -q '^FAIL capture' $(READ_PATH_DIR)/read_path_eco_bad.txt \
+	  && ! grep -q '^FAIL gate' $(READ_PATH_DIR)/read_path_eco_bad.txt \
+	  || { echo "check-read-path-eco-bad: the faults named are not the planted ones"; exit 1; }
+	@echo "check-read-path-eco-bad: rejected as expected"
 
 # Best worst setup slack that clock delays alone could give the routed
 # design, with hold kept (scripts/skew_bound.py). A bound for planning

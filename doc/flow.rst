@@ -422,8 +422,9 @@ and hold at FF with propagated clocks. The final stage then reads its
 extraction once more with ``flow/scripts/report_read_path.tcl`` and writes
 the setup slack at SS of the bank read (macro clock pins to the slot data
 registers), of the slot capture decision (``slot_load`` and the collectors'
-``waiting`` and ``loading`` registers) and of the slot clock gate enables
-to ``final/read_path.txt``.
+``waiting`` and ``loading`` registers), of the slot clock gate enables and,
+on the ECO database, of the age compare (the expected-age and bus-age
+registers to every end they reach) to ``final/read_path.txt``.
 
 11. Checks
 ==========
@@ -448,7 +449,9 @@ Check                             Rule
 ``scripts/check_read_path.py``    the bank read and the slot clock gate enables of
                                   ``read_path.txt`` timed, each with the specification's
                                   headroom for the age compare (``READ_PATH_HEADROOM``), and
-                                  the capture decision reported
+                                  the capture decision reported; on the ECO database the age
+                                  compare timed as well, and all three held to zero slack
+                                  (``READ_PATH_HEADROOM_ECO``)
 ================================  ==============================================================
 
 The faults that ``tests/cases/floorplan_bad.sed`` writes into the placed DEF
@@ -456,9 +459,13 @@ are a turned macro, a pin in the wrong slice, a pin on M8, the hard
 blockages removed and a broken chain.
 
 ``make check-read-path`` times the routed database in ``final/`` and runs
-the read path check on the result, and ``make signoff`` runs it. ``make
-check-read-path-bad`` shows it rejecting a planted report (a bank read
-short of the headroom and a group with no endpoint).
+the read path check on the result, and ``make signoff`` runs it on both
+designs. The ECO build is recognized by its folder, and its check takes the
+ECO's setting. ``make check-read-path-bad`` shows it rejecting a planted
+report (a bank read short of the headroom and a group with no endpoint),
+and ``make check-read-path-eco-bad`` a planted ECO report (a bank read
+below zero and no compare group), in which a capture miss and gate enables
+under 90 ps must not be named.
 
 12. Run time
 ============

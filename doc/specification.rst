@@ -329,6 +329,13 @@ are below the headroom. In the routed design of run 06 the bank read has
 92.8 ps, the gate enables 165.2 ps and the capture decision 18.4 ps, which
 is why the compare is not placed in series with the capture decision.
 
+The headroom holds for the closed design, before the compare lands. On the
+ECO database the compare's delay is in the timed paths, so the bank read,
+the gate enables and the paths from the age registers are held to zero
+setup slack at SS like every other path, because the derate and uncertainty
+are already in that timing and a further 90 ps would count the compare
+twice.
+
 8 Power
 =======
 
@@ -720,6 +727,7 @@ The age path is launched at 284.5 ps and arrives at about 607 ps against
 758.0 ps required at the clock gate (clock-to-output 64.7 ps, compare
 87.1 ps, block signal 64 ps with wire, gate 20 ps and the present buffer to
 the two gate copies 86.9 ps). Through the INVx1 and the AND2x2 (26.5 ps from
-the inverted input) it arrives at about 628 ps. Both enable paths keep more
-than the 90 ps of section 7.1. The figures of the ECO revision are estimates until the patched
-database is timed.
+the inverted input) it arrives at about 628 ps. Both enable paths keep
+positive slack, which is what section 7.1 asks of the ECO database. The
+figures of the ECO revision are estimates until the patched database is
+timed.

@@ -18,7 +18,7 @@ PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 def netlist_masters(path):
-    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\(")
+    instance = re.compile(r"^\s*(\w+)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
     with open(path) as handle:
         for line in handle:
             match = instance.match(line)
