@@ -515,6 +515,7 @@ ECO_PATCHES    ?= $(sort $(wildcard eco/*.patch))
 ECO_REGISTERS  ?= eco/changed_registers.txt
 ECO_REWIRED    ?= eco/rewired_registers.txt
 ECO_POOLS      ?= eco/value_pools.txt
+ECO_HAND_FIXES ?= eco/hand_fixes.txt
 
 ECO_BUILD      := $(abspath $(ECO_BUILD_DIR))
 ECO_BASE       := $(abspath $(ECO_BASE_DIR))
@@ -566,13 +567,14 @@ eco-registers: eco-synth
 
 # Edits, placement, scan, clock, repair and routing of the change
 ECO_LAYOUT_INPUTS   = $(STAMPS)/synth $(NETLIST) $(ECO_BASE)/stamps/final \
-  $(abspath $(ECO_REGISTERS) $(ECO_REWIRED) $(ECO_POOLS)) scripts/eco_patch.py scripts/write_netlist.tcl \
-  $(addprefix flow/scripts/,eco.tcl eco_procs.tcl eco_arrivals.tcl grt_setup.tcl) $(ECO_REPAIR_TCL) \
+  $(abspath $(ECO_REGISTERS) $(ECO_REWIRED) $(ECO_POOLS) $(ECO_HAND_FIXES)) scripts/eco_patch.py scripts/write_netlist.tcl \
+  scripts/eco_hand.py $(addprefix flow/scripts/,eco.tcl eco_procs.tcl eco_arrivals.tcl grt_setup.tcl) $(ECO_REPAIR_TCL) \
   $(ECO_ROUTED_REPAIR_TCL) $(ECO_REBUILD_SCRIPT) $(if $(ECO_REBUILD_SLACK),$(abspath $(ECO_REBUILD_SLACK)))
 ECO_LAYOUT_SETTINGS = ORFS ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS ECO_REPAIR_TCL ECO_ROUTED_REPAIR_TCL \
   ECO_CELL_PREFIX ECO_TAP_CELL ECO_TAP_DIRECT ECO_REPAIR_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_ROUNDS \
   ECO_ROUTE_ROUNDS ECO_ROUTE_CALLS ECO_CELL_PADDING ECO_SPREAD_DENSITY ECO_COLUMN_DENSITY ECO_SETUP_MARGIN ECO_REGISTER_CELL ECO_LOGIC_VT ECO_TREE_REACH ECO_TREE_ROOT_CELL ECO_TREE_LEAF_CELL \
-  ECO_CLOCK_LEAF_JOIN ECO_CLOCK_LEAF_LOADS \
+  ECO_CLOCK_LEAF_JOIN ECO_CLOCK_LEAF_LOADS ECO_HAND ECO_HAND_PREFIX ECO_REPAIR_NEW_ONLY \
+  ECO_PIN_TAPS ECO_FREE_TREES ECO_RESTORE_LOADS ECO_FIX_CLOSED \
   SETUP_SLACK_MARGIN SCAN_ENABLE_PORT CLOCK_GATE_CELLS CLOCK_GATE_OUTPUT OR_SEED ECO_REBUILD_LOGIC \
   ECO_REBUILD_MARGIN ECO_REBUILD_SLACK
 
@@ -593,7 +595,13 @@ run-eco-layout:
 	  $(ORFS) LOG_DIR=$(ECO_DIR) RUN_LOG_NAME_STEM=eco_arrivals \
 	  run RUN_SCRIPT=$(abspath flow/scripts/eco_arrivals.tcl) > $(ECO_DIR)/arrivals.log 2>&1 \
 	  || { tail -20 $(ECO_DIR)/arrivals.log; exit 1; })
+	$(if $(filter 1,$(ECO_HAND)),python3 scripts/eco_hand.py --routed $(ECO_DIR)/routed.v \
+	  --patched $(NETLIST) --liberty $(ECO_LIB_FILES) --prefix $(ECO_HAND_PREFIX) \
+	  --vt $(ECO_LOGIC_VT) --register-cell $(ECO_REGISTER_CELL) --fixes $(abspath $(ECO_HAND_FIXES)) \
+	  --edits $(ECO_DIR)/hand.tcl \
+	  > $(ECO_DIR)/hand.txt || { cat $(ECO_DIR)/hand.txt; exit 1; })
 	python3 scripts/eco_patch.py --patched $(NETLIST) --routed $(ECO_DIR)/routed.v \
+	  $(if $(filter 1,$(ECO_HAND)),--pre-edits $(ECO_DIR)/hand.tcl) \
 	  --registers $(abspath $(ECO_REGISTERS)) --rewired $(abspath $(ECO_REWIRED)) \
 	  --pools $(abspath $(ECO_POOLS)) --liberty $(ECO_LIB_FILES) --prefix $(ECO_CELL_PREFIX) \
 	  $(if $(strip $(ECO_REBUILD)),--arrivals $(ECO_DIR)/arrivals.tsv --rebuild-dir $(ECO_DIR)/cone \
@@ -606,7 +614,9 @@ run-eco-layout:
 	  ECO_EDITS=$(ECO_DIR)/edits.tcl ECO_CHAINS=$(ECO_BASE)/place/scan_chains.txt ECO_DIR=$(ECO_DIR) \
 	  ECO_FILL_CELLS='$(FILL_LIST)' ECO_DONT_USE='$(DONT_USE_LIST)' \
 	  ECO_REPAIR_ARGS='$(ECO_REPAIR_ARGS)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)' ECO_REPAIR_TCL='$(ECO_REPAIR_TCL)' \
-	  ECO_ROUTED_REPAIR_TCL='$(ECO_ROUTED_REPAIR_TCL)' \
+	  ECO_ROUTED_REPAIR_TCL='$(ECO_ROUTED_REPAIR_TCL)' ECO_REPAIR_NEW_ONLY=$(ECO_REPAIR_NEW_ONLY) \
+	  ECO_PIN_TAPS=$(ECO_PIN_TAPS) ECO_FREE_TREES=$(ECO_FREE_TREES) ECO_RESTORE_LOADS=$(ECO_RESTORE_LOADS) \
+	  ECO_FIX_CLOSED=$(ECO_FIX_CLOSED) \
 	  $(ORFS) LOG_DIR=$(ECO_DIR) RUN_LOG_NAME_STEM=eco_run \
 	  run RUN_SCRIPT=$(abspath flow/scripts/eco.tcl) > $(ECO_DIR)/eco.log 2>&1 \
 	  || { tail -40 $(ECO_DIR)/eco.log; exit 1; }

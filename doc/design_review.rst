@@ -263,3 +263,64 @@ with it.
      - low
      - The skid buffer's write is the newest, because it takes its entry after the port register's.
      - Bench age case (g), a reader issued on the SFU transfer with such a result in the next cycle.
+
+5 Review of the changed write age
+=================================
+
+The write age was built again for the closed database (specification,
+section 10.7), which moved the bus age from the slots to the banks and gave
+the capture decision an early waiting term. The changed sections of the
+specification and the interface document were read against the
+requirements alone, by a reader with no part in the change, who worked the
+cases of section 4 again and the corners of the new form: a bank's bus age
+read after a cycle without a grant, a slot allocated in the grant cycle of
+its only write, a bank select left from a slot's previous operation, the
+read request reading the waiting register while the capture reads the early
+term, and slots of one or several collectors on one register or bank. No
+case was found in which a slot loads an older write. The findings below were
+fixed in the documents, and none needed a change of the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - "Waiting" meant both the slot state that the block signal reads and the unloaded state for which dispatch holds a younger writer. Read as the second, a read load would be compared with the age of a write that lost the grant and be blocked for ever.
+     - medium
+     - The specification defines the waiting register (set only for a source with a matching write) and the read request. The interface document holds a younger writer while the reader's slot is unloaded, and keeps the row of its section 6 for a reader that reads its bank.
+     - Bench age case (j), a read of the reader's register that wins over a waiting write of another register, with a younger FP writer of that register one cycle behind, and hazard case R5.
+   * - B2
+     - The capture formula had no allocation term, so a slot allocated in the grant cycle of its only write would never have its load set.
+     - medium
+     - The formula gives the allocation term from the issue stage's source compare, which reads nothing of the slot's previous operation.
+     - Bench age case (c), a reader allocated in the grant cycle of its only write, with another age left in the slot. The review's variants with a collector freed by a dispatch in that cycle, or an older write granted at allocation and the newest one next, are not driven.
+   * - B3
+     - The specification said that an FP result of an operation dispatched before a core reset is dropped with ``fp_return_error``, while the interface document ignores ``fpw_valid`` in reset and has every such result return before the release.
+     - low
+     - The result arrives in reset, is ignored, sets no error and takes no count.
+     - Bench age run, core reset with ages in use.
+   * - B4
+     - What a bank registers as its bus age after a cycle without a candidate write was not said.
+     - low
+     - The bus age has no defined value then and acts only through the block signal of a waiting slot whose load a write grant of that bank set.
+     - Not reached in simulation, because every run writes a register before reading it, so a bus age unknown after power-up is never compared. The four-state reset run checks only the ports.
+   * - B5
+     - Three writes of one register can be on their way at a reader's allocation (an FP and an SFU write in the entries, an SFU write in the skid buffer), and the outcome table and the directed test gave only two.
+     - low
+     - The outcome table gives two or three writes, and the reader loads the newest.
+     - Bench age case (i), three writes of the reader's register granted apart and back to back. It fails with the block signal held at 0, when the reader loads the first write.
+   * - B6
+     - The specification said that no age is loaded into a slot in the allocation cycle, but the expected age is.
+     - low
+     - No bus age is selected on the allocation path, and the expected age is loaded there. Section 10.7 times its path.
+     - Timing of the ECO database, path from the source compare to ``expected_age``.
+   * - B7
+     - It was not said which form of the rule the writeback ordering model runs.
+     - low
+     - The specification says that the model compares the age of the write on the bus, which the change leaves as it was, and that its allocation counts a write granted in the same cycle.
+     - The model run of the ECO revision (*Writeback ordering models*, section 6.2).

@@ -563,10 +563,12 @@ that it still loads a write of its register granted in that same cycle. It
 never reads its bank for that source. The write that it waits for is loaded
 with the latency of section 4.2.
 
-A slot waits from its allocation until the end of the bank-bus cycle in which
-it loads, and a blocked load does not end the wait. This is the wait for
-which the dispatch rule of section 5.5 holds a younger writer, and without a
-blocked load it ends in the same cycle as in sections 1 to 10. A write of the
+A slot that waits on a write waits from its allocation until the end of the
+bank-bus cycle in which it loads, and a blocked load does not end the wait.
+A slot that reads its bank never waits. The dispatch rule of section 5.5
+holds a younger writer while the older reader's slot is unloaded, whether it
+waits on a write or reads its bank, and without a blocked load that ends in
+the same cycle as in sections 1 to 10. A write of the
 slot's register that is granted in the cycle in which the slot loads is not
 loaded, so the slot keeps the write that it loaded until it dispatches.
 
@@ -574,15 +576,17 @@ loaded, so the slot keeps the write that it loaded until it dispatches.
 -------------
 
 The first two rows below replace the rows of section 6 for two writes of R on
-their way at allocation and for an older reader and a younger writer of R,
-and the others are added to that table. The last two arise only after an FP
-result that arrives under another register (section 4.2).
+their way at allocation and for an older reader that waits on a write and a
+younger writer of R, and the others are added to that table. An older reader
+that reads its bank and a younger writer of R keep the row of section 6. The
+last two arise only after an FP result that arrives under another register
+(section 4.2).
 
 =========================================== =====================================================
 Case                                        Outcome
 =========================================== =====================================================
-two writes of R on their way at allocation  the reader is allocated, and its slot loads the newer write only
-older reader and younger writer of R        with the awaited write granted in cycle g, the writer can be chosen from g+2, so its ``fpd_valid`` is high in g+3 at the earliest, or g+4 when the reader goes to the FP pipe, as in sections 1 to 10, and never while the reader waits after a blocked load
+two or three writes of R at allocation      the reader is allocated, and its slot loads the newest write only
+older reader waiting on R, younger writer   with the awaited write granted in cycle g, the writer can be chosen from g+2, so its ``fpd_valid`` is high in g+3 at the earliest, or g+4 when the reader goes to the FP pipe, as in sections 1 to 10, and never while the reader waits after a blocked load
 older write of R on the bus, newer awaited  the slot does not load it and goes on waiting
 older and newer of R granted back to back   the slot loads the newer in the cycle after its grant
 write of R granted in the slot's load cycle the slot does not load it and keeps the write that it loaded

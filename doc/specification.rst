@@ -480,17 +480,29 @@ it, and bit 3 keeps the ages of the two counts apart.
 10.2 Allocation and capture
 ---------------------------
 
-Each collector slot (``oc_collector``) gains two 4-bit registers. The
-expected age (``expected_age``) is loaded at allocation with the age of the
-newest matching write (interface, section 11.2), which the issue stage
+Each collector slot (``oc_collector``) gains one 4-bit register, the
+expected age (``expected_age``). It is loaded at allocation with the age of
+the newest matching write (interface, section 11.2), which the issue stage
 (``oc_issue``) selects from the port, skid and entry ages with the match
 signals of its source compare and each bank's allocation-order bit. The skid
 buffer's age takes priority over the port register's, and both over the
-entries'. The bus age (``bus_age``) is loaded in every cycle with the age of
-the candidate write of the slot's bank (at allocation, the bank of the new
-source), which is the write that the bank carries on its bus in the next
-cycle if it grants one. Both registers are therefore loaded before the cycle
-in which they are compared.
+entries'. Each bank's queue registers the age of its candidate write in
+every cycle (``bus_age``), so in the bank-bus cycle that register holds the
+age of the write on the bus. A slot reads its bank's bus age through its
+own registered bank select (``slot_bank`` of the collector, loaded at
+allocation). Every input of the compare is therefore a register loaded
+before the cycle in which it is compared. No bus age is selected on the
+allocation path, which is the tightest path of the block. The expected age
+is loaded there, from the newest-match select, and section 10.7 gives the
+timing of that path.
+
+The waiting register of a slot is set at allocation when its source has a
+matching write, and is 0 for a source that is read from its bank. It is
+cleared by a load that is not blocked. The read request of a slot is its
+used bit and not loaded, not loading and not waiting, as in the base design,
+so a slot that waits on a write never reads its bank. The interface
+document's wait for the dispatch rule (section 11.2) is a slot's unloaded
+state, which covers slots of both kinds.
 
 A capture is decided in the grant cycle by register tag, as in the base
 design, and sets the slot load register in each of the eight slices. The age
@@ -503,7 +515,21 @@ bit into one block signal:
    block        = waiting and (expected age != bus age)
    enable       = slot load and not block
    waiting next = waiting and not enable
-   capture      = waiting next and (granted write tag == slot tag)
+   capture      = (waiting next and (granted write tag == slot tag))
+                  or (allocation and (granted write tag == new source tag))
+
+The allocation term of the capture comes from the issue stage's source
+compare, as in the base design, and reads nothing of the slot's previous
+operation. A slot allocated in the grant cycle of a matching write is loaded
+in the next cycle and compared there like any other.
+
+A bank's bus age has no defined value in a cycle that follows no grant. It
+has effect only through the block signal of a waiting slot whose load was
+set by a write grant of that bank, so the register needs no valid bit. A
+slot that reads its bank is not waiting, so its load is never blocked. A
+slot allocated in the grant cycle of its write loads its bank select and
+expected age at the same clock edge at which the bank registers the granted
+write's age, so its first compare already has all three.
 
 The block signal of each slot runs from its collector to the slot's clock
 gates in the eight slices, where one gate joins it to the load enable. A slot
@@ -531,7 +557,9 @@ another register can give, would otherwise set the slot load again and be
 loaded in the next cycle, when the slot no longer waits and nothing blocks
 it. That term is formed from registers and the compare, and joins the
 decision where the waiting bit did. It arrives long before the granted tag,
-so the tag compare gains no cell in series.
+so the tag compare gains no cell in series. The read request still reads
+the waiting register itself, because the two differ only in a cycle in which
+the slot loads, when the load alone stops its request.
 
 A blocked slot never reads its bank for that source. When an older write of
 its register is on the bus, the write that carries the expected age is still
@@ -593,9 +621,9 @@ reaches a control output.
 A core reset in mid-flight discards every queued write and every collector,
 so no age from before it is compared after it, and the first write of each
 port and bank takes count 0. A result of an FP operation dispatched before
-the reset is not due in the emptied book, so it is dropped with
-``fp_return_error`` and takes no count. The ring reset leaves the counts
-unchanged.
+the reset returns while the core is still in reset (interface, section 9.3),
+so it is ignored, sets no error and takes no count. The ring reset leaves
+the counts unchanged.
 
 10.5 Issue-side hold
 --------------------
@@ -617,7 +645,13 @@ The newest-match select costs about 30 cells more than taking the age of a
 single match, so the ECO stays small. The pipeline model of the writeback
 ordering is extended with write ages and runs without the hold in the ECO
 revision. It finds no error, and with the compare taken out it loads a
-stale write (*Writeback ordering models*, ECO revision, section 6.2).
+stale write (*Writeback ordering models*, ECO revision, section 6.2). The
+model compares the age of the write on the bank bus with the slot's
+expected age in the bus cycle, so it holds no bus age register, and moving
+that register from the slots to the banks leaves it unchanged. Its
+allocation counts a write that is granted in the same cycle as a match, so
+such a slot waits and is compared in the bus cycle, and only a waiting slot
+is ever compared, so a read load is never blocked.
 
 10.6 Directed test
 ------------------
@@ -656,78 +690,100 @@ runs the case as hazard cases R4 and (b).
 10.7 Cost and timing
 --------------------
 
-The registers added at five collectors are listed below. All are scan
-flip-flops (SDFHx1) and join the nearest scan chains.
+The change is built into the closed database, whose paths it must leave as
+they were. The table below gives the setup slack at SS of each group of
+pins that the change reaches, from the timing of the closed database of
+run 11 with its extracted parasitics (the ECO stage's own report of the
+closed design), and what the change puts in front of them.
 
-================== ===================================================== ==================
-Unit               Registers added                                       Flip-flops
-================== ===================================================== ==================
-``oc_wb_queue``    2 entry ages of 4 bits, FP and SFU counts of 3 bits   14 a bank, 56
-``oc_collector``   expected age and bus age of 4 bits, for 3 slots       24 a collector, 120
-``oc_issue``       none                                                  0
-``oc_wb_ports``    none                                                  0
-``oc_slice``       none                                                  0
-total                                                                    176
-================== ===================================================== ==================
+==================================== ========= =========================================
+Pins                                 Slack     Put in front by the change
+==================================== ========= =========================================
+slot clock-gate enables, 120         +220.4 ps the block term, one gate in each slice
+capture decision, waiting input, 16  +25.0 ps  the early waiting term of its slot, from
+                                               registers (input at 361 to 520 ps, gate
+                                               outputs at 532 to 801 ps)
+slices' ``slot_load``, 120           +25.0 ps  nothing
+collectors' ``loading``, 15          +28.2 ps  nothing
+collectors' ``waiting``, 15          +38.0 ps  its new next state
+collectors' ``loaded``, 15           +32.1 ps  the block term
+collectors' ``ready``, 5             +9.2 ps   the block term, through ``loaded``
+collectors' ``used``, 15             +7.6 ps   the allocation without the hold
+slices' ``slot_bank``, 480           +17.3 ps  the allocation without the hold
+collectors' ``source``, 90           +32.3 ps  the allocation without the hold
+issue ``head_op``, 54                +15.8 ps  the allocation without the hold
+queue ``entry_tag``, 80              +57.4 ps  nothing (entry ages load beside them)
+==================================== ========= =========================================
 
-The logic added is about 720 cells. The queues take about 100 (count
-increments, entry age inputs and the candidate age), the issue stage about 90
-(port and skid ages and the newest-match select), the collectors about 375
-(bus-age select, compare and state for 15 slots), the block signals about 30
-buffers, and the slices one gate at each of the 120 slot load enables, with
-an inverter beside it where the gate is an AND2x2. With
-the registers that is about 900 cells and 140 um2, 1.4% of the 63,377 cells
-of the frozen netlist and 0.25% of the core, so the routed utilization rises
-from 63.9% to about 64.1%. All but the slice gates are placed beside the queue
-tags and collector state near the centre of the band, between x = 155 and
-195 um.
+The table sets the structure. The capture decision and the slot loads behind
+it have 25 ps, so no cell of the change may stand in series there, and the
+first design's per-slot bus age, loaded from the next-cycle bank select,
+added a select and 120 registers to the allocation path, whose ends have 7.6
+to 17.3 ps. The design therefore keeps every input of the compare a register
+(the bank's bus age, the slot's expected age and its registered bank
+select), gives the capture decision an early waiting term that arrives more
+than 150 ps before the gates' other inputs, and joins the block term to the
+slot load only at the clock-gate enables, which have 220 ps. The hold
+removal changes the allocation choice itself, so it is taken by giving the
+shared select nets of the allocation new drivers, as in the earlier
+attempts, so that no register loaded at allocation is copied.
 
-The cells in the bus cycle of each slot are listed below, with delays read
-as in section 7.1 (SS, LVT, 5% late derate, 24.5 ps input slew and 1.58 fF
-unless stated).
+The registers added are listed below. All are scan flip-flops and join the
+nearest scan chains.
 
-============ ============= ================================================= =========
-Cell         Count         Function                                          Delay
-============ ============= ================================================= =========
-XNOR2x1      4 a slot      bit compare of expected age and bus age           29.9 ps
-NAND2x1      2 a slot      pair of bits equal, inverted                      23.7 ps
-OA21x2       1 a slot      block, the waiting bit with either pair unequal   33.5 ps
-BUFx10       1 to 2 a slot block signal to the eight slices, 35 fF           49.2 ps
-NOR2x1       1 a slice     load enable from the inverted slot load and block 19.8 ps
-INVx1        1 a slice     block inverted, where the true slot load is used  14.2 ps
-AND2x2       1 a slice     load enable from the true slot load and INVx1     30.4 ps
-============ ============= ================================================= =========
+================== ====================================================== ==================
+Unit               Registers added                                        Flip-flops
+================== ====================================================== ==================
+``oc_wb_queue``    2 entry ages and the bus age of 4 bits, FP and SFU     18 a bank, 72
+                   counts of 3 bits
+``oc_collector``   expected age of 4 bits for 3 slots                     12 a collector, 60
+total                                                                     132
+================== ====================================================== ==================
 
-The compare keeps the three levels of a plain 4-bit equality, because the
-waiting bit enters its last stage. In each slice the NOR2x1 takes the place
-of the inverter that now follows the inverted output of the slot load
-register, so the gate adds about 2 ps to the present enable path (35.1 ps
-against 33.3 ps at its 126 ps input slew). Where the true output is used,
-the block signal must be inverted first, because an AND2x2 of the slot load
-and the block signal itself would load only on a blocked cycle. The INVx1 is
-timed at the 39.1 ps slew of the block signal and sits on the age path only,
-and the AND2x2 adds 30.4 ps to that copy's enable path.
+The compare, the early waiting term and the block term are built by hand
+(``scripts/eco_hand.py``) from the registers of the closed design and the
+new ones, and the patched synthesis gives the rest: the counts and entry
+ages of the queues, the newest-match select into the expected ages, the new
+next states of ``waiting``, ``loaded`` and ``ready``, and the new drivers of
+the allocation nets. The hand-built cells of each slot are listed below,
+with delays read as in section 7.1 (SS, SLVT, 5% late derate).
 
-The slack of the paths into the slots, from static timing of the routed
-database of the frozen design at SS, and the estimate for the ECO revision
-are given below. The
-bank read rests on the macro's typical-only timing view.
+============== ========== ================================================ =========
+Cell           Count      Function                                         Delay
+============== ========== ================================================ =========
+OA22x2         8 a slot   bus age of the slot's bank, two banks a cell      about 25 ps
+NAND2x1        4 a slot   bus age bit of the slot                          about 12 ps
+XOR2x1         4 a slot   bit compare with the inverted expected age       about 25 ps
+AND4x1         1 a slot   ages equal                                       about 25 ps
+INVx1          1 a slot   loading, true                                    about 8 ps
+AOI21x1        1 a slot   early waiting term, waiting and not (loading and about 15 ps
+                          ages equal)
+NOR2x1         1 a slot   block, waiting and not ages equal                about 15 ps
+NOR2x1         1 a slice  clock-gate enable, slot load and not block       about 15 ps
+============== ========== ================================================ =========
 
-============================================= =========== ===============================
-Path                                          Frozen      ECO revision, estimate
-============================================= =========== ===============================
-macro to slot data register (bank read)       +92.8 ps    +92.8 ps, no cell added
-slot load register to slot clock gate enable  +165.2 ps   about +163 ps, +135 ps at AND2x2
-age registers to slot clock gate enable       none        about +150 ps, +130 ps at AND2x2
-queue tag to slot load register (grant cycle) +18.4 ps    +18.4 ps, no cell added in it
-age registers to slot load register           none        not estimated, reported with it
-============================================= =========== ===============================
+That is 421 cells and 76 registers by hand (one inverter of it for the slot
+that ``eco/hand_fixes.txt`` names), and 56 registers and about 1,550 cells
+from the patched synthesis (1,382 rebuilt for the closed design's times and
+164 inverters in the edits of the first trial). With the register outputs
+at about 360 ps, the early waiting term comes at about 470 ps before wire,
+against capture-gate outputs at 532 to 801 ps, and the block term reaches
+the clock-gate enables at about 600 ps with its buffers, against 798 ps
+required.
 
-The age path is launched at 284.5 ps and arrives at about 607 ps against
-758.0 ps required at the clock gate (clock-to-output 64.7 ps, compare
-87.1 ps, block signal 64 ps with wire, gate 20 ps and the present buffer to
-the two gate copies 86.9 ps). Through the INVx1 and the AND2x2 (26.5 ps from
-the inverted input) it arrives at about 628 ps. Both enable paths keep
-positive slack, which is what section 7.1 asks of the ECO database. The
-figures of the ECO revision are estimates until the patched database is
-timed.
+The size of the change is held to goals derived from that estimate before
+its layout:
+
+- Cells added: about 2,050 from the edits, taps that stay at closed drivers
+  (about 100), a buffer tree for each block signal (about 60) and clock
+  leaf buffers (about 20), so about 2,250 before repair. Repair may add as
+  many again as a third of that on the new paths, so the goal is 3,500.
+- Cells moved: closed cells are fixed while new ones are legalized, and
+  repair may not resize them, but repair places its own buffers with the
+  legalizer, which shifts a neighbour by a site or a few. With repair
+  expected to add a few hundred buffers, each shifting about one closed
+  cell, the goal is 1,000.
+- Nets rerouted: every new net and every closed net that gains or loses a
+  pin (about 4,000 in the first round), and in each further round the nets
+  of the cells that repair changed. The goal is 8,000, twice the first
+  round.

@@ -16,3 +16,7 @@ g_collector[*].u_collector.*
 g_slice[*].u_slice.g_collector[*].g_slot[*].slot_load*
 g_slice[*].u_slice.g_collector[*].g_slot[*].slot_bank[*]*
 g_slice[*].u_slice.g_collector[*].g_slot[*].u_slot_gate.*
+
+# bus age of each bank, which the hand-built compare reads and so makes
+# ahead of the cones (scripts/eco_hand.py)
+g_bank[*].u_wb_queue.bus_age*

@@ -1,18 +1,19 @@
 Write age ECO, RTL changes.
 
 Every write on its way to a bank gets a 4-bit age {port, count}. Each bank's
-queue keeps an FP and an SFU count (fp_count, sfu_count) and stores the age
-beside each entry tag (entry_age). The issue stage gives each waiting slot
-the age of the newest matching write (allocate_age) and no longer holds an
-operation in the issue register for two matching writes. Each collector slot
-keeps the expected age (expected_age) and the age of the candidate write of
-its bank (bus_age). In the bank-bus cycle the slot_block signal, waiting and
-the two ages unequal, gates the slot clock-gate enable in every slice, and a
-slot that loads takes no further capture. Apply with patch -p1 from the
-repository root.
+queue keeps an FP and an SFU count (fp_count, sfu_count), stores the age
+beside each entry tag (entry_age) and registers the age of the write that
+it may put on its bank bus (bus_age). The issue stage gives each waiting
+slot the age of the newest matching write (allocate_age) and no longer holds
+an operation in the issue register for two matching writes. Each collector
+slot keeps the expected age (expected_age) and reads its bank's bus age
+through its registered bank select. In the bank-bus cycle the slot_block
+signal, waiting and the two ages unequal, gates the slot clock-gate enable
+in every slice, and a slot that loads takes no further capture. Apply with
+patch -p1 from the repository root.
 
 diff --git a/rtl/malmesbury_oc.sv b/rtl/malmesbury_oc.sv
-index cf4a978..6199380 100644
+index cf4a978..dc4ba89 100644
 --- a/rtl/malmesbury_oc.sv
 +++ b/rtl/malmesbury_oc.sv
 @@ -246,10 +246,15 @@ module malmesbury_oc
@@ -27,7 +28,7 @@ index cf4a978..6199380 100644
    logic [BANKS-1:0]                             candidate_entry;
    logic [BANKS-1:0]                             candidate_direct;
    logic [BANKS-1:0][TAG_WIDTH-1:0]              candidate_tag;
-+  logic [BANKS-1:0][AGE_WIDTH-1:0]              candidate_age;
++  logic [BANKS-1:0][AGE_WIDTH-1:0]              bus_age;
    logic [BANKS-1:0][WAIT_WIDTH-1:0]             candidate_wait;
    logic [BANKS-1:0][1:0]                        present_count;
    logic [BANKS-1:0]                             write_forced;
@@ -43,7 +44,7 @@ index cf4a978..6199380 100644
        .candidate_entry   (candidate_entry[b]),
        .candidate_direct  (candidate_direct[b]),
        .candidate_tag     (candidate_tag[b]),
-+      .candidate_age     (candidate_age[b]),
++      .bus_age           (bus_age[b]),
        .candidate_wait    (candidate_wait[b]),
        .present_count     (present_count[b]),
        .write_forced      (write_forced[b]),
@@ -101,7 +102,7 @@ index cf4a978..6199380 100644
        .entry_tag         (entry_tag),
        .port_grant        (port_grant),
        .port_reg          (port_reg),
-+      .candidate_age     (candidate_age),
++      .bus_age           (bus_age),
        .busy              (busy[c]),
        .ready             (ready[c]),
        .unit              (unit[c]),
@@ -124,7 +125,7 @@ index cf4a978..6199380 100644
        .fp_select       (fp_select),
        .sfu_load        (sfu_load),
 diff --git a/rtl/oc_collector.sv b/rtl/oc_collector.sv
-index 53cca7a..7148cc5 100644
+index 53cca7a..a28df3f 100644
 --- a/rtl/oc_collector.sv
 +++ b/rtl/oc_collector.sv
 @@ -13,6 +13,7 @@ module oc_collector
@@ -139,7 +140,7 @@ index 53cca7a..7148cc5 100644
    input  logic [BANKS-1:0][ENTRIES-1:0][TAG_WIDTH-1:0] entry_tag,
    input  logic                                       port_grant,
    input  logic [TAG_WIDTH-1:0]                       port_reg,
-+  input  logic [BANKS-1:0][AGE_WIDTH-1:0]            candidate_age,
++  input  logic [BANKS-1:0][AGE_WIDTH-1:0]            bus_age,
  
    output logic                                       busy,
    output logic                                       ready,
@@ -153,16 +154,15 @@ index 53cca7a..7148cc5 100644
  );
  
    logic [SLOTS-1:0]                 loaded;
-@@ -46,6 +49,8 @@ module oc_collector
+@@ -46,6 +49,7 @@ module oc_collector
    logic [SLOTS-1:0][REG_WIDTH-1:0]  source;
    logic [SLOTS-1:0][BANKS-1:0]      slot_bank;
    logic [SLOTS-1:0][SLOTS-1:0]      same_register;
 +  logic [SLOTS-1:0][AGE_WIDTH-1:0]  expected_age;
-+  logic [SLOTS-1:0][AGE_WIDTH-1:0]  bus_age;
  
    // --------------------------------------------------------------------------
    // Sources of the new operation
-@@ -105,6 +110,23 @@ module oc_collector
+@@ -105,6 +109,28 @@ module oc_collector
      end
    end
  
@@ -174,11 +174,16 @@ index 53cca7a..7148cc5 100644
 +  // read path from the macro gets no cell. A slot that loads in this cycle
 +  // is no longer waiting for the capture decision, so a later write of its
 +  // register cannot overwrite it.
-+  logic [SLOTS-1:0] still_waiting;
++  logic [SLOTS-1:0]                 still_waiting;
++  logic [SLOTS-1:0][AGE_WIDTH-1:0]  slot_bus_age;
 +
 +  always_comb begin
 +    for (int s = 0; s < SLOTS; s++) begin
-+      slot_block[s]    = waiting[s] && expected_age[s] != bus_age[s];
++      slot_bus_age[s] = '0;
++      for (int b = 0; b < BANKS; b++) begin
++        slot_bus_age[s] |= slot_bank[s][b] ? bus_age[b] : '0;
++      end
++      slot_block[s]    = waiting[s] && expected_age[s] != slot_bus_age[s];
 +      still_waiting[s] = waiting[s] && !(loading[s] && !slot_block[s]);
 +    end
 +  end
@@ -186,7 +191,7 @@ index 53cca7a..7148cc5 100644
    // --------------------------------------------------------------------------
    // Slot loads of the next cycle
    // --------------------------------------------------------------------------
-@@ -129,13 +151,25 @@ module oc_collector
+@@ -129,7 +155,7 @@ module oc_collector
            end
          end
        end
@@ -195,25 +200,7 @@ index 53cca7a..7148cc5 100644
      end
    end
  
-   assign slot_load_next = allocate ? allocate_capture : (read_load | capture);
-   assign slot_bank_next = allocate ? allocate_bank : slot_bank;
- 
-+  // Age of the write that the slot's bank may carry on its bus next cycle
-+  logic [SLOTS-1:0][AGE_WIDTH-1:0] bus_age_next;
-+
-+  always_comb begin
-+    for (int s = 0; s < SLOTS; s++) begin
-+      bus_age_next[s] = '0;
-+      for (int b = 0; b < BANKS; b++) begin
-+        bus_age_next[s] |= slot_bank_next[s][b] ? candidate_age[b] : '0;
-+      end
-+    end
-+  end
-+
-   // --------------------------------------------------------------------------
-   // State
-   // --------------------------------------------------------------------------
-@@ -143,7 +177,7 @@ module oc_collector
+@@ -143,7 +169,7 @@ module oc_collector
    logic [SLOTS-1:0] loaded_next;
  
    assign used_next   = allocate ? allocate_used : (release_now ? '0 : used);
@@ -222,7 +209,7 @@ index 53cca7a..7148cc5 100644
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -158,7 +192,7 @@ module oc_collector
+@@ -158,7 +184,7 @@ module oc_collector
        ready   <= (allocate || (busy && !release_now)) && &(~used_next | loaded_next);
        used    <= used_next;
        loaded  <= loaded_next;
@@ -231,7 +218,7 @@ index 53cca7a..7148cc5 100644
        loading <= slot_load_next;
      end
    end
-@@ -174,7 +208,12 @@ module oc_collector
+@@ -174,6 +200,7 @@ module oc_collector
        source        <= allocate_source;
        slot_bank     <= allocate_bank;
        same_register <= allocate_same;
@@ -239,11 +226,6 @@ index 53cca7a..7148cc5 100644
      end
    end
  
-+  always_ff @(posedge clk) begin
-+    bus_age <= bus_age_next;
-+  end
-+
- endmodule
 diff --git a/rtl/oc_issue.sv b/rtl/oc_issue.sv
 index 268f2f3..191493e 100644
 --- a/rtl/oc_issue.sv
@@ -424,7 +406,7 @@ index 59ac3a1..e62c175 100644
          .gated_clk   (slot_clk)
        );
 diff --git a/rtl/oc_wb_queue.sv b/rtl/oc_wb_queue.sv
-index 29f4be5..8f118dd 100644
+index 29f4be5..ee00d21 100644
 --- a/rtl/oc_wb_queue.sv
 +++ b/rtl/oc_wb_queue.sv
 @@ -19,11 +19,16 @@ module oc_wb_queue
@@ -440,19 +422,20 @@ index 29f4be5..8f118dd 100644
    output logic                               candidate_entry,
    output logic                               candidate_direct,
    output logic [TAG_WIDTH-1:0]               candidate_tag,
-+  output logic [AGE_WIDTH-1:0]               candidate_age,
++  output logic [AGE_WIDTH-1:0]               bus_age,
    output logic [WAIT_WIDTH-1:0]              candidate_wait,
    output logic [1:0]                         present_count,
    output logic                               write_forced,
-@@ -36,7 +41,6 @@ module oc_wb_queue
+@@ -36,7 +41,7 @@ module oc_wb_queue
  );
  
    logic [ENTRIES-1:0][WAIT_WIDTH-1:0] entry_wait;
 -  logic                               older_entry;
++  logic [AGE_WIDTH-1:0]               candidate_age;
  
    // --------------------------------------------------------------------------
    // Allocator, FP port register first
-@@ -82,6 +86,18 @@ module oc_wb_queue
+@@ -82,6 +87,18 @@ module oc_wb_queue
    assign entry_load      = fill | skid_fill;
    assign entry_from_skid = skid_fill;
  
@@ -471,7 +454,7 @@ index 29f4be5..8f118dd 100644
    // --------------------------------------------------------------------------
    // Write candidate
    // --------------------------------------------------------------------------
-@@ -93,6 +109,7 @@ module oc_wb_queue
+@@ -93,6 +110,7 @@ module oc_wb_queue
    assign candidate_direct = port_due && !(|filled);
    assign candidate_valid  = |filled || port_due;
    assign candidate_tag    = candidate_direct ? port_reg : entry_tag[candidate_entry];
@@ -479,7 +462,7 @@ index 29f4be5..8f118dd 100644
    assign candidate_wait   = candidate_direct ? '0 : entry_wait[candidate_entry];
    assign present_count    = 2'(filled[0]) + 2'(filled[1]) + 2'(port_due);
  
-@@ -137,8 +154,16 @@ module oc_wb_queue
+@@ -137,8 +155,16 @@ module oc_wb_queue
        entry_state <= '0;
        entry_wait  <= '0;
        older_entry <= 1'b0;
@@ -496,7 +479,7 @@ index 29f4be5..8f118dd 100644
        for (int e = 0; e < ENTRIES; e++) begin
          if (skid_fill[e]) begin
            entry_wait[e] <= '0;
-@@ -162,8 +187,10 @@ module oc_wb_queue
+@@ -162,10 +188,20 @@ module oc_wb_queue
      for (int e = 0; e < ENTRIES; e++) begin
        if (skid_fill[e]) begin
          entry_tag[e] <= skid_reg;
@@ -507,3 +490,13 @@ index 29f4be5..8f118dd 100644
        end
      end
    end
+ 
++  // Age of the write on the bank bus: the candidate's age, registered in
++  // the cycle in which the bank may grant it. The slots compare it in the
++  // bank-bus cycle through their registered bank selects, so no age is
++  // loaded into a slot at allocation.
++  always_ff @(posedge clk) begin
++    bus_age <= candidate_age;
++  end
++
+ endmodule

@@ -174,12 +174,14 @@ export GRID_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
 # their pins, for up to ECO_HOLD_ROUNDS rounds. A detailed route that stops
 # on pins without access (DRT-1231) is run again with those nets' wires
 # destroyed, up to ECO_ROUTE_ROUNDS times, and one that leaves violations is
-# continued from its wires, up to ECO_ROUTE_CALLS calls in all.
+# continued from its wires, up to ECO_ROUTE_CALLS calls in all. Since
+# repair may not buffer a closed net, taps of up to eight new loads are
+# joined to their nets: a tap cost the worst allocation path 21 ps.
 export ECO_CELL_PREFIX       = eco_
 export ECO_HOLD_MARGIN       = 0
 export ECO_SETUP_MARGIN      = 15
 export ECO_TAP_CELL          = BUFx2_ASAP7_75t_L
-export ECO_TAP_DIRECT        = 4
+export ECO_TAP_DIRECT        = 8
 export ECO_REPAIR_ROUNDS     = 4
 export ECO_HOLD_CELL         = BUFx2_ASAP7_75t_L
 export ECO_HOLD_ROUNDS       = 3
@@ -187,6 +189,22 @@ export ECO_ROUTE_ROUNDS      = 3
 export ECO_ROUTE_CALLS       = 3
 export ECO_CELL_PADDING      = 2
 export ECO_SPREAD_DENSITY    = 0.95
+
+# The age compare, the early waiting net of each slot and the block term at
+# the slot clock gates are built by hand (scripts/eco_hand.py) with their
+# own prefix, and the patched synthesis gives only the rest. Repair then
+# works on new cells and the nets that they drive or read, and sizes no
+# closed cell. The other switches were tried in the sixth attempt and cost
+# setup (record of run 19): taps kept at their drivers, repair of the closed
+# buffers behind new drivers, closed loads moved back off repair's buffers,
+# and closed cells fixed while repair places its buffers.
+export ECO_HAND              = 1
+export ECO_HAND_PREFIX       = ecoh_
+export ECO_REPAIR_NEW_ONLY   = 1
+export ECO_PIN_TAPS          = 0
+export ECO_FREE_TREES        = 0
+export ECO_RESTORE_LOADS     = 0
+export ECO_FIX_CLOSED        = 0
 
 # The spread crowds the control column past the floorplan's 60 %. New cells
 # nearest the edge of the measured band move out of it until the standard

@@ -1174,7 +1174,7 @@ def collect(patched, routed, patterns, macros, enable_pin, reuse, solver, rewire
 # that they put right.
 POOL_BITS = 2048
 REWIRE_LIMIT = 400
-PROOF_TIMEOUT_MS = 60000
+PROOF_TIMEOUT_MS = int(os.environ.get("ECO_PROOF_TIMEOUT_MS", "60000"))
 
 
 def read_pools(path):
@@ -1286,10 +1286,10 @@ def fanout_of(netlist, macros, net):
 
 
 def find_rewires(patched, routed, macros, names, keep, pools, enable_pin, log, direct=(),
-                 solver=None):
+                 solver=None, barred=frozenset()):
     """Routed nets and the patched nets that drive them instead, and the
     registers of names and direct that these leave wrong. Registers of keep
-    must not change."""
+    must not change, and nets of barred are not rewired."""
     new_registers = patched.named("register") - routed.named("register")
     values = PooledValues(pools, routed.named("register"))
     mask = values.mask
@@ -1353,7 +1353,7 @@ def find_rewires(patched, routed, macros, names, keep, pools, enable_pin, log, d
         roots_at[routed_net[root]].append(root)
     fanouts = {}
     candidates = []
-    for net in sorted(region):
+    for net in sorted(region - barred):
         plain = routed_functions.evaluate(net, routed_functions.leaf_bits, mask, plain_routed)
         pooled = routed_functions.evaluate(net, values, mask, routed_memo)
         matches = [match for match in index.get(plain, []) if match[2] != pooled]
@@ -1402,7 +1402,7 @@ def find_rewires(patched, routed, macros, names, keep, pools, enable_pin, log, d
         pending.extend(input_net for input_pin, input_net in pins.items()
                        if routed.direction(master, input_pin) != "output")
     cone_values = sorted(patched_cone.items())
-    for net in sorted(direct_region):
+    for net in sorted(direct_region - barred):
         pooled = routed_functions.evaluate(net, values, mask, routed_memo)
         if net not in fanouts:
             cone = fanout_of(routed, macros, net)
@@ -1536,6 +1536,7 @@ def prove_rewires(patched, routed, macros, patched_functions, rewires, settled, 
             raise PatchError(f"rewiring changes {root[0]}/{root[1]}, which must stay "
                              f"(solver: {answer})")
         unproved.add(root[0])
+        log(f"eco_patch: solver gives {answer} for {root[0]}/{root[1]}")
     failed = sum(1 for (_, must_stay, _, _), answer in zip(queries, answers)
                  if not must_stay and answer != "unsat")
     log(f"eco_patch: solver proved {len(settled) - failed} of {len(settled)} settled register "
@@ -1546,6 +1547,47 @@ def prove_rewires(patched, routed, macros, patched_functions, rewires, settled, 
 # ------------------------------------------------------------------------------
 # Edit script
 # ------------------------------------------------------------------------------
+def apply_pre_edits(routed, path):
+    """Applies the edit script of scripts/eco_hand.py to the routed netlist,
+    so that the comparison and the cones start from the hand-built logic.
+    Returns the script's lines, which the written edits begin with."""
+    word = re.compile(r"\[eco_named \{([^{}]*)\}\]|\{([^{}]*)\}|(\S+)")
+    lines = []
+    created = set()
+    reconnected = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            lines.append(line.rstrip("\n"))
+            text = line.strip()
+            if not text or text.startswith("#"):
+                continue
+            words = [next(group for group in match.groups() if group is not None)
+                     for match in word.finditer(text)]
+            command = words[0]
+            if command in ("eco_cell", "eco_register"):
+                if words[1] in routed.instances:
+                    raise PatchError(f"{path}:{number}: instance {words[1]} exists already")
+                routed.instances[words[1]] = (words[2], {})
+                created.add(words[1])
+            elif command in ("eco_connect", "eco_reconnect"):
+                if command == "eco_reconnect" and words[1] not in created:
+                    reconnected.add(words[1])
+                if words[1] not in routed.instances:
+                    raise PatchError(f"{path}:{number}: no instance {words[1]}")
+                routed.instances[words[1]][1][words[2]] = words[3]
+            elif command == "eco_move_loads":
+                for inst, pin in routed.loads.get(words[1], []):
+                    if inst == "port":
+                        raise PatchError(f"{path}:{number}: net {words[1]} drives a port")
+                    routed.instances[inst][1][pin] = words[2]
+            elif command != "eco_net":
+                raise PatchError(f"{path}:{number}: unknown edit {command}")
+            if command == "eco_move_loads" or command.startswith("eco_re"):
+                routed.index()
+    routed.index()
+    return lines, reconnected
+
+
 def tcl_word(text):
     if re.search(r"[{}\\\s]", text):
         raise PatchError(f"name '{text}' cannot be written as a Tcl word")
@@ -1703,6 +1745,13 @@ def write_edits(path, patched, routed, roots, cone, leaves, new_registers, prefi
 # time of each reader as an output delay, and synthesis builds them again
 # for those times. The rebuilt module must compute the same outputs over
 # random values of its inputs before it replaces the cones.
+# Registers and gates of the hand-built edits are not in the closed design's
+# times. A register is taken to launch like the closed design's median one,
+# and a gate to come at most five gate delays after it.
+HAND_PREFIX = "ecoh_"
+HAND_DELAY = 150.0
+
+
 def read_arrivals(path):
     """Arrival and required times (ps) by (instance, pin), and the period."""
     times = {}
@@ -1832,6 +1881,8 @@ def resynthesize(patched, routed, cone, leaves, roots, new_registers, rewires, a
             continue
         routed_driver = routed.driver.get(routed_net)
         found = routed_pin(*routed_driver) if routed_driver and routed_driver[0] != "port" else None
+        if found is None and routed_driver and routed_driver[0].startswith(HAND_PREFIX):
+            found = (None, new_input)
         if found is None:
             raise PatchError(f"no required time for rewired net {routed_net}")
         required[patched_net].append(found[1])
@@ -1844,6 +1895,10 @@ def resynthesize(patched, routed, cone, leaves, roots, new_registers, rewires, a
             return leaf_arrival(leaf[1:]) + 10.0
         if leaf[0] == "output":
             found = routed_pin(leaf[1], leaf[2])
+            if found is None and leaf[1] in routed.instances and routed.kind(leaf[1]) == "register":
+                return new_output
+            if found is None and leaf[1].startswith(HAND_PREFIX):
+                return new_output + HAND_DELAY
             if found is None:
                 raise PatchError(f"no arrival for leaf {leaf[1]}/{leaf[2]}")
             return found[0]
@@ -2036,6 +2091,10 @@ def main():
                              "shared logic alone, whose shared logic is rewired")
     parser.add_argument("--pools", help="register fields that draw from shared values, for --rewired")
     parser.add_argument("--edits", help="Tcl edit script to write")
+    parser.add_argument("--bar-hand-fanout", action="store_true",
+                        help="rewire no net behind the closed gates that the pre-edits feed")
+    parser.add_argument("--pre-edits", help="hand-built edits (scripts/eco_hand.py) that the "
+                                            "routed design takes first")
     parser.add_argument("--rebuild",
                         help="command that builds the copied logic again for the closed design's "
                              "times; {dir} stands for --rebuild-dir, where it finds cone.v and "
@@ -2099,6 +2158,18 @@ def main():
         cells = read_liberty(args.liberty)
         patched = Netlist(args.patched, cells)
         routed = Netlist(args.routed, cells)
+        pre_edits, hand_gates = apply_pre_edits(routed, args.pre_edits) if args.pre_edits \
+            else ([], set())
+        # With --bar-hand-fanout, the closed gates that the hand edits feed
+        # keep their fan-out: no net behind them is rewired.
+        barred = set()
+        for name in (hand_gates if args.bar_hand_fanout else ()):
+            if routed.kind(name) != "logic":
+                continue
+            master, pins = routed.instances[name]
+            for pin, net in pins.items():
+                if routed.direction(master, pin) == "output":
+                    barred |= fanout_of(routed, set(args.macro), net)
         renames = align_register_names(routed, patched)
         patterns = read_patterns(args.registers)
         rewires, settled = {}, set()
@@ -2125,7 +2196,7 @@ def main():
                                  f"changed, first {sorted(names - listed)[0]}")
             rewires, left = find_rewires(
                 patched, routed, set(args.macro), names, common - listed, read_pools(args.pools),
-                args.enable_pin, print, listed - names, solver)
+                args.enable_pin, print, listed - names, solver, frozenset(barred))
             settled = listed - left
             print(f"eco_patch: {len(rewires)} nets rewired, {len(settled & names)} of {len(names)} "
                   f"rewired registers and {len(settled - names)} of {len(listed - names)} others "
@@ -2143,6 +2214,11 @@ def main():
         nets, inverters = write_edits(args.edits, patched, routed, roots, cone, leaves,
                                       new_registers, args.prefix, scan_rules, args.inverter, renames,
                                       rewires)
+        if pre_edits:
+            with open(args.edits) as handle:
+                written = handle.read()
+            with open(args.edits, "w") as handle:
+                handle.write("\n".join(pre_edits) + "\n\n" + written)
     except (PatchError, OSError) as error:
         sys.exit(f"eco_patch: {error}")
 

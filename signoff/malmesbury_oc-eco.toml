@@ -23,16 +23,16 @@ gds   = "build/malmesbury_oc-eco/final/malmesbury_oc.gds"
 start = "build/malmesbury_oc/final/malmesbury_oc.def"
 keep  = ["ports", "pins", "pin_order", "outline"]
 
-# Size of the change, with room over run 13 (3,437 cells added, 1,127 moved,
-# 9,740 nets rerouted)
+# Size of the change, from the estimate of specification section 10.7,
+# set before the layout of the sixth attempt
 [[goal]]
 figure = "cells_added"
-max    = 6000
+max    = 3500
 
 [[goal]]
 figure = "cells_moved"
-max    = 2000
+max    = 1000
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 12000
+max    = 8000

@@ -79,10 +79,16 @@ global_connect
 # free on each side. The change routed at densities of 0.75 to 0.95, and
 # the densest spread gave the shortest wires (-119 ps at 0.75, -70 ps at
 # 0.95 in 4-thread trials).
+# Taps stay at their drivers, so that a net of the closed design gains only
+# a short stub: one spread away drove a weak closed gate to 168 ps of slew.
 set held {}
 set new_cells [dict create]
+set spread {}
 foreach inst $::eco_cells {
-  dict set new_cells $inst 1
+  if { !$::env(ECO_PIN_TAPS) || ![dict exists $::eco_tap_cells $inst] } {
+    dict set new_cells $inst 1
+    lappend spread $inst
+  }
 }
 foreach inst [$block getInsts] {
   if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_cells $inst] } {
@@ -94,10 +100,11 @@ global_placement -incremental -routability_driven -density $::env(ECO_SPREAD_DEN
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
-eco_column_relief $::eco_cells
+eco_column_relief $spread
 set_placement_padding -instances [get_cells [lmap inst $::eco_cells { $inst getName }]] \
   -left $::env(ECO_CELL_PADDING) -right $::env(ECO_CELL_PADDING)
 eco_legalize $::eco_cells
+puts "eco: [dict get [eco_changes $before] moved] closed cells moved after placement"
 
 # ------------------------------------------------------------------------------
 # Repair and route
@@ -107,10 +114,27 @@ eco_legalize $::eco_cells
 # pin. The first round repairs on estimates of the new wires, and each
 # further round, up to ECO_REPAIR_ROUNDS, on the extracted route of the one
 # before, while setup or hold still fails.
+# Repair's own placement of its buffers shifts cells of the closed design
+# by a few sites (663 in a trial). With ECO_FIX_CLOSED they are fixed while
+# it runs, which cost that trial 26 ps of setup.
 proc eco_repair { } {
+  set fixed {}
+  set new [dict create]
+  foreach inst $::eco_cells {
+    dict set new $inst 1
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    if { $::env(ECO_FIX_CLOSED) && [$inst getPlacementStatus] eq "PLACED" && ![dict exists $new $inst] } {
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+    }
+  }
   repair_design
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$::env(ECO_REPAIR_ARGS)
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_ARGS)
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
 
   set inserted 0
   for { set round 0 } { $round < $::env(ECO_HOLD_ROUNDS) } { incr round } {
@@ -125,10 +149,16 @@ proc eco_repair { } {
     if { [llength $pins] == 0 } {
       break
     }
+    # A held net takes a delay cell in front of the new pin alone, which
+    # leaves its closed loads as they were.
     foreach pin [lsort -unique $pins] {
       set name "${::env(ECO_CELL_PREFIX)}hold_[incr ::eco_hold_cells]"
+      set net [[sta::sta_to_db_pin [get_pins $pin]] getNet]
+      set held [$net isDoNotTouch]
+      $net setDoNotTouch 0
       insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $pin] \
         -buffer_name $name -net_name "${name}_net"
+      $net setDoNotTouch $held
       incr inserted
     }
     estimate_parasitics -placement
@@ -146,6 +176,80 @@ proc eco_extract { eco_dir } {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $eco_dir/eco.spef
   }
+}
+
+# With ECO_REPAIR_NEW_ONLY, repair works on the new cells and the nets that
+# they drive or read, and every other cell and net keeps its size, place and
+# wires. A closed load that repair put behind a new buffer goes back to its
+# own net after each repair (eco_restore_loads): such a buffer took a closed
+# path to fpd_ctl from +28 to -32 ps.
+# Repair of the whole design resized 2,649 closed cells in run 17 and
+# buffered closed nets, which alone took paths that met by 40 to 66 ps in
+# the closed design to misses of 26 to 32 ps.
+set ::eco_touched_closed 0
+if { $::env(ECO_REPAIR_NEW_ONLY) } {
+  set new_cells [dict create]
+  foreach inst $::eco_cells {
+    dict set new_cells [$inst getName] 1
+  }
+  # The closed buffers and inverters behind a new driver carry only the
+  # change's paths (the allocation selects that new drivers took over), so
+  # they count with the new cells.
+  set pending {}
+  foreach inst $::eco_cells {
+    foreach iterm [eco_signal_iterms $inst] {
+      if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+  set trees 0
+  if { !$::env(ECO_FREE_TREES) } {
+    set pending {}
+  }
+  while { [llength $pending] > 0 } {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if { ![$iterm isInputSignal] || [dict exists $new_cells [$inst getName]]
+           || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] } {
+        continue
+      }
+      dict set new_cells [$inst getName] 1
+      incr trees
+      foreach output [eco_signal_iterms $inst] {
+        if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  set held_cells 0
+  foreach inst [$block getInsts] {
+    if { ![dict exists $new_cells [$inst getName]] && ![[$inst getMaster] isFiller] } {
+      $inst setDoNotTouch 1
+      incr held_cells
+    }
+  }
+  set held_nets 0
+  foreach net [$block getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set touched 0
+    foreach iterm [$net getITerms] {
+      if { [dict exists $new_cells [[$iterm getInst] getName]] } {
+        set touched 1
+        break
+      }
+    }
+    if { !$touched } {
+      $net setDoNotTouch 1
+      incr held_nets
+    }
+  }
+  puts "eco: repair holds $held_cells cells and $held_nets nets of the closed design, and\
+    works on $trees closed buffers behind new drivers"
 }
 
 # Settings that the layout tool keeps for its repair steps (ECO_REPAIR_TCL)
@@ -169,7 +273,11 @@ for { set round 1 } { $round <= $::env(ECO_REPAIR_ROUNDS) } { incr round } {
     eco_parasitics
     eco_slack "after edits"
   }
+  set repair_start [eco_snapshot]
   eco_repair
+  if { $::env(ECO_REPAIR_NEW_ONLY) && $::env(ECO_RESTORE_LOADS) } {
+    puts "eco: [eco_restore_loads $repair_start $new_cells] closed loads back on their nets"
+  }
   eco_slack "round $round repair"
 
   # Cells that repair made or resized move; the rest stay locked.
@@ -186,6 +294,7 @@ for { set round 1 } { $round <= $::env(ECO_REPAIR_ROUNDS) } { incr round } {
     }
   }
   eco_legalize $movable
+  puts "eco: [dict get [eco_changes $before] moved] closed cells moved after round $round legalization"
 
   # Each net whose pins changed or moved loses its wires and is routed again.
   set changes [eco_changes $round_start]
@@ -200,6 +309,7 @@ for { set round 1 } { $round <= $::env(ECO_REPAIR_ROUNDS) } { incr round } {
   puts "eco: round $round routes [llength [dict get $changes nets]] nets"
 
   set violations [eco_route $eco_dir/eco_drc_$round.rpt]
+  puts "eco: [dict get [eco_changes $before] moved] closed cells moved after round $round route"
   if { $violations > 0 } {
     write_db $eco_dir/eco_failed.odb
     utl::error FLW 976 "ECO: detailed route left $violations violations ($eco_dir/eco_drc_$round.rpt)"
@@ -217,7 +327,18 @@ for { set round 1 } { $round <= $::env(ECO_REPAIR_ROUNDS) } { incr round } {
 # once more to count what it left.
 if { $::env(ECO_ROUTED_REPAIR_TCL) ne "" } {
   set round_start [eco_snapshot]
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if { $::env(ECO_FIX_CLOSED) && [$inst getPlacementStatus] eq "PLACED"
+         && [dict exists [lindex $before 0] [$inst getName]] } {
+      $inst setPlacementStatus FIRM
+      lappend fixed $inst
+    }
+  }
   source $::env(ECO_ROUTED_REPAIR_TCL)
+  foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+  }
   incr rerouted [llength [dict get [eco_changes $round_start] nets]]
   set violations [eco_route $eco_dir/eco_drc_routed.rpt]
   if { $violations > 0 } {

@@ -97,6 +97,19 @@ proc eco_net { name } {
   return [odb::dbNet_create $block $name]
 }
 
+# Net by name, for edits that name the nets they read and make
+proc eco_named { name } {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if { $net == "NULL" } {
+    set net [$block findNet [eco_db_name $name]]
+  }
+  if { $net == "NULL" } {
+    utl::error FLW 982 "ECO: no net $name"
+  }
+  return $net
+}
+
 proc eco_connect { inst_name pin net } {
   set iterm [eco_iterm $inst_name $pin]
   if { [$iterm getNet] != "NULL" } {
@@ -317,6 +330,10 @@ proc eco_sweep { } {
     if { $busy } {
       continue
     }
+    set index [lsearch -exact $::eco_cells $inst]
+    if { $index >= 0 } {
+      set ::eco_cells [lreplace $::eco_cells $index $index]
+    }
     odb::dbInst_destroy $inst
     foreach output $outputs {
       if { [llength [$output getITerms]] == 0 && [llength [$output getBTerms]] == 0 } {
@@ -517,8 +534,9 @@ proc eco_column_relief { cells } {
   return $moved
 }
 
-# Legalization that moves only the given cells. The others are locked
-# around it and set PLACED again after it.
+# Legalization that moves only the given cells. The others are fixed
+# around it and set PLACED again after it. Locked cells were still moved by
+# a site or a few to make room for repair's buffers (647 in a trial).
 proc eco_legalize { movable } {
   set locked {}
   set free [dict create]
@@ -527,7 +545,7 @@ proc eco_legalize { movable } {
   }
   foreach inst [[ord::get_db_block] getInsts] {
     if { [$inst getPlacementStatus] eq "PLACED" && ![dict exists $free $inst] } {
-      $inst setPlacementStatus LOCKED
+      $inst setPlacementStatus FIRM
       lappend locked $inst
     }
   }
@@ -1096,6 +1114,59 @@ proc eco_changes { before } {
   }
   dict set counts nets $nets
   return $counts
+}
+
+# Loads of the closed design (not in keep) that repair moved onto a net of
+# its own go back to the net that they read before it, and buffers left
+# without loads are removed. Returns the number of loads moved back.
+proc eco_restore_loads { before keep } {
+  set block [ord::get_db_block]
+  lassign $before cells_before nets_before
+  set moved 0
+  set emptied {}
+  dict for {name pins} $nets_before {
+    set old [$block findNet $name]
+    if { $old == "NULL" } {
+      continue
+    }
+    set now [dict create]
+    foreach iterm [$old getITerms] {
+      dict set now "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+    }
+    if { [dict size $now] == [llength $pins] } {
+      continue
+    }
+    foreach pin $pins {
+      if { [dict exists $now $pin] } {
+        continue
+      }
+      set inst_name [file dirname $pin]
+      if { [dict exists $keep $inst_name] || ![dict exists $cells_before $inst_name] } {
+        continue
+      }
+      set inst [$block findInst $inst_name]
+      if { $inst == "NULL" } {
+        continue
+      }
+      set iterm [$inst findITerm [file tail $pin]]
+      if { $iterm == "NULL" || ![$iterm isInputSignal] } {
+        continue
+      }
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      set net [$iterm getNet]
+      if { $net != "NULL" } {
+        lappend emptied [$net getName]
+        $iterm disconnect
+      }
+      $iterm connect $old
+      $inst setDoNotTouch $held
+      incr moved
+    }
+  }
+  set ::eco_freed_nets $emptied
+  eco_sweep
+  return $moved
 }
 
 # Detailed route of the nets without wires. A pin without an access point

@@ -39,7 +39,7 @@ set slot_load [get_pins -hierarchical {g_slice*.u_slice.g_collector*.g_slot*.slo
   g_collector*.u_collector.waiting*/D g_collector*.u_collector.loading*/D}]
 set slot_gate [get_pins -hierarchical {g_slice*.u_slice.g_collector*.g_slot*.u_slot_gate.u_icg*/ENA}]
 set age_clocks [get_pins -hierarchical {g_collector*.u_collector.expected_age*/CLK
-  g_collector*.u_collector.bus_age*/CLK}]
+  g_bank*.u_wb_queue.bus_age*/CLK}]
 
 set report_dir $::env(READ_PATH_DIR)
 set summary [open $report_dir/read_path.txt w]
