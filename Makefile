@@ -849,7 +849,7 @@ ECO_PICTURE ?= doc/images/eco.png
 picture-eco:
 	@test -f $(ECO_BUILD)/final/$(DESIGN_NAME).def || { echo "picture-eco: no ECO database"; exit 1; }
 	python3 scripts/eco_picture.py $(ECO_BUILD)/final/$(DESIGN_NAME).def $(ECO_BUILD)/final/eco.ppm \
-	  --prefix $(ECO_CELL_PREFIX)
+	  --prefix $(ECO_CELL_PREFIX) $(ECO_HAND_PREFIX)
 	magick $(ECO_BUILD)/final/eco.ppm -colors 32 $(ECO_PICTURE)
 
 # ------------------------------------------------------------------------------

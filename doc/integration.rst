@@ -43,7 +43,10 @@ measured on that database or on its views, except where they are marked as
 the closed design's. The change keeps every pin, macro and supply shape of
 the closed design (0 differences over 4,359 pins, 32 macros and 242,353
 supply shapes), so the outline, pins and grid are those of run 11. The ECO
-design misses setup at SS and is not signed off (section 10).
+design misses setup at SS and is not signed off (section 10). These are the
+views of release 1.0. The sixth ECO attempt (run 19) has built a new ECO
+database with the same pins, whose views read back with no fault, but no
+release has been made of it, and these notes do not describe it yet.
 
 2 Ports by edge
 ===============

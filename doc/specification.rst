@@ -769,7 +769,10 @@ from the patched synthesis (1,382 rebuilt for the closed design's times and
 at about 360 ps, the early waiting term comes at about 470 ps before wire,
 against capture-gate outputs at 532 to 801 ps, and the block term reaches
 the clock-gate enables at about 600 ps with its buffers, against 798 ps
-required.
+required. These are estimates. In the ECO database of run 19 the latest
+enable is reached at 808 ps against 803 ps required, since the banks' bus
+age registers are clocked 40 ps late and drive twelve compare gates each,
+and the block signal passes two buffers to the slices.
 
 The size of the change is held to goals derived from that estimate before
 its layout:

@@ -33,6 +33,7 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 16  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
 17  c8b93f7     eco      64,133     -53.3     -13,837    +0.4     0        0        36,803 (65%)
 18  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
+19  d4f1bd2     eco      65,348     -45.0     -20,402    +1.6     0        0        36,763 (65%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -73,3 +74,8 @@ The records below explain the runs that decided something.
   signoff`` of 3709c39 that rebuilt both designs (the ECO to run 17's DEF,
   byte for byte). The closed design gave SIGNOFF PASS with ``--release``;
   the ECO design's release run failed on its setup miss alone.
+- ``19-eco-sixth-attempt.rst``: the write age built for the closed
+  database (bus age at the bank, compare and early waiting term by hand,
+  repair on new cells only). Sign-off setup -29.6 ps against run 17's
+  -42.8 ps, still open on the allocation paths; the gate enables miss by
+  5.0 ps.

@@ -5,7 +5,7 @@
 """Draw the placement of a DEF with the cells that the ECO added marked.
 
 Standard cells are grey, macros dark grey, cells whose names start with the
-ECO prefix red, and the band that the floorplan check measures around the
+ECO prefixes red, and the band that the floorplan check measures around the
 control column is outlined in blue. The picture is written as a binary PPM,
 which the make target converts to PNG.
 """
@@ -31,7 +31,7 @@ def main():
     parser.add_argument("def_file")
     parser.add_argument("output", help="PPM file")
     parser.add_argument("--config", default="flow/config.mk")
-    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--prefix", nargs="+", default=["eco_"])
     parser.add_argument("--scale", type=float, default=4.0, help="pixels per um")
     parser.add_argument("--platform", default=os.path.join(
         os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
@@ -66,7 +66,7 @@ def main():
             if master == settings["MACRO_NAME"]:
                 if layer == "macro":
                     fill(box, MACRO)
-            elif name.startswith(args.prefix):
+            elif name.startswith(tuple(args.prefix)):
                 if layer == "mark":
                     fill(box, MARK)
                     marked += 1
