@@ -721,8 +721,8 @@ first design's per-slot bus age, loaded from the next-cycle bank select,
 added a select and 120 registers to the allocation path, whose ends have 7.6
 to 17.3 ps. The design therefore keeps every input of the compare a register
 (the bank's bus age, the slot's expected age and its registered bank
-select), gives the capture decision an early waiting term that arrives more
-than 150 ps before the gates' other inputs, and joins the block term to the
+select), gives the capture decision an early waiting term from registers,
+which arrives ahead of the granted tag that those gates wait for, and joins the block term to the
 slot load only at the clock-gate enables, which have 220 ps. The hold
 removal changes the allocation choice itself, so it is taken by giving the
 shared select nets of the allocation new drivers, as in the earlier
@@ -746,7 +746,7 @@ new ones, and the patched synthesis gives the rest: the counts and entry
 ages of the queues, the newest-match select into the expected ages, the new
 next states of ``waiting``, ``loaded`` and ``ready``, and the new drivers of
 the allocation nets. The hand-built cells of each slot are listed below,
-with delays read as in section 7.1 (SS, SLVT, 5% late derate).
+with approximate delays at SS in SLVT.
 
 ============== ========== ================================================ =========
 Cell           Count      Function                                         Delay

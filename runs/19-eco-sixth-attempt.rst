@@ -43,7 +43,12 @@ design's slack at every pin that the change reaches (specification, section
 The change was reviewed again from the documents alone (design review,
 section 5) and its testbench gained cases (i) and (j) for the review's
 corners. The patched RTL passes the whole bench, the age run with seeds 2,
-3 and 7 and from random start states, and in the second simulator.
+3 and 7 and from random start states, and in the second simulator. Sign-off's
+mutant and coverage checks of the patched RTL (``signoff run --only
+mutants,coverage``) pass, with only mutant 14 of the closed design alive
+(argued unobservable in the netlist checks document). The writeback
+ordering models find no error on the ECO revision (pipeline model 487,006
+states, messages model 130,170).
 
 2 What the search still does
 ----------------------------
