@@ -99,6 +99,8 @@ t21  as t17, closed cells fixed while repair places its  -71.2 ps
      buffers
 t22  as t17, slot enable and block gates NOR2x2, AND4x2  -47.1 ps
 t23  as t17, new registers SDFHx2 in SLVT                -54.9 ps
+t24  as t17, up to four new registers joined to a        -77.7 ps
+     clock leaf directly (two before)
 t17  nets with any new pin repaired, taps of up to 8     -45.0 ps
      joined (chosen)
 ==== =================================================== ===========
