@@ -93,8 +93,10 @@ Port               Dir   Width Clock      Function
 
 Every transfer with valid and ready takes place in a cycle in which both are
 high. Valid never waits for ready. Once ``sfd_valid`` is high, it and
-``sfd_ctl`` and ``sfd_a`` hold until the transfer. The block never lowers
-``sfw_ready`` or ``issue_ready`` because of the other side's valid.
+``sfd_ctl`` and ``sfd_a`` hold until the transfer. ``issue_valid`` and
+``sfw_valid``, with their data, may change or fall before the transfer. The
+block never lowers ``sfw_ready`` or ``issue_ready`` because of the other
+side's valid.
 
 The data outputs hold their values between transfers: ``fpd_ctl``,
 ``fpd_a``, ``fpd_b`` and ``fpd_c`` keep the last FP dispatch, ``sfd_ctl`` and
@@ -155,8 +157,13 @@ busy collector or pending write delays the operation. An operation with no
 used source has nothing to read and dispatches in cycle 2, so its valid is
 high in cycle 3.
 
-Up to two operations wait in the issue stage. ``issue_ready`` is high
-whenever one more can be taken.
+Up to two operations wait in the issue stage. Outside reset,
+``issue_ready`` is high in every cycle that starts with fewer than two
+operations in the issue stage, and low otherwise. The issue register takes
+the next operation in the cycle in which its operation is allocated, also to
+a collector freed by a dispatch in that cycle. The operation takes the
+lowest-numbered enabled collector that is free, or that a dispatch in that
+cycle frees for allocation (section 5.5).
 
 4.2 Writeback
 -------------
@@ -284,8 +291,8 @@ destination in that bank. The book then empties within ``FP_LATENCY`` + 2
 cycles, the forced writes stop, and the waiting request is served.
 
 - The SFU result in the skid buffer has waited ``SFU_WAIT`` cycles or more.
-- A read request in the bank has not been granted for ``READ_WAIT`` cycles
-  or more while the bank granted writes.
+- The bank has granted a write over a waiting read request in each of the
+  last ``READ_WAIT`` cycles or more.
 
 5.4 Bank grant
 --------------
@@ -297,8 +304,9 @@ no read request, when a due result needs it (section 5.3), when the number
 of entries with data present reaches ``WR_THRESHOLD`` (the skid buffer is
 not counted, so a threshold of 3 is never reached), or when the candidate has
 waited ``WR_WAIT`` cycles since its data arrived. Otherwise the oldest
-collector with a read request in that bank wins. Writes of one register
-therefore reach the macro in the order of their entries.
+collector with a read request in that bank wins. A collector asks for one
+read of a bank at a time, for its sources in slot order (A, B, C). Writes of
+one register therefore reach the macro in the order of their entries.
 
 5.5 Dispatch
 ------------
@@ -376,9 +384,10 @@ Address  Name               Access Reset      Function
 RC registers are cleared by a write, whatever the data. An event in the
 cycle of the clearing write is kept: ``STATUS`` stays set, and a counter
 restarts at one. A ``WR_THRESHOLD`` of 0 makes a waiting write win every
-time. A ``WR_WAIT``, ``SFU_WAIT`` or ``READ_WAIT`` of 0 acts as 1. A request counts for the conflict counter
-when a collector asks for a read in the bank, or a write with data present is
-waiting there.
+time. A ``WR_WAIT``, ``SFU_WAIT`` or ``READ_WAIT`` of 0 acts as 1. For the
+conflict counters, each collector with a read request in the bank counts
+once, and so does each write with data present (section 5.4). The skid
+buffer does not count. A cycle counts when two or more requests meet.
 
 8 Register ring
 ===============
@@ -411,10 +420,12 @@ A request for ``RING_NODE`` is taken when the node is idle and the core is
 out of reset. The node then sends nothing for that frame until the access is
 done in the ``clk`` domain. It then sends a response frame with bit 7 set and
 the other header bits and the address unchanged. The data bytes carry the
-register's value for a read, and the written data for a write. A request that
-the node cannot take, because an access is in progress or the core is in
-reset, is forwarded unchanged, so the master sees its own request come back.
-A frame that arrives while the node sends a response is dropped.
+register's value for a read, and the request's data bytes for a write. At
+the rated clocks the response starts six ``ring_clk`` cycles after the
+request's last byte arrives, or later while the node forwards another frame.
+A request that the node cannot take, because an access is in progress or the
+core is in reset, is forwarded unchanged, so the master sees its own request
+come back. A frame that arrives while the node sends a response is dropped.
 
 The access crosses to ``clk`` by a toggle handshake. The request's address,
 data and direction are held in ``ring_clk`` registers while the request
@@ -466,12 +477,16 @@ together, in any order.
 
 The outputs that section 9.1 holds low are low from the third ``clk`` edge
 after ``rst_n`` falls, and the ring node's view of the core reset follows
-within three ``ring_clk`` cycles.
+within three ``ring_clk`` cycles. ``ring_out_valid`` is low from the third
+``ring_clk`` edge after ``ring_rst_n`` falls.
 
 After ``rst_n`` rises, ``issue_ready`` and ``sfw_ready`` rise within four
 ``clk`` cycles, and the first transfer in the cycle in which they are high is
-taken normally. After ``ring_rst_n`` rises, the node takes a request that
-starts four ``ring_clk`` cycles later or after.
+taken normally. The load-return stations take words from the cycle before
+``issue_ready`` rises. After ``rst_n`` rises, the node takes a request that
+starts four ``ring_clk`` cycles after ``issue_ready`` rises, or later. After
+``ring_rst_n`` rises, the node takes a request that starts four ``ring_clk``
+cycles later or after. A frame that starts earlier is dropped.
 
 10 Scan
 =======

@@ -147,13 +147,14 @@ the interface document that the RTL must share.
 - The ``SFU_WAIT`` hold and the skid-buffer rule of section 5.5 apply in
   the cycle in which the skid buffer empties, because the result is still in
   the buffer in that cycle.
-- A collector that reads two registers of one bank asks for the lower
-  register number first.
-- ``sfw_ready`` is high in the cycle in which the skid buffer is empty or
-  takes an entry, computed from the state of that cycle.
-- The issue register takes a new operation when it is empty or when its
-  operation certainly leaves in that cycle (a collector empty at the start of
-  the cycle and no compare with two matches).
+- A collector that reads two registers of one bank asks for the lowest
+  unread slot of the bank first, A, then B, then C, whatever the register
+  numbers.
+- ``sfw_ready`` is high while the skid buffer is empty, so back-to-back SFU
+  results are taken every second cycle.
+- The issue register takes the next operation in the cycle in which its
+  operation is allocated, also to a collector freed by a dispatch in that
+  cycle.
 
 5 What the models leave out
 ===========================
@@ -162,11 +163,17 @@ The following parts of the specification are not covered.
 
 - The second operation of the issue stage. Without it the pipeline model
   ran past 15 minutes, so the issue register takes a new operation only
-  when the old one leaves.
+  when the old one certainly leaves in that cycle (a collector empty at the
+  start of the cycle and no compare with two matches), and not when the old
+  one is allocated to a collector that a dispatch frees in that cycle.
 - Operations with two or three sources, and so the shared read of a repeated
-  source. Each operation has at most one source.
+  source and the order of two reads of one bank. Each operation has at most
+  one source.
 - SFU operations on the other registers, more than one SFU operation in
   flight, and SFU results returning out of order.
+- The ``sfw_ready`` decision above. The pipeline model raises it also in the
+  cycle in which the skid buffer takes an entry, computed from the state of
+  that cycle, so it can take SFU results in consecutive cycles.
 - Reads by FP operations that write another register. With them the
   pipeline model reached 1.2 million states and ran for 7.5 minutes, so
   such operations read nothing. Reads of other registers still come from

@@ -8,7 +8,7 @@ protocol models document gives the new sizes, runs and trace. Apply with
 patch -p1 from the repository root.
 
 diff --git a/doc/models.rst b/doc/models.rst
-index aa751d8..190fd2d 100644
+index afba3d0..12ed446 100644
 --- a/doc/models.rst
 +++ b/doc/models.rst
 @@ -23,7 +23,10 @@ macro contents. The environment issues operations under the issue rule of
@@ -115,12 +115,10 @@ index aa751d8..190fd2d 100644
                                dispatch
  ============================= ================================== ==============================
  
-@@ -153,7 +168,12 @@ the interface document that the RTL must share.
-   takes an entry, computed from the state of that cycle.
- - The issue register takes a new operation when it is empty or when its
-   operation certainly leaves in that cycle (a collector empty at the start of
--  the cycle and no compare with two matches).
-+  the cycle).
+@@ -155,6 +170,11 @@ the interface document that the RTL must share.
+ - The issue register takes the next operation in the cycle in which its
+   operation is allocated, also to a collector freed by a dispatch in that
+   cycle.
 +- A slot that waits takes the write age of the newest matching write: the
 +  skid buffer, then the FP port register, then the later entry in
 +  allocation order. A result in the FP port register or the skid buffer has
@@ -129,7 +127,18 @@ index aa751d8..190fd2d 100644
  
  5 What the models leave out
  ===========================
-@@ -180,7 +200,16 @@ The following parts of the specification are not covered.
+@@ -164,8 +184,8 @@ The following parts of the specification are not covered.
+ - The second operation of the issue stage. Without it the pipeline model
+   ran past 15 minutes, so the issue register takes a new operation only
+   when the old one certainly leaves in that cycle (a collector empty at the
+-  start of the cycle and no compare with two matches), and not when the old
+-  one is allocated to a collector that a dispatch frees in that cycle.
++  start of the cycle), and not when the old one is allocated to a
++  collector that a dispatch frees in that cycle.
+ - Operations with two or three sources, and so the shared read of a repeated
+   source and the order of two reads of one bank. Each operation has at most
+   one source.
+@@ -187,7 +207,16 @@ The following parts of the specification are not covered.
  - The ``WR_WAIT``, ``SFU_WAIT`` and ``READ_WAIT`` counters at the reset
    values, in ``make -C models model``. The ``ANY_WAIT`` = 0 build was run by
    hand once, without the liveness check (642,400 states, no error).
@@ -147,7 +156,7 @@ index aa751d8..190fd2d 100644
  - The write-after-read rule of section 5.5 is not exercised by the pipeline
    model at this size. Without it the model still finds no error, because a
    younger write cannot reach the bank before an older read is granted with
-@@ -196,8 +225,8 @@ The following parts of the specification are not covered.
+@@ -203,8 +232,8 @@ The following parts of the specification are not covered.
  6.1 Against the specification
  -----------------------------
  
@@ -158,7 +167,7 @@ index aa751d8..190fd2d 100644
  hold only because two events fall in one cycle. An RTL that moves either
  event by a stage breaks them, so each is stated here with the rule that
  keeps it and the bench case it becomes.
-@@ -241,17 +270,22 @@ in 13 steps).
+@@ -248,17 +277,22 @@ in 13 steps).
  ------------------
  
  The four variants of section 3 show the rules that each check depends on.
