@@ -19,8 +19,11 @@ SYNTH_CMD     = $(SYNTH_EXE) $(SYNTH_SCRIPT)
 # ------------------------------------------------------------------------------
 # Layout
 # ------------------------------------------------------------------------------
-# The stock flow scripts drive the layout tool through OPENROAD_EXE.
-PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE)
+# The stock flow scripts drive the layout tool through OPENROAD_EXE. The
+# router's further spacing rules are read by ROUTE_RULES_TCL, which the
+# clean-up and ECO stages source before they route.
+ROUTE_RULES_TCL := $(abspath tools/route_rules.tcl)
+PNR_FLOW_ARGS = OPENROAD_EXE=$(PNR_EXE) ROUTE_RULES_TCL=$(ROUTE_RULES_TCL)
 
 # A session of the layout tool with the flow's thread count.
 PNR_CMD       = $(PNR_EXE) -threads $(THREADS) -no_splash -exit
