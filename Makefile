@@ -31,11 +31,12 @@ CTS_DIR     := $(BUILD)/cts
 GRT_DIR     := $(BUILD)/grt
 ROUTE_DIR   := $(BUILD)/route
 FIX_DIR     := $(BUILD)/fix
+MEND_DIR    := $(BUILD)/mend
 FINAL_DIR   := $(BUILD)/final
 
 SDC_PATH    := $(abspath $(SDC_FILE))
 
-.PHONY: all synth floorplan place cts grt route fix final picture picture-routed check \
+.PHONY: all synth floorplan place cts grt route fix mend final picture picture-routed check \
   check-floorplan check-floorplan-bad check-route check-route-bad check-read-path \
   check-read-path-bad check-read-path-eco-bad slvt clean ci signoff tools-check
 all: final
@@ -244,7 +245,7 @@ run-route:
 # ------------------------------------------------------------------------------
 # Fix: flavour swaps and timing repair on the routed design
 # ------------------------------------------------------------------------------
-FIX_INPUTS   = $(STAMPS)/route $(addprefix flow/scripts/,route_fix.tcl grt_setup.tcl)
+FIX_INPUTS   = $(STAMPS)/route $(addprefix flow/scripts/,route_fix.tcl flavour_swap.tcl grt_setup.tcl)
 FIX_SETTINGS = ORFS FIX_FLAVOUR FIX_READ_PATH_SLACK FIX_SETUP_SLACK FIX_HOLD_SLACK FIX_SWAP_ROUNDS \
   FIX_SWAP_PATHS FILL_LIST GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   MIN_CLK_ROUTING_LAYER ROUTE_HOLD_MARGIN OR_SEED
@@ -264,15 +265,38 @@ run-fix:
 	cat $(FIX_DIR)/fix.txt
 
 # ------------------------------------------------------------------------------
+# Mend: metal that breaks the kit's rules, mended on the fixed design
+# ------------------------------------------------------------------------------
+MEND_INPUTS   = $(STAMPS)/fix $(addprefix flow/scripts/,route_mend.tcl flavour_swap.tcl grt_setup.tcl) \
+  $(ROUTE_RULES_TCL) $(ROUTE_RULES_LEF)
+MEND_SETTINGS = ORFS ROUTE_RULES_LEF MEND_STACK_VIAS FIX_FLAVOUR FIX_READ_PATH_SLACK FIX_SETUP_SLACK \
+  FIX_HOLD_SLACK FIX_SWAP_ROUNDS FIX_SWAP_PATHS FILL_LIST \
+  GRT_LAYER_ADJUSTMENTS MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER OR_SEED
+
+mend: fix
+	@$(call run_stage,$(MEND_INPUTS),$(sort $(MEND_SETTINGS)))
+
+run-mend:
+	rm -rf $(MEND_DIR) && mkdir -p $(MEND_DIR)
+	rm -f $(RESULTS)/5_route.* $(RESULTS)/6_*
+	cp $(FIX_DIR)/5_route.odb $(FIX_DIR)/5_route.sdc $(RESULTS)/
+	MEND_DIR=$(MEND_DIR) $(ORFS) FILL_CELLS='$(FILL_LIST)' RUN_LOG_NAME_STEM=5_5_mend \
+	  run RUN_SCRIPT=$(abspath flow/scripts/route_mend.tcl) > $(MEND_DIR)/mend.log 2>&1 \
+	  || { tail -30 $(MEND_DIR)/mend.log; exit 1; }
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(MEND_DIR)/
+	rm -f $(MEND_DIR)/mend.spef
+	cat $(MEND_DIR)/mend.txt
+
+# ------------------------------------------------------------------------------
 # Final: grid analysis, DEF, netlist, GDS and sign-off views
 # ------------------------------------------------------------------------------
-FINAL_INPUTS   = $(STAMPS)/fix \
+FINAL_INPUTS   = $(STAMPS)/mend \
   $(addprefix flow/scripts/,final_prepare.tcl report_stage.tcl report_read_path.tcl) \
   scripts/check_floorplan.py scripts/power_sources.py
 FINAL_SETTINGS = ORFS PRE_FINAL_REPORT_TCL GRID_LAYER_RESISTANCE USE_FILL GDS_ALLOW_EMPTY \
   PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
 
-final: fix
+final: mend
 	@$(call run_stage,$(FINAL_INPUTS),$(sort $(FINAL_SETTINGS)))
 
 # Slack of the bank read and slot capture paths on the extracted design.
@@ -285,7 +309,7 @@ read_path_report = READ_PATH_DB=$(1)/6_final.odb READ_PATH_SPEF=$(1)/$(DESIGN_NA
 run-final:
 	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
 	rm -f $(RESULTS)/6_*
-	cp $(FIX_DIR)/5_route.odb $(FIX_DIR)/5_route.sdc $(RESULTS)/
+	cp $(MEND_DIR)/5_route.odb $(MEND_DIR)/5_route.sdc $(RESULTS)/
 	$(ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 	cp $(RESULTS)/6_final.def $(FINAL_DIR)/$(DESIGN_NAME).def
 	cp $(RESULTS)/6_final.gds $(FINAL_DIR)/$(DESIGN_NAME).gds
@@ -569,8 +593,9 @@ eco-registers: eco-synth
 ECO_LAYOUT_INPUTS   = $(STAMPS)/synth $(NETLIST) $(ECO_BASE)/stamps/final \
   $(abspath $(ECO_REGISTERS) $(ECO_REWIRED) $(ECO_POOLS) $(ECO_HAND_FIXES)) scripts/eco_patch.py scripts/write_netlist.tcl \
   scripts/eco_hand.py $(addprefix flow/scripts/,eco.tcl eco_procs.tcl eco_arrivals.tcl grt_setup.tcl) $(ECO_REPAIR_TCL) \
-  $(ECO_ROUTED_REPAIR_TCL) $(ECO_REBUILD_SCRIPT) $(if $(ECO_REBUILD_SLACK),$(abspath $(ECO_REBUILD_SLACK)))
-ECO_LAYOUT_SETTINGS = ORFS ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS ECO_REPAIR_TCL ECO_ROUTED_REPAIR_TCL \
+  $(ECO_ROUTED_REPAIR_TCL) $(ECO_REBUILD_SCRIPT) $(if $(ECO_REBUILD_SLACK),$(abspath $(ECO_REBUILD_SLACK))) \
+  $(ROUTE_RULES_TCL) $(ROUTE_RULES_LEF)
+ECO_LAYOUT_SETTINGS = ORFS ROUTE_RULES_LEF ECO_BASE ECO_SOLVER DONT_USE_LIST FILL_LIST ECO_REPAIR_ARGS ECO_HOLD_ARGS ECO_REPAIR_TCL ECO_ROUTED_REPAIR_TCL \
   ECO_CELL_PREFIX ECO_TAP_CELL ECO_TAP_DIRECT ECO_REPAIR_ROUNDS ECO_HOLD_MARGIN ECO_HOLD_CELL ECO_HOLD_ROUNDS \
   ECO_ROUTE_ROUNDS ECO_ROUTE_CALLS ECO_CELL_PADDING ECO_SPREAD_DENSITY ECO_COLUMN_DENSITY ECO_SETUP_MARGIN ECO_REGISTER_CELL ECO_LOGIC_VT ECO_TREE_REACH ECO_TREE_ROOT_CELL ECO_TREE_LEAF_CELL \
   ECO_CLOCK_LEAF_JOIN ECO_CLOCK_LEAF_LOADS ECO_HAND ECO_HAND_PREFIX ECO_REPAIR_NEW_ONLY \

@@ -32,6 +32,9 @@ route        ``route/``      detailed route, filler cells                     ``
                                                                               wire length
 fix          ``fix/``        flavour swaps on the read path and the slowest   ``5_route.odb``, ``fix.txt``
                              paths, repair and route of touched nets
+mend         ``mend/``       five-cut supply stacks taken out, nets with      ``5_route.odb``,
+                             line-end faults routed again under the spacing   ``mend.txt``, router
+                             rules of ``flow/rules/line_ends.lef``            reports
 final        ``final/``      grid analysis, DEF, netlist, GDS, extraction     sign-off files, timing,
                                                                               checks, feed points
 picture      ``place/``      image of the placed DEF                          ``doc/images/placed.png``
@@ -90,6 +93,9 @@ grt         capacity cut                     0.25 on M2 to M7
 grt         hold margin                      10 ps (``ROUTE_HOLD_MARGIN``)
 grt, route  antenna repair                   none (ASAP7 has no antenna rules)
 route       router seed                      ``OR_SEED`` = 1
+mend        stacks taken out                 cut arrays ``*_1_5_114_114`` (``MEND_STACK_VIAS``)
+mend        line-end spacing on M2 and M3    25 nm end of line, 31 nm end to end, 26 nm
+                                             corner (``ROUTE_RULES_LEF``)
 route       filler cells                     ``FILLER`` and ``FILLERxp5``, three flavours
 final       M8 and M9 resistance             8.4 and 8.9 ohm/um
 ==========  ===============================  ===================================================
@@ -387,6 +393,44 @@ constraints as the stage reports do, and then takes three steps.
 In run 11 the first step swapped 699 cells (read path from 65.9 to 100.5
 ps), the second 5, and hold repair then rerouted 3,649 nets with no
 violation.
+
+9.2 Mends
+---------
+
+``flow/scripts/route_mend.tcl`` mends two kinds of metal that break the
+kit's rules, on the fixed design, so that the placement, the clock tree
+and every other wire of the closed design stay as they are.
+
+- **Five-cut supply stacks.** A stack of n cuts at the pitch of 0.114 um
+  has M5 of 0.024 + 0.114 (n - 1) um across. The grid generator gives a
+  macro bar stacks of six cuts (0.594 um) where a strap covers it whole,
+  and five (0.480 um) where a strap covers only about 0.56 um of it, at the
+  end of a macro. 0.480 um is an even multiple of the minimum width, which
+  rule M5.W.3 bars. The stage takes out every via of each stack whose cut
+  array matches ``MEND_STACK_VIAS`` (``*_1_5_114_114``), with the landings
+  drawn beside its vias: 110 stacks of VDD at x = 287.36 um, over the east
+  ends of ``u_bank0.u_sram6`` and ``u_bank2.u_sram6``. Their bars keep the
+  stacks of the other VDD straps that cross them.
+- **Line ends on M2 and M3.** The kit's rules on M2 and M3 ask 25 nm
+  between an edge of under 36 nm, such as a line end, and a longer edge
+  (S.2), and 31 nm between two edges of under 24 nm (S.4-5). The
+  technology LEF gives the router the 25 nm end-of-line space and the
+  31 nm end-to-end space only where a parallel edge stands beside the line
+  end, so the router ended M3 wires 20 nm from the M3 pads of the rail
+  stacks, and ended wires on neighbouring tracks 20 nm apart along the
+  tracks and 18 nm across them (27 nm corner to corner).
+  ``flow/rules/line_ends.lef`` adds an end-of-line space of 25 nm without
+  that condition, and a corner space of 26 nm, which the router measures
+  along the tracks and which holds two such line ends 31.6 nm apart. The
+  stage reads these rules, lets the router list what breaks them, removes
+  the wires of every signal net named there, routes those nets again, and
+  fails if the router then finds any violation. The rules stay in the
+  database, and the ECO stage reads them again before it routes.
+
+The stage then extracts the design and reports setup and hold beside the
+fix stage's margins (``mend.txt``). ``make check-line-ends`` measures the
+spaces of both kinds in the GDS over the whole die (*malmesbury_oc netlist
+checks*, section 8).
 
 10. Final views
 ===============

@@ -155,6 +155,19 @@ export FIX_SWAP_ROUNDS       = 4
 export FIX_SWAP_PATHS        = 5000
 
 # ------------------------------------------------------------------------------
+# Mends on the routed design
+# ------------------------------------------------------------------------------
+# Two kinds of metal that break the kit's rules are mended on the fixed
+# design, so that the closed placement, tree and routing stay as they are
+# (route_mend.tcl). A supply stack of five cuts, which the grid generator
+# builds only where a strap covers part of a macro bar, has M5 of 0.480 um,
+# an even multiple of the minimum width (M5.W.3); these stacks are taken
+# out. Wires whose line ends break the spacing of ROUTE_RULES_LEF are routed
+# again under it, and the fix stage's margins are then checked again.
+export ROUTE_RULES_LEF       = $(PROJECT_DIR)/flow/rules/line_ends.lef
+export MEND_STACK_VIAS       = *_1_5_114_114
+
+# ------------------------------------------------------------------------------
 # Final report and GDS
 # ------------------------------------------------------------------------------
 # Resistance per um of the grid's top layers, in kohm.

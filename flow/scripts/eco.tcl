@@ -6,6 +6,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_DB)
+# The router's further spacing rules, for every detailed route below
+source $::env(ROUTE_RULES_TCL)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FLOW_SCRIPTS)/eco_procs.tcl
 
