@@ -38,7 +38,8 @@ SDC_PATH    := $(abspath $(SDC_FILE))
 
 .PHONY: all synth floorplan place cts grt route fix mend final picture picture-routed check \
   check-floorplan check-floorplan-bad check-route check-route-bad check-read-path \
-  check-read-path-bad check-read-path-eco-bad slvt clean ci signoff tools-check
+  check-read-path-bad check-read-path-eco-bad check-line-ends check-line-ends-bad slvt clean ci \
+  signoff tools-check
 all: final
 
 # ------------------------------------------------------------------------------
@@ -765,6 +766,29 @@ check-route-bad:
 	  echo "check-route-bad: the planted reports passed"; exit 1; fi
 	@echo "check-route-bad: rejected as expected"
 
+# Spacing at short edges on M1 to M3 over the whole die, which the kit's deck
+# misses (scripts/check_line_ends.py says which rules). It reads the GDS of
+# BUILD_DIR's final stage, so the ECO build is checked with BUILD_DIR set.
+# check-line-ends-bad shows the check failing on planted spaces.
+LINE_ENDS_CASE = tests/cases/line_ends_bad.py
+
+check-line-ends:
+	@test -f $(FINAL_DIR)/$(DESIGN_NAME).gds || { echo "check-line-ends: no $(FINAL_DIR)/$(DESIGN_NAME).gds"; exit 1; }
+	python3 scripts/check_line_ends.py $(FINAL_DIR)/$(DESIGN_NAME).gds --top $(DESIGN_NAME) \
+	  --report $(FINAL_DIR)/line_ends.txt
+
+check-line-ends-bad:
+	mkdir -p $(BUILD)/line_ends_bad
+	python3 $(LINE_ENDS_CASE) $(BUILD)/line_ends_bad/bad.gds
+	if python3 scripts/check_line_ends.py $(BUILD)/line_ends_bad/bad.gds --top bad \
+	    > $(BUILD)/line_ends_bad/check.txt; then \
+	  echo "check-line-ends-bad: the planted spaces passed"; exit 1; fi
+	cat $(BUILD)/line_ends_bad/check.txt
+	grep -o 'expect: .*' $(LINE_ENDS_CASE) | cut -d' ' -f2- | while read -r fault; do \
+	  grep -qF -- "$$fault" $(BUILD)/line_ends_bad/check.txt \
+	    || { echo "check-line-ends-bad: missing '$$fault'"; exit 1; }; done
+	@echo "check-line-ends-bad: rejected as expected"
+
 # The age compare of the late change lands on the slot clock-gate enables in
 # the bank-bus cycle, so on the closed design those and the bank read keep
 # the slack at SS that the specification derives for the compare (section
@@ -899,7 +923,7 @@ ECO_CHECKS        = BUILD_DIR=$(ECO_BUILD_DIR) CHECK_DIR=$(ECO_BUILD)/checks \
 
 signoff: final
 	status=0; \
-	for check in check-floorplan check-route check-read-path slvt xcheck equiv-routed; do \
+	for check in check-floorplan check-route check-read-path check-line-ends slvt xcheck equiv-routed; do \
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory equiv CHECK_STAGE=place || status=1; \
 	$(MAKE) --no-print-directory scan-shift CHECK_STAGE=final || status=1; \
@@ -908,6 +932,7 @@ signoff: final
 	  $(MAKE) --no-print-directory $$check || status=1; done; \
 	$(MAKE) --no-print-directory $(ECO_CHECKS) check-read-path || status=1; \
 	$(MAKE) --no-print-directory $(ECO_CHECKS) scan-shift CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory $(ECO_CHECKS) check-line-ends || status=1; \
 	$(MAKE) --no-print-directory handoff-check HANDOFF_SOURCE=$(ECO_BUILD)/final \
 	  HANDOFF_DIR=$(ECO_BUILD)/handoff || status=1; \
 	mkdir -p $(SIGNOFF_LOGS); \

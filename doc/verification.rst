@@ -356,3 +356,44 @@ Figure                      Simulator  Verilator  Frozen RTL
 issue to FP dispatch        5          5          5
 writeback to capture        3          3          3
 =========================== ========== ========== ============
+
+8 Spacing at short edges
+========================
+
+8.1 Method
+----------
+
+The kit's spacing rules on M1, M2 and M3 depend on the lengths of the two
+edges that face each other: 18 nm when both are 36 nm or longer (S.1),
+27 nm when both are from 24 to under 36 nm (S.3), 31 nm when both are under
+24 nm (S.4-5), and 25 nm for every other pair (S.2), such as a line end
+facing a longer edge. The flow's KLayout deck, which sign-off's drc check
+runs, drops a marker whose two edges touch an edge of the lengths that the
+rule excludes. Every pair of facing edges touches the edges beside them at
+its corners, so the deck misses most of these spaces, and it flagged none
+of the ones below.
+
+``make check-line-ends`` (``scripts/check_line_ends.py``) reads the GDS of
+the final stage, merges each layer over the whole die, takes every pair of
+facing edges under 31 nm apart (Euclidean distance, whole edges, KLayout's
+space check) and holds each pair to the rule of its class. On M1 the kit's
+cells break S.2 and S.4-5 themselves (sign-off lists those rules among the
+ones that stock blocks break), so there it counts only pairs that the
+cells' own M1 does not hold, that is pairs made by M1 of the top level
+(wires, vias and grid) outside the cells' M1. The check fails on any pair
+under its rule, on a file, layer or top cell that it cannot read, and on a
+layer with no shapes. It writes the faults to ``final/line_ends.txt``.
+``make check-line-ends-bad`` writes a small GDS with five planted spaces
+(``tests/cases/line_ends_bad.py``), one of each kind on M2 and M3 and one
+of the top level's M1 beside a cell, and passes only when the check fails
+and names each of them; the same GDS holds pairs that meet their rules and
+a space inside a cell's M1, which the check does not count.
+
+8.2 Not covered
+---------------
+
+The check covers M1 to M3 only. M4 to M7 have no rules of this kind; their
+tip-to-tip rules (S.3 and S.4) are among those that sign-off leaves
+unjudged because stock blocks break them, and this check does not measure
+them either. Edge lengths are those of the merged layer, as the deck takes
+them.

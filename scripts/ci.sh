@@ -41,6 +41,11 @@ step floorplan make check-floorplan
 # Router violations and slack of the routed design
 step route make check-route
 
+# Spacing at short edges on M1 to M3 over the whole die, which the kit's
+# deck misses, and the check failing on planted spaces
+step line-ends make check-line-ends
+step line-ends-bad make check-line-ends-bad
+
 # Slack that the late change needs on the bank read and the gate enables
 step read-path make check-read-path
 
@@ -55,8 +60,8 @@ step equiv-routed signoff run "$config" --only equiv --out build/signoff/ci-equi
 step scan-shift make scan-shift CHECK_STAGE=final
 
 # Late change on the closed database: pins, macros and grid kept, netlist
-# equal to the patched synthesis, floorplan targets, and a flush of every
-# chain
+# equal to the patched synthesis, floorplan targets, a flush of every chain,
+# and spacing at short edges
 step eco make eco
 step eco-def make check-eco-def
 step eco-equiv make equiv-eco
@@ -64,6 +69,7 @@ step eco-floorplan python3 scripts/check_floorplan.py --config flow/config.mk \
     build/malmesbury_oc-eco/final/malmesbury_oc.def
 step eco-scan-shift make BUILD_DIR="$PWD/build/malmesbury_oc-eco" \
     CHECK_DIR="$PWD/build/malmesbury_oc-eco/checks" SCAN_CHAIN_FILE="$PWD/build/malmesbury_oc-eco/final/scan_chains.txt" scan-shift CHECK_STAGE=final
+step eco-line-ends make BUILD_DIR="$PWD/build/malmesbury_oc-eco" check-line-ends
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
