@@ -187,7 +187,9 @@ export GRID_LAYER_RESISTANCE = M8 8.4e-3 M9 8.9e-3
 # their pins, for up to ECO_HOLD_ROUNDS rounds. A detailed route that stops
 # on pins without access (DRT-1231) is run again with those nets' wires
 # destroyed, up to ECO_ROUTE_ROUNDS times, and one that leaves violations is
-# continued from its wires, up to ECO_ROUTE_CALLS calls in all. Since
+# continued from its wires, up to ECO_ROUTE_CALLS calls in all; the nets of
+# violations still left then lose their wires and are routed again, up to
+# ECO_ROUTE_ROUNDS times. Since
 # repair may not buffer a closed net, taps of up to eight new loads are
 # joined to their nets: a tap cost the worst allocation path 21 ps.
 export ECO_CELL_PREFIX       = eco_

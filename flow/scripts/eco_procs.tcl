@@ -1210,7 +1210,71 @@ proc eco_route { report } {
     }
     set violations $count
   }
+
+  # Violations that further calls do not clear: the signal nets that the
+  # report names lose their wires and are routed again, up to
+  # ECO_ROUTE_ROUNDS times, in each round with the nets of the cells within
+  # one more micrometre of the violations, so that the router has room.
+  for { set again 1 } { $violations > 0 && $again <= $::env(ECO_ROUTE_ROUNDS) } { incr again } {
+    set nets [eco_report_nets $report [expr { $again - 1 }]]
+    if { [llength $nets] == 0 } {
+      break
+    }
+    global_route -start_incremental
+    foreach net $nets {
+      if { [$net getWire] != "NULL" } {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    set violations [eco_count_violations $report]
+    puts "eco: [llength $nets] nets of the violations routed again, $violations violations left"
+  }
   return $violations
+}
+
+# The signal nets that a router report names, and those of the cells
+# within reach (um) of its violations
+proc eco_report_nets { report { reach 0 } } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set nets {}
+  set handle [open $report r]
+  set text [read $handle]
+  close $handle
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if { $net == "NULL" } {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if { $net != "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set nets [$net getName] $net
+    }
+  }
+  if { $reach > 0 } {
+    set boxes {}
+    foreach {- x1 y1 x2 y2} [regexp -all -inline {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      lappend boxes [lmap v [list [expr { $x1 - $reach }] [expr { $y1 - $reach }] \
+        [expr { $x2 + $reach }] [expr { $y2 + $reach }]] { expr { round($v * $dbu) } }]
+    }
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      foreach area $boxes {
+        lassign $area x1 y1 x2 y2
+        if { [$box xMax] >= $x1 && [$box xMin] <= $x2 && [$box yMax] >= $y1 && [$box yMin] <= $y2 } {
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if { $net != "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} } {
+              dict set nets [$net getName] $net
+            }
+          }
+          break
+        }
+      }
+    }
+  }
+  return [dict values $nets]
 }
 
 proc eco_count_violations { report } {
