@@ -653,7 +653,12 @@ proceeds as listed below.
    as ``6_1_fill.odb`` and ``6_1_fill.sdc``, from which the ECO's final
    stage writes the views of section 10 and the reports of section 11.
 
-The ECO stage fails on any router violation. It writes its own figures to
+The ECO stage reads the line-end spaces of section 9.2 before it routes.
+Where further router calls leave violations, the signal nets that the
+router's report names lose their wires and are routed again, in each
+round with the nets of the cells within one more micrometre of the
+violations, up to ``ECO_ROUTE_ROUNDS`` (3) times. The ECO stage fails on
+any router violation left after that. It writes its own figures to
 ``final/eco.txt``: cells added (registers, taps and hold cells among them),
 removed, moved and resized, nets rerouted, router violations, and the worst
 setup slack at SS and hold slack at FF before and after.

@@ -351,7 +351,11 @@ net, which is the widest strap and the closest wide-metal spacing (1.0 um)
 that the rules allow. Rails and the macros' M4 supply bars run east-west, so
 they join the straps that cross them by via stacks, two cuts wide from a
 rail and up to six from a macro bar. The stacks are kept narrow because each
-one crosses the signal layers.
+one crosses the signal layers. Where a strap covers only the end of a bar,
+the generator fits five cuts, whose M5 of 0.480 um is an even multiple of
+the minimum width (rule M5.W.3); those stacks are taken out after routing
+(implementation flow, section 9.2), and the bar keeps the stacks of the
+other straps that cross it.
 
 Every M8 line lies over an east-west supply line of its own net: over each
 rail in the logic band (0.20 um wide, one a row) and over each macro bar in

@@ -34,6 +34,8 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 17  c8b93f7     eco      64,133     -53.3     -13,837    +0.4     0        0        36,803 (65%)
 18  79b2b3e     signoff  64,999     +8.9      0          +9.5     0        0        36,535 (65%)
 19  d4f1bd2     eco      65,348     -45.0     -20,402    +1.6     0        0        36,763 (65%)
+20  79b2b3e     signoff  64,999     +7.2      0          +9.5     0        0        36,536 (65%)
+21  79cc345     eco      65,348     -66.1     -31,306    +3.5     0        0        36,768 (65%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -79,3 +81,9 @@ The records below explain the runs that decided something.
   repair on new cells only). Sign-off setup -29.6 ps against run 17's
   -42.8 ps, still open on the allocation paths; the gate enables miss by
   5.0 ps.
+- ``20-rule-mends.rst``: the mend stage, which takes out 110 five-cut
+  supply stacks (M5.W.3) and routes the 1,429 nets with line-end faults on
+  M2 and M3 again under the kit's spaces, on the closed database of run 18
+  (row 20; its whole sign-off run with ``--record`` had not ended at the
+  record), and the ECO on the mended database (row 21, flow setup -66.1 ps
+  against run 19's -45.0 ps).
