@@ -108,8 +108,23 @@ written:
 
 The clocks check and those after it (sdc, constrained, exceptions,
 levels, goals, faults, record) had not ended, so the run has no verdict
-yet and did not write ``runs/signoff.csv``. Its drc check with ``--seed 7``
-on the mended layout had not ended either.
+yet and did not write ``runs/signoff.csv``. Two separate runs on the
+same layout, each with its own output folder, gave:
+
+.. code-block:: text
+
+   signoff run ... --only drc --seed 7
+   PASS  drc          3 of 3 items passed, 823 s
+           note: the deck ran on 123 of the die's 612 windows; --seed draws others
+           note: 72370 markers lie in 16 rules that stock blocks break too, and are not judged
+   signoff run ... --only slack
+   PASS  slack        36 of 36 items passed, 837 s
+   figures: setup_slack_func_SS_ns=0.010392 hold_slack_func_FF_ns=0.009246
+            setup_slack_shift_SS_ns=5.3896 hold_slack_shift_FF_ns=0.009246
+
+On the layout of 4642fcf the same drc run had failed on rule M5.W.3 (22
+markers at x = 287.36 um, 815 s). Setup and hold in sign-off are within
+0.1 ps of run 12's (+10.3 and +9.2 ps).
 
 5 ECO design, run 21
 --------------------
