@@ -32,9 +32,9 @@ route        ``route/``      detailed route, filler cells                     ``
                                                                               wire length
 fix          ``fix/``        flavour swaps on the read path and the slowest   ``5_route.odb``, ``fix.txt``
                              paths, repair and route of touched nets
-mend         ``mend/``       five-cut supply stacks taken out, line-end       ``5_route.odb``,
-                             faults repaired under the spacing rules of       ``mend.txt``, router
-                             ``flow/rules/line_ends.lef``                     reports
+mend         ``mend/``       five-cut supply stacks taken out, nets with      ``5_route.odb``,
+                             line-end faults routed again under the spacing   ``mend.txt``, router
+                             rules of ``flow/rules/line_ends.lef``            reports
 final        ``final/``      grid analysis, DEF, netlist, GDS, extraction     sign-off files, timing,
                                                                               checks, feed points
 picture      ``place/``      image of the placed DEF                          ``doc/images/placed.png``
@@ -422,14 +422,10 @@ and every other wire of the closed design stay as they are.
   ``flow/rules/line_ends.lef`` adds an end-of-line space of 25 nm without
   that condition, and a corner space of 26 nm, which the router measures
   along the tracks and which holds two such line ends 31.6 nm apart. The
-  stage reads these rules, lets the router list what breaks them, and
-  runs the router on the routed design, which starts from the wires as
-  they stand and changes only those around each violation. It fails if
-  the router then finds any violation. The rules stay in the database,
-  and the ECO stage reads them again before it routes. Taking out the
-  wires of every net named in the list and routing those nets again from
-  their guides would move all of them, and slow the paths that they
-  carry.
+  stage reads these rules, lets the router list what breaks them, removes
+  the wires of every signal net named there, routes those nets again, and
+  fails if the router then finds any violation. The rules stay in the
+  database, and the ECO stage reads them again before it routes.
 
 The stage then extracts the design and reports setup and hold beside the
 fix stage's margins (``mend.txt``). ``make check-line-ends`` measures the

@@ -6,11 +6,10 @@
 #  - supply stacks whose cut arrays match MEND_STACK_VIAS (five cuts, whose
 #    M5 is 0.480 um across, an even multiple of the minimum width) are taken
 #    out, every via of the stack;
-#  - line ends of signal nets that break the spacing rules of
-#    ROUTE_RULES_LEF are repaired by the router, which starts from the
-#    routed wires and changes only those around each violation.
+#  - signal nets with a line end that breaks the spacing rules of
+#    ROUTE_RULES_LEF lose their wires and are routed again under them.
 # The stage ends with an error if the router leaves a violation. Cells on
-# paths that the changed wires leave under the fix stage's margins then take
+# paths that the new wires leave under the fix stage's margins then take
 # their twin of the same footprint, as in the fix stage, and the stage ends
 # with an error if setup or hold is still under 0.
 
@@ -156,7 +155,7 @@ foreach violation $before {
     }
   }
   if { $own == 0 } {
-    utl::error FLW 962 "mend: no signal net named for $type on $layer ($sources)"
+    utl::error FLW 962 "mend: no signal net to route again for $type on $layer ($sources)"
   }
 }
 say "violations before  [llength $before]"
@@ -164,40 +163,22 @@ dict for {what count} $counts {
   say [format "  %-40s %d" $what $count]
 }
 
-say "nets at violations [dict size $nets]"
-
-# Wires are repaired where they stand, since routing the named nets again
-# from their guides moves every one of them and slows the paths they carry.
-proc wire_shapes { } {
-  set shapes {}
-  foreach net [$::block getNets] {
-    set wire [$net getWire]
-    if { $wire != "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set shapes [$net getName] [list [$wire length] [$wire count]]
+if { [dict size $nets] > 0 } {
+  source $::env(FLOW_SCRIPTS)/grt_setup.tcl
+  global_route -start_incremental
+  dict for {name net} $nets {
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
     }
   }
-  return $shapes
-}
-
-if { [dict size $nets] > 0 } {
-  set shapes_before [wire_shapes]
+  global_route -end_incremental
   set route_args [list -output_drc $mend_dir/mend_drc.rpt -verbose 1]
   if { [info exists ::env(OR_SEED)] } {
     lappend route_args -or_seed $::env(OR_SEED)
   }
   detailed_route {*}$route_args
-  set changed 0
-  set longer 0
-  dict for {name shape} [wire_shapes] {
-    if { ![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $shape } {
-      incr changed
-      if { [dict exists $shapes_before $name] } {
-        incr longer [expr { [lindex $shape 0] - [lindex [dict get $shapes_before $name] 0] }]
-      }
-    }
-  }
-  say [format "nets with new wires %d, %+.1f um of wire" $changed [expr { double($longer) / $dbu }]]
 }
+say "nets routed again  [dict size $nets]"
 
 detailed_route -check_only -output_drc $mend_dir/rules_after.rpt
 set after [llength [read_violations $mend_dir/rules_after.rpt]]
@@ -243,7 +224,7 @@ proc mend_slack { label } {
 # Wires that moved can take back some of the fix stage's margins. As there,
 # cells on the read path under FIX_READ_PATH_SLACK and on any path under
 # FIX_SETUP_SLACK take their twin of the same footprint, so no wire moves.
-mend_slack "repaired"
+mend_slack "routed again"
 source $::env(FLOW_SCRIPTS)/flavour_swap.tcl
 swap_flavours "read path" [concat $slot_data $slot_gate] $::env(FIX_READ_PATH_SLACK)
 swap_flavours "setup" {} $::env(FIX_SETUP_SLACK)
