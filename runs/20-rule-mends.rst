@@ -108,7 +108,9 @@ written:
 
 The clocks check and those after it (sdc, constrained, exceptions,
 levels, goals, faults, record) had not ended, so the run has no verdict
-yet and did not write ``runs/signoff.csv``. Two separate runs on the
+yet and did not write ``runs/signoff.csv``. Run 22
+(``runs/22-mended-signoff.rst``) made the whole runs of this layout and of
+its ECO again from a clean checkout. Two separate runs on the
 same layout, each with its own output folder, gave:
 
 .. code-block:: text

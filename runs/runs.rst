@@ -36,6 +36,8 @@ Run RTL commit  Stage    Cells      WNS (ps)  TNS (ps)   Hold     Overflow DRC  
 19  d4f1bd2     eco      65,348     -45.0     -20,402    +1.6     0        0        36,763 (65%)
 20  79b2b3e     signoff  64,999     +7.2      0          +9.5     0        0        36,536 (65%)
 21  79cc345     eco      65,348     -66.1     -31,306    +3.5     0        0        36,768 (65%)
+22  79b2b3e     signoff  64,999     +7.2      0          +9.5     0        0        36,536 (65%)
+23  79cc345     signoff  65,348     -66.1     -31,306    +3.5     0        0        36,768 (65%)
 === =========== ======== ========== ========= ========== ======== ======== ======== ==================
 
 The records below explain the runs that decided something.
@@ -87,3 +89,9 @@ The records below explain the runs that decided something.
   (row 20; its whole sign-off run with ``--record`` had not ended at the
   record), and the ECO on the mended database (row 21, flow setup -66.1 ps
   against run 19's -45.0 ps).
+- ``22-mended-signoff.rst``: what moves the ECO's result (the ECO's own
+  line-end spaces 2.8 ps; the closed database and, most, the rebuild of
+  the copied logic, by tens of ps for changes below 1 ps), a repair of the
+  line ends in place that was not kept, and the clean-checkout ``make
+  signoff`` of 423fa44 with the whole runs of record of the mended closed
+  design (row 22) and of its ECO (row 23).
